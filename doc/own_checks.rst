@@ -31,6 +31,8 @@ TopMetal2 spacing   scripts/topmetal2_spacing.sh        11_final.odb,     5 um b
 scan shift          scripts/scan_shift/run.sh           11_final.odb      every chain delivers its pattern unchanged
                                                                          after exactly its length
 reset X             scripts/reset_x/run.sh              11_final.odb      no control output unknown after rst_n
+signal layers       scripts/signal_layers.tcl           11_final.odb     no wire, via or pin of a signal or clock net
+                                                                         above Metal5
 clock slew          scripts/own_checks.sh               constraints      no SDC sets set_max_transition -clock_path
 ==================  ==================================  ===============  ===============================================
 
@@ -157,7 +159,51 @@ No SDC of the project sets ``set_max_transition -clock_path``, so no script
 measures clock-path slew. The own checks fail if such a limit appears in
 ``constraints/``, until a measurement is added for it.
 
-8. Bad inputs
+8. Signal layers
+================
+
+Signals and clocks are routed on Metal1 to Metal5, and only the power grid
+uses TopMetal1 and TopMetal2. ``scripts/signal_layers.tcl`` decodes the
+routed wire and the special wires of every net that is not a supply net, and
+sums the wire length, vias and patches on each layer. A via is counted on its
+cut layer. The check fails on any wire, via or patch above Metal5, which
+includes the TopVia1 cut between Metal5 and TopMetal1, and on any instance
+pin of these nets above Metal5. The pins of the pad cells (sg13g2_IOPad*)
+and bond pads (bondpad_*) reach from Metal2 to TopMetal2 and are left out,
+as are the port pins, which lie on the bond pads. The check also fails when
+the database can't be read or holds no routed wire.
+
+Each bond pad is placed edge to edge against the pad pin of its pad cell,
+and the pad ring's abutment step marks the port net special. The router does
+not route special nets, so the 55 signal port nets have no wire at all. The
+check counts the bond pads that touch their pad cell. A wire added to join a
+bond pad would be checked like any other wire and fail on TopMetal2.
+
+The database of run 12 (commit 16229b7) gives the figures below. Metal1
+carries no wire, and its vias reach the cell pins from Metal2.
+
+=====================  ==========  =======  ======
+Layer                  Wire (um)   Vias     Nets
+=====================  ==========  =======  ======
+Metal1                 0           --       53366
+Via1                   --          166405   53366
+Metal2                 804609.8    --       53366
+Via2                   --          153885   39638
+Metal3                 1147204.1   --       39638
+Via3                   --          23110    6840
+Metal4                 654703.4    --       6840
+Via4                   --          8329     2339
+Metal5                 594453.5    --       2339
+TopVia1 to TopMetal2   0           0        0
+=====================  ==========  =======  ======
+
+Of the 53789 signal and clock nets, 53366 are routed. The 55 port nets have
+no wire, and 368 nets with a single pin need none. The 55 port pins left out
+all lie on TopMetal2, and 165 pad and bond-pad pins are left out. Every one
+of the 55 bond pads abuts its pad cell. The four supply ports (IOVDD, IOVSS,
+VDD, VSS) belong to the power grid and are not part of this check.
+
+9. Bad inputs
 =============
 
 Each check is shown to fail on a bad input kept in ``tests/cases``. The
@@ -177,4 +223,7 @@ scan-shift-stall-input       scan_shift/stall_on_d.v and           chain 5's sec
                                                                    host_stall breaks the chain
 reset-x-bad-input            reset_x/unreset_output.v              host_valid comes from a flop without reset
                                                                    and stays unknown
+signal-layers-bad-input      signal_layers/topmetal1_wire.def      net n1 runs 100 um on TopMetal1 through two
+                                                                   TopVia1 cuts
+                             signal_layers/not_a_database.odb      the database can't be read
 ===========================  ====================================  ============================================

@@ -8,9 +8,10 @@ OWN_FINAL     ?= $(OWN_BUILD)/11_final.odb
 OWN_BAD_DIR   ?= $(OWN_BUILD)/own_checks/bad_inputs
 OWN_OPENROAD  := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
-.PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x
+.PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers
 .PHONY: own-checks-bad-inputs clock-report-bad-input hold-buffers-bad-input \
-        topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input reset-x-bad-input
+        topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input scan-shift-reset-input \
+        reset-x-bad-input signal-layers-bad-input
 
 # -----------------------------------------------------------------------------
 # Checks on the final build
@@ -33,6 +34,9 @@ scan-shift:
 reset-x:
 	scripts/reset_x/run.sh $(OWN_FINAL)
 
+signal-layers:
+	SIGNAL_LAYERS_DB=$(OWN_FINAL) $(OWN_OPENROAD) scripts/signal_layers.tcl
+
 # -----------------------------------------------------------------------------
 # Each check on its bad input
 # -----------------------------------------------------------------------------
@@ -50,7 +54,7 @@ endef
 
 own-checks-bad-inputs: clock-report-bad-input hold-buffers-bad-input \
                        topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input \
-                       reset-x-bad-input
+                       scan-shift-reset-input reset-x-bad-input signal-layers-bad-input
 
 clock-report-bad-input:
 	$(call expect_failure,clock_report, \
@@ -83,7 +87,23 @@ scan-shift-stall-input:
 	    scripts/scan_shift/run.sh tests/cases/scan_shift/stall_on_d.v tests/cases/scan_shift/stall_on_d.txt, \
 	    FAIL, 1 of 11 chains)
 
+# rst_n pulled low in mid-shift must stop the bench, which is the evidence
+# behind the shift-mode exception on the release of rst_n
+scan-shift-reset-input:
+	$(call expect_failure,scan_shift_reset, \
+	    SCAN_SHIFT_WORK=$(OWN_BAD_DIR)/scan_shift_reset SCAN_SHIFT_PLUSARGS=+reset_low=40 \
+	    scripts/scan_shift/run.sh tests/cases/scan_shift/short_chain.v tests/cases/scan_shift/short_chain.txt, \
+	    rst_n is low at a shift edge)
+
 reset-x-bad-input:
 	$(call expect_failure,reset_x, \
 	    RESET_X_WORK=$(OWN_BAD_DIR)/reset_x scripts/reset_x/run.sh tests/cases/reset_x/unreset_output.v, \
 	    hold an unknown output)
+
+signal-layers-bad-input:
+	$(call expect_failure,signal_layers, \
+	    SIGNAL_LAYERS_DB=tests/cases/signal_layers/topmetal1_wire.def $(OWN_OPENROAD) scripts/signal_layers.tcl, \
+	    3 shapes above Metal5 on 1 of the signal and clock nets)
+	$(call expect_failure,signal_layers_not_a_database, \
+	    SIGNAL_LAYERS_DB=tests/cases/signal_layers/not_a_database.odb $(OWN_OPENROAD) scripts/signal_layers.tcl, \
+	    not_a_database.odb can't be read)

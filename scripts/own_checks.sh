@@ -54,6 +54,7 @@ check hold_buffers      env HOLD_BUFFERS_DB=$final $openroad_run scripts/hold_bu
 check topmetal2_spacing scripts/topmetal2_spacing.sh $final $placed
 check scan_shift        scripts/scan_shift/run.sh $final
 check reset_x           scripts/reset_x/run.sh $final
+check signal_layers     env SIGNAL_LAYERS_DB=$final $openroad_run scripts/signal_layers.tcl
 
 # -----------------------------------------------------------------------------
 # Clock slew

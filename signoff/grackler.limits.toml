@@ -9,8 +9,10 @@ cells = 64000                  # twice the planned 32,000 cells
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
 
+# Signal layers Metal1 to Metal5 are held by the project's own check of the
+# routed database: sign-off counts the ports, and every port pin of this chip
+# is a bond pad on TopMetal2.
 [routing]
-top_layer        = "Metal5"    # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -123,8 +125,12 @@ driver  = "sg13g2_buf_4"
 load_ff = 10000.0              # 10 pF board load
 
 # -----------------------------------------------------------------------------
-# Throughput
+# Outline and throughput
 # -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 7243419.0             # 2,691.36 um square die, core at 52% utilization
 
 [[goal]]
 figure = "bench_frame_bytes_per_us"

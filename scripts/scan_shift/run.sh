@@ -54,7 +54,8 @@ verilator --binary --timing -j "$threads" --build-jobs "$threads" \
     -f "$work/cells/cells.f" "$netlist" scripts/scan_shift/scan_shift_tb.sv \
     > "$work/build.log" 2>&1 || fail "Verilator could not build the netlist, see $work/build.log"
 
-"$work/obj/Vscan_shift_tb" "${lengths[@]}" 2>&1 | tee "$work/scan_shift.log"
+# SCAN_SHIFT_PLUSARGS adds bench options, such as +reset_low=CYCLE
+"$work/obj/Vscan_shift_tb" "${lengths[@]}" ${SCAN_SHIFT_PLUSARGS:-} 2>&1 | tee "$work/scan_shift.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || fail "see $work/scan_shift.log"
 grep -q "^scan_shift: PASS" "$work/scan_shift.log" || fail "the simulation gave no verdict"

@@ -30,12 +30,14 @@ module scan_shift_tb;
 
     // One tester source drives all four clock pins. rst_n stays high, since
     // in test mode it drives every asynchronous reset directly.
+    logic reset_pin = 1'b1;
+
     grackler dut (
         .clk         (tester_clock),
         .adc0_clk    (tester_clock),
         .adc1_clk    (tester_clock),
         .spi_sclk    (tester_clock),
-        .rst_n       (1'b1),
+        .rst_n       (reset_pin),
         .sync        (1'b0),
         .test_mode   (1'b1),
         .scan_enable (1'b1),
@@ -127,11 +129,20 @@ module scan_shift_tb;
         return -1;
     endfunction
 
+    // Shift mode holds no removal check from rst_n, so the pin must be high
+    // at every shift edge
+    always @(posedge tester_clock)
+        if (reset_pin !== 1'b1)
+            $fatal(1, "scan_shift: FAIL, rst_n is low at a shift edge");
+
     initial begin
         int longest;
         int failures;
+        int reset_low;
         longest  = 0;
         failures = 0;
+        if (!$value$plusargs("reset_low=%d", reset_low))
+            reset_low = -1;
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             string key;
@@ -162,6 +173,8 @@ module scan_shift_tb;
         for (int cycle = 0; cycle < cycles; cycle++) begin
             #(STROBE);
             host_stall = 1'($urandom);
+            if (cycle == reset_low)
+                reset_pin = 1'b0;
             for (int chain = 0; chain < CHAINS; chain++) begin
                 bit value;
                 value = 1'($urandom);
