@@ -95,6 +95,14 @@ port_delay input  clk_core 0.40 {adc0_frame adc1_data[2] adc1_data[3] adc1_data[
                                  spi_cs_n rst_n sync}
 port_delay input  clk_core 0.50 {host_stall}
 
+# rst_n is held high through every shift and changes only while the tester
+# clocks are stopped, so its release has no removal check here. Timed
+# against the tester edge, it would take a delay cell on the reset net that
+# the synchronized functional reset shares. Recovery stays bounded by the
+# budget above, and the scan shift simulation asserts that rst_n is high
+# at every shift edge.
+set_false_path -hold -from [get_ports rst_n]
+
 # host_stall reaches only the D pin of the host port's stall register, and
 # that register is a sg13g2_sdfrbpq, whose Liberty function takes D only
 # while SCE is low; SCE is scan_enable, held high above. The kit's checks at

@@ -1118,6 +1118,33 @@ the leaf delay and the internal latency (0.29 ns) both shrink. The clock
 report gives the figures at both corners (Grackler-ECD chip integration
 notes, section 5).
 
+13.4 Reset trees
+----------------
+
+Each reset net is buffered by a tree that the flow builds right after global
+placement, before any repair. The nets are rst_n behind its pad and the
+outputs of the three reset synchronizers (section 3.2), each taken after its
+test-mode bypass gate. A root buffer is placed beside the driver, and the
+loads are split by recursive bisection of their placed area into groups of
+at most 8, each group behind a buffer at its centre, level by level up to the
+root. The buffer size follows the wire to the group's loads (sg13g2_buf_2
+below 200 um, buf_4 below 600 um, buf_8 below 1,500 um, buf_16 above).
+
+==================  =====  ======  ================================
+Net                 Loads  Levels  Clock of the loads
+==================  =====  ======  ================================
+u_core.core_rst_n   1,726  4       clk_core
+rst_n behind pad    70     3       clk_spi and the reset synchronizers
+u_core.adc0_rst_n   7      1       clk_adc0
+u_core.adc1_rst_n   7      1       clk_adc1
+==================  =====  ======  ================================
+
+The trees and their buffers are marked dont_touch, so timing repair neither
+strings fanout buffers along them nor puts a hold delay cell on a trunk. The
+release of u_core.core_rst_n is timed by recovery and removal checks in
+clk_core in functional mode. In shift mode the same nets carry rst_n, which
+the tester holds high (section 15), so they have no removal check there.
+
 14. Power grid
 ==============
 
@@ -1179,6 +1206,13 @@ synchronizers, and switches dac_data[9:0] and spi_miso to the scan outputs
 through test multiplexers written in the RTL. The dividers behind dac_clk and
 host_clk are then ordinary chain flops, and both pins are plain outputs. A
 chain of 700 flops takes 28 us to load at 25 MHz.
+
+rst_n must stay high while the chains shift, and the tester may change it
+only while the tester clocks are stopped. The shift constraints therefore
+hold no removal check from rst_n. Timed against the tester edge, that check
+would put a delay on the reset trees, which the synchronized functional
+resets share. The scan shift simulation stops when rst_n is low at a shift
+edge.
 
 The shift constraints define the four tester clocks with one 40 ns waveform
 and time them together. They have no clock groups, no divided clocks and no
@@ -1290,4 +1324,15 @@ clock domain crossings             maximum delay of one    between clk_core and 
 rst_n, sync                        maximum delay of one    asynchronous inputs, each taken through a
                                    core period, no hold    two-stage synchronizer
                                    check
+=================================  ======================  ================================================
+
+The shift constraints hold the two exceptions below.
+
+=================================  ======================  ================================================
+Paths                              Exception               Reason
+=================================  ======================  ================================================
+rst_n to every reset pin           no hold (removal)       rst_n is high through every shift and changes
+                                   check                   only while the tester clocks are stopped
+host_stall to the stall            false path              the register takes its scan input while
+register's D pin                                           scan_enable is high
 =================================  ======================  ================================================

@@ -150,3 +150,20 @@ proc set_flow_dont_use {} {
         sg13g2_ebufn_* sg13g2_einvn_* RM_IHPSG13_*
     }]
 }
+
+# The reset trees are dont_touch, so that timing repair leaves them whole,
+# and the antenna repair can't join a diode to such a net. They are freed
+# for the diodes alone.
+proc repair_antennas_held {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}

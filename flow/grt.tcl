@@ -92,7 +92,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
 
-repair_antennas -iterations 5
+repair_antennas_held -iterations 5
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

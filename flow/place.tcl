@@ -16,17 +16,27 @@ set_flow_dont_use
 # Global placement
 # -----------------------------------------------------------------------------
 
-# Placement is driven by wire length alone. On this netlist the timing-driven
-# mode stops with an assertion in the timer's required-time search
-# (RequiredCmp::requiredsSave, from the resizer's rebuffering), with one
-# corner or two, so setup is repaired after placement instead.
+# Placement is driven by wire length alone. Timing-driven placement stopped
+# on an earlier netlist with a bounds assertion in the timer's required-time
+# search (RequiredCmp::requiredsSave, from the resizer's whole-design
+# rebuffering), a defect of the tool. On the current netlist it runs, but
+# clk_core ends worse, so setup is repaired after placement instead.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Reset trees
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/reset_tree.tcl
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design
 
-# Rebuffering is left out of the repair moves, since it runs into the
-# same assertion.
+# Gate cloning and load splitting are left out of the repair moves.
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
     -repair_tns 100
 write_db $build/6_1_global.odb
