@@ -31,8 +31,9 @@ macros     macros.tcl          3_macros.odb          the 12 SRAMs placed along t
                                                      halos
 scan       scan.tcl            4_scan.odb            every flop swapped to sg13g2_sdfrbpq_1
 pdn        pdn.tcl             5_pdn.odb             core ring, straps and SRAM grids
-place      place.tcl,          6_place.odb           timing-driven global placement, design repair,
-           stitch.tcl                                scan stitching by location, legal placement
+place      place.tcl,          6_place.odb           global placement by wire length, reset
+           reset_tree.tcl,                           trees, design repair, scan stitching by
+           stitch.tcl                                location, legal placement
 cts        cts.tcl,            7_cts.odb             clock trunk, leaf trees, balance, repair in
            shift_repair.tcl                          both modes
 grt        grt.tcl             8_grt.odb             antenna cells at the macros, global route,
@@ -221,9 +222,24 @@ by 0.15. Design repair then fixes slew, capacitance and fanout, and setup
 repair sizes, swaps and buffers cells against the functional constraints.
 The flow leaves scan_enable free of its case analysis, so that repair
 buffers its net to every scan flop.
-The tool's timing-driven placement and its rebuffering are not used, because
-both stop on an assertion of its timer with this netlist. The chains are
-then stitched and the cells legalized. Clocks are still ideal at this
+
+Before any repair, ``flow/reset_tree.tcl`` builds a buffer tree on each
+reset net as the specification gives in section 13.4 (Reset trees): rst_n
+behind its pad and the output of each reset synchronizer. The loads are
+split by recursive bisection of their placed area into groups of at most 8,
+each behind a buffer at its centre, and the trees are marked dont_touch.
+Repair therefore leaves them whole, and no hold delay cell lands on a reset
+trunk in either mode. The antenna repair of the later stages lifts the mark
+while it places diodes and sets it again.
+
+Timing-driven global placement is not used. On an earlier netlist its
+whole-design rebuffering stopped the tool on a bounds assertion in the
+timer's required-time search (RequiredCmp::requiredsSave), with one corner
+or two, which is a defect of the tool and not of the netlist or the
+constraints. The current netlist places in that mode, but the clk_core
+worst slack after placement falls from -0.09 ns to -0.87 ns and global
+placement takes over three times as long, so wire length stays the
+objective (run 14 record). The chains are then stitched and the cells legalized. Clocks are still ideal at this
 stage, so the slack of the forwarded clocks, which leaves out the delay of
 their own pads, and the hold slack are not yet meaningful. Signals route on
 Metal2 to Metal5. ``reports/6_place_regions.txt`` gives the cell density of
@@ -285,6 +301,14 @@ flops also hang on their tap, each moved first to the middle of its own
 flops across, on the row that holds most of them. While the leaf trees are
 built, these loads wait on the branch above their tap, and they return to
 the tap afterwards.
+
+Some lanes' flops spill over their macro into the next channel. A clock
+gate whose flops beside the lane macros lie in more than one channel is
+cloned before the leaf trees are built, with one copy on the row of each
+further channel driving that channel's flops. Each copy shares the gate's
+inputs and hangs on a tap of its own row. Without the copies, the tree
+builder put a gate's upper buffers over the macros, and its branches
+crossed them with runs of 400 to 500 um (run 13 record).
 
 clock_tree_synthesis then builds a tree below every tap net and every gated
 net, with sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, clusters of at most

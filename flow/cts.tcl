@@ -210,6 +210,68 @@ foreach iterm $sinks {
     }
 }
 
+# Some lanes' flops spill over their macro into the next channel. The tree
+# builder puts a tree's root and upper levels in the middle of its sinks,
+# which for such a gate lies over the macros, so legalization drops them in
+# either channel and the upper branches cross the macros with runs of 400
+# to 500 um. A gate whose flops beside the lane macros lie in more than one
+# channel is therefore cloned, with one gate on the row of each further
+# channel driving that channel's flops, and every clone hangs on a tap of
+# its own row like the other gates.
+set macro_boxes [lmap inst [insts_of_master RM_IHPSG13_2P_256x32*] { $inst getBBox }]
+set macro_west [expr {[microns [tcl::mathfunc::min {*}[lmap box $macro_boxes { $box xMin }]]] - $core_x}]
+set macro_east [expr {[microns [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box xMax }]]] - $core_x}]
+
+set clones {}
+foreach iterm $hung {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [output_of $inst]
+    set groups [dict create]
+    set channels [dict create]
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [pin_point $sink] x y
+        set row [lindex [split [tap_of $x $y] ,] 0]
+        dict lappend groups $row $sink
+        if {$x > $macro_west && $x < $macro_east} {
+            dict set channels $row 1
+        }
+    }
+    if {[dict size $channels] < 2} continue
+    lassign [pin_point $iterm] x y
+    set gate_row [lindex [split [tap_of $x $y] ,] 0]
+    set output_pin [lindex [lmap pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} continue
+        [$pin getMTerm] getName
+    }] 0]
+    dict for {row group} $groups {
+        if {$row == $gate_row} continue
+        set x 0.0
+        foreach sink $group {
+            set x [expr {$x + [lindex [pin_point $sink] 0] / [llength $group]}]
+        }
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_row$row]
+        $clone setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + [lindex $row_y $row]}]]
+        $clone setPlacementStatus PLACED
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+        set clone_net [odb::dbNet_create $block [$net getName]_row$row]
+        $clone_net setSigType CLOCK
+        [$clone findITerm $output_pin] connect $clone_net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $clone_net
+        }
+        lappend clones [$clone findITerm CLK]
+    }
+}
+puts "clock gates cloned by channel: [llength $clones]"
+lappend sinks {*}$clones
+lappend hung {*}$clones
+
 foreach iterm $sinks {
     lassign [pin_point $iterm] x y
     set tap [tap_of $x $y]
