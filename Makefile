@@ -10,6 +10,7 @@ SIGNOFF_ARGS ?=
 CORES   ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/own_checks.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
@@ -52,13 +53,15 @@ vectors:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole chain from RTL to GDS is rebuilt where anything changed, then
-# judged by sign-off and by the project's own measurements. Both always
-# run, and the target fails if either does.
-signoff: $(BUILD_DIR)/grackler.gds
+# The whole chain from RTL to GDS and the hand-off views is rebuilt where
+# anything changed, then judged by sign-off and by the project's own
+# measurements, and the views are read back. Every part always runs, and
+# the target fails if any does.
+signoff: $(BUILD_DIR)/grackler.gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input || status=1; \
 	exit $$status
 
 own-checks:
@@ -76,6 +79,38 @@ picture: $(BUILD_DIR)/grackler.gds
 congestion: $(BUILD_DIR)/8_grt.odb
 	CONGESTION_DB=$< CONGESTION_PNG=$(BUILD_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -gui -no_init -no_splash -exit scripts/congestion_picture.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off files
+# -----------------------------------------------------------------------------
+
+.PHONY: pad-list pad-list-check pad-list-check-bad-input clock-report-file
+
+# The run that built $(OWN_FINAL), named in the files' headers, for example
+# make pad-list PAD_LIST=doc/pad_list.rst HANDOFF_RUN="run 12, commit 16229b7"
+HANDOFF_RUN       ?= not named
+HANDOFF_DIR       ?= $(OWN_BUILD)/handoff
+PAD_LIST          ?= $(HANDOFF_DIR)/pad_list.rst
+CLOCK_REPORT_FILE ?= $(HANDOFF_DIR)/clock_report.txt
+
+pad-list:
+	PAD_LIST_DB=$(OWN_FINAL) PAD_LIST_OUT=$(PAD_LIST) PAD_LIST_RUN="$(HANDOFF_RUN)" \
+	    $(OWN_OPENROAD) scripts/pad_list.tcl
+
+pad-list-check:
+	scripts/pad_list_check.sh doc/pad_list.rst $(OWN_FINAL) $(OWN_BUILD)/own_checks
+
+# The comparison needs the final database, so its bad input runs with
+# make signoff rather than with make test
+pad-list-check-bad-input:
+	$(call expect_failure,pad_list_check, \
+	    scripts/pad_list_check.sh tests/cases/pad_list/one_lead_changed.rst $(OWN_FINAL) \
+	    $(OWN_BAD_DIR)/pad_list_check, \
+	    one_lead_changed.rst differs from the list of)
+
+clock-report-file:
+	CLOCK_REPORT_DB=$(OWN_FINAL) CLOCK_REPORT_DIR=$(OWN_BUILD)/reports CLOCK_REPORT_OUT=$(CLOCK_REPORT_FILE) \
+	    CLOCK_REPORT_RUN="$(HANDOFF_RUN)" $(OWN_OPENROAD) scripts/clock_report.tcl
 
 clean:
 	rm -rf build/grackler build/signoff

@@ -11,125 +11,145 @@ Grackler-ECD chip integration notes
 ===================
 
 Grackler-ECD is placed in an 88-lead QFN with 22 leads a side and carries 83
-pads. Every pad cell is from the PDK's sg13g2_io library, with a
-bondpad_70x70 over it and sg13g2_Corner cells at the corners. Slots that hold
-no pad are filled with the library's filler cells. Pads are numbered along
-each side from the west end of a horizontal side and from the north end of a
-vertical side, and the instance names are those of the chip's top module.
+pads. Every pad cell is from the PDK's sg13g2_io library, sg13g2_Corner cells
+sit at the corners and filler cells close the gaps between pads. A
+bondpad_70x70 lies outside every pad cell, between it and the seal ring, and
+the instance names are those of the chip's top module.
+
+The die is placed with its north edge toward the top of the package. Leads
+are numbered counter-clockwise seen from above, from lead 1 at the north end
+of the west side. Each side is divided between its corner cells into 22
+equal slots, one for each lead, numbered from the west end of a horizontal
+side and from the north end of a vertical side. A pad is bonded to the lead
+of the slot that holds its bond pad's centre. The north and south pads are
+spread evenly along their sides, so the 5 unconnected leads (NC) fall
+between pads there.
+
+The north pads are 112 um apart and the south pads 96 um, against a slot
+width of 93.2 um, so six bond pads lie within 2.5 um of a slot boundary. A
+move of the ring by that much moves such a pad to the next lead. The
+Grackler-ECD pad list, generated from the routed database, gives every lead
+with its bond pad's centre in die coordinates, and the pad list check
+compares it with the database.
 
 The west side carries the two ADC interfaces, as listed below from the north
 end.
 
-====  ============  =================  ================
-Slot  Pad           Cell               Instance
-====  ============  =================  ================
-1     adc0_data[0]  sg13g2_IOPadIn     u_pad_adc0_data0
-2     adc0_data[1]  sg13g2_IOPadIn     u_pad_adc0_data1
-3     adc0_data[2]  sg13g2_IOPadIn     u_pad_adc0_data2
-4     adc0_data[3]  sg13g2_IOPadIn     u_pad_adc0_data3
-5     adc0_clk      sg13g2_IOPadIn     u_pad_adc0_clk
-6     adc0_frame    sg13g2_IOPadIn     u_pad_adc0_frame
-7     adc0_data[4]  sg13g2_IOPadIn     u_pad_adc0_data4
-8     adc0_data[5]  sg13g2_IOPadIn     u_pad_adc0_data5
-9     adc0_data[6]  sg13g2_IOPadIn     u_pad_adc0_data6
-10    adc0_data[7]  sg13g2_IOPadIn     u_pad_adc0_data7
-11    IOVDD         sg13g2_IOPadIOVdd  u_pad_iovdd_w0
-12    IOVSS         sg13g2_IOPadIOVss  u_pad_iovss_w0
-13    adc1_data[0]  sg13g2_IOPadIn     u_pad_adc1_data0
-14    adc1_data[1]  sg13g2_IOPadIn     u_pad_adc1_data1
-15    adc1_data[2]  sg13g2_IOPadIn     u_pad_adc1_data2
-16    adc1_data[3]  sg13g2_IOPadIn     u_pad_adc1_data3
-17    adc1_clk      sg13g2_IOPadIn     u_pad_adc1_clk
-18    adc1_frame    sg13g2_IOPadIn     u_pad_adc1_frame
-19    adc1_data[4]  sg13g2_IOPadIn     u_pad_adc1_data4
-20    adc1_data[5]  sg13g2_IOPadIn     u_pad_adc1_data5
-21    adc1_data[6]  sg13g2_IOPadIn     u_pad_adc1_data6
-22    adc1_data[7]  sg13g2_IOPadIn     u_pad_adc1_data7
-====  ============  =================  ================
+====  ====  ============  =================  ================
+Slot  Lead  Pad           Cell               Instance
+====  ====  ============  =================  ================
+1     1     adc0_data[0]  sg13g2_IOPadIn     u_pad_adc0_data0
+2     2     adc0_data[1]  sg13g2_IOPadIn     u_pad_adc0_data1
+3     3     adc0_data[2]  sg13g2_IOPadIn     u_pad_adc0_data2
+4     4     adc0_data[3]  sg13g2_IOPadIn     u_pad_adc0_data3
+5     5     adc0_clk      sg13g2_IOPadIn     u_pad_adc0_clk
+6     6     adc0_frame    sg13g2_IOPadIn     u_pad_adc0_frame
+7     7     adc0_data[4]  sg13g2_IOPadIn     u_pad_adc0_data4
+8     8     adc0_data[5]  sg13g2_IOPadIn     u_pad_adc0_data5
+9     9     adc0_data[6]  sg13g2_IOPadIn     u_pad_adc0_data6
+10    10    adc0_data[7]  sg13g2_IOPadIn     u_pad_adc0_data7
+11    11    IOVDD         sg13g2_IOPadIOVdd  u_pad_iovdd_w0
+12    12    IOVSS         sg13g2_IOPadIOVss  u_pad_iovss_w0
+13    13    adc1_data[0]  sg13g2_IOPadIn     u_pad_adc1_data0
+14    14    adc1_data[1]  sg13g2_IOPadIn     u_pad_adc1_data1
+15    15    adc1_data[2]  sg13g2_IOPadIn     u_pad_adc1_data2
+16    16    adc1_data[3]  sg13g2_IOPadIn     u_pad_adc1_data3
+17    17    adc1_clk      sg13g2_IOPadIn     u_pad_adc1_clk
+18    18    adc1_frame    sg13g2_IOPadIn     u_pad_adc1_frame
+19    19    adc1_data[4]  sg13g2_IOPadIn     u_pad_adc1_data4
+20    20    adc1_data[5]  sg13g2_IOPadIn     u_pad_adc1_data5
+21    21    adc1_data[6]  sg13g2_IOPadIn     u_pad_adc1_data6
+22    22    adc1_data[7]  sg13g2_IOPadIn     u_pad_adc1_data7
+====  ====  ============  =================  ================
 
 The north side carries the SPI port, reset, sync, the test controls and the
 core clock, as listed below from the west end. clk is the last pad before the
 northeast corner, next to the root of the clock tree.
 
-====  ===========  ===================  =================
-Slot  Pad          Cell                 Instance
-====  ===========  ===================  =================
-1     VDD          sg13g2_IOPadVdd      u_pad_vdd_n0
-2     VSS          sg13g2_IOPadVss      u_pad_vss_n0
-3     IOVDD        sg13g2_IOPadIOVdd    u_pad_iovdd_n0
-4     spi_sclk     sg13g2_IOPadIn       u_pad_spi_sclk
-5     spi_cs_n     sg13g2_IOPadIn       u_pad_spi_cs_n
-6     spi_mosi     sg13g2_IOPadIn       u_pad_spi_mosi
-7     spi_miso     sg13g2_IOPadOut30mA  u_pad_spi_miso
-8     IOVSS        sg13g2_IOPadIOVss    u_pad_iovss_n0
-9     VDD          sg13g2_IOPadVdd      u_pad_vdd_n1
-10    VSS          sg13g2_IOPadVss      u_pad_vss_n1
-11    rst_n        sg13g2_IOPadIn       u_pad_rst_n
-12    sync         sg13g2_IOPadIn       u_pad_sync
-13    test_mode    sg13g2_IOPadIn       u_pad_test_mode
-14    scan_enable  sg13g2_IOPadIn       u_pad_scan_enable
-15    IOVSS        sg13g2_IOPadIOVss    u_pad_iovss_n1
-16    VDD          sg13g2_IOPadVdd      u_pad_vdd_n2
-17    VSS          sg13g2_IOPadVss      u_pad_vss_n2
-18    clk          sg13g2_IOPadIn       u_pad_clk
-====  ===========  ===================  =================
+====  ====  ===========  ===================  =================
+Slot  Lead  Pad          Cell                 Instance
+====  ====  ===========  ===================  =================
+1     88    VDD          sg13g2_IOPadVdd      u_pad_vdd_n0
+2     87    VSS          sg13g2_IOPadVss      u_pad_vss_n0
+3     86    NC
+4     85    IOVDD        sg13g2_IOPadIOVdd    u_pad_iovdd_n0
+5     84    spi_sclk     sg13g2_IOPadIn       u_pad_spi_sclk
+6     83    spi_cs_n     sg13g2_IOPadIn       u_pad_spi_cs_n
+7     82    spi_mosi     sg13g2_IOPadIn       u_pad_spi_mosi
+8     81    spi_miso     sg13g2_IOPadOut30mA  u_pad_spi_miso
+9     80    NC
+10    79    IOVSS        sg13g2_IOPadIOVss    u_pad_iovss_n0
+11    78    VDD          sg13g2_IOPadVdd      u_pad_vdd_n1
+12    77    VSS          sg13g2_IOPadVss      u_pad_vss_n1
+13    76    rst_n        sg13g2_IOPadIn       u_pad_rst_n
+14    75    sync         sg13g2_IOPadIn       u_pad_sync
+15    74    NC
+16    73    test_mode    sg13g2_IOPadIn       u_pad_test_mode
+17    72    scan_enable  sg13g2_IOPadIn       u_pad_scan_enable
+18    71    IOVSS        sg13g2_IOPadIOVss    u_pad_iovss_n1
+19    70    VDD          sg13g2_IOPadVdd      u_pad_vdd_n2
+20    69    VSS          sg13g2_IOPadVss      u_pad_vss_n2
+21    68    NC
+22    67    clk          sg13g2_IOPadIn       u_pad_clk
+====  ====  ===========  ===================  =================
 
 The east side carries the DAC port, as listed below from the north end.
 
-====  ============  ===================  ================
-Slot  Pad           Cell                 Instance
-====  ============  ===================  ================
-1     VDD           sg13g2_IOPadVdd      u_pad_vdd_e0
-2     VSS           sg13g2_IOPadVss      u_pad_vss_e0
-3     IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_e0
-4     dac_data[0]   sg13g2_IOPadOut16mA  u_pad_dac_data0
-5     dac_data[1]   sg13g2_IOPadOut16mA  u_pad_dac_data1
-6     dac_data[2]   sg13g2_IOPadOut16mA  u_pad_dac_data2
-7     dac_data[3]   sg13g2_IOPadOut16mA  u_pad_dac_data3
-8     dac_data[4]   sg13g2_IOPadOut16mA  u_pad_dac_data4
-9     dac_data[5]   sg13g2_IOPadOut16mA  u_pad_dac_data5
-10    dac_data[6]   sg13g2_IOPadOut16mA  u_pad_dac_data6
-11    IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_e0
-12    dac_clk       sg13g2_IOPadOut16mA  u_pad_dac_clk
-13    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_e1
-14    dac_data[7]   sg13g2_IOPadOut16mA  u_pad_dac_data7
-15    dac_data[8]   sg13g2_IOPadOut16mA  u_pad_dac_data8
-16    dac_data[9]   sg13g2_IOPadOut16mA  u_pad_dac_data9
-17    dac_data[10]  sg13g2_IOPadOut16mA  u_pad_dac_data10
-18    dac_data[11]  sg13g2_IOPadOut16mA  u_pad_dac_data11
-19    dac_data[12]  sg13g2_IOPadOut16mA  u_pad_dac_data12
-20    dac_data[13]  sg13g2_IOPadOut16mA  u_pad_dac_data13
-21    VDD           sg13g2_IOPadVdd      u_pad_vdd_e1
-22    VSS           sg13g2_IOPadVss      u_pad_vss_e1
-====  ============  ===================  ================
+====  ====  ============  ===================  ================
+Slot  Lead  Pad           Cell                 Instance
+====  ====  ============  ===================  ================
+1     66    VDD           sg13g2_IOPadVdd      u_pad_vdd_e0
+2     65    VSS           sg13g2_IOPadVss      u_pad_vss_e0
+3     64    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_e0
+4     63    dac_data[0]   sg13g2_IOPadOut16mA  u_pad_dac_data0
+5     62    dac_data[1]   sg13g2_IOPadOut16mA  u_pad_dac_data1
+6     61    dac_data[2]   sg13g2_IOPadOut16mA  u_pad_dac_data2
+7     60    dac_data[3]   sg13g2_IOPadOut16mA  u_pad_dac_data3
+8     59    dac_data[4]   sg13g2_IOPadOut16mA  u_pad_dac_data4
+9     58    dac_data[5]   sg13g2_IOPadOut16mA  u_pad_dac_data5
+10    57    dac_data[6]   sg13g2_IOPadOut16mA  u_pad_dac_data6
+11    56    IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_e0
+12    55    dac_clk       sg13g2_IOPadOut16mA  u_pad_dac_clk
+13    54    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_e1
+14    53    dac_data[7]   sg13g2_IOPadOut16mA  u_pad_dac_data7
+15    52    dac_data[8]   sg13g2_IOPadOut16mA  u_pad_dac_data8
+16    51    dac_data[9]   sg13g2_IOPadOut16mA  u_pad_dac_data9
+17    50    dac_data[10]  sg13g2_IOPadOut16mA  u_pad_dac_data10
+18    49    dac_data[11]  sg13g2_IOPadOut16mA  u_pad_dac_data11
+19    48    dac_data[12]  sg13g2_IOPadOut16mA  u_pad_dac_data12
+20    47    dac_data[13]  sg13g2_IOPadOut16mA  u_pad_dac_data13
+21    46    VDD           sg13g2_IOPadVdd      u_pad_vdd_e1
+22    45    VSS           sg13g2_IOPadVss      u_pad_vss_e1
+====  ====  ============  ===================  ================
 
 The south side carries the host port, as listed below from the west end.
 
-====  ============  ===================  ================
-Slot  Pad           Cell                 Instance
-====  ============  ===================  ================
-1     VDD           sg13g2_IOPadVdd      u_pad_vdd_s0
-2     VSS           sg13g2_IOPadVss      u_pad_vss_s0
-3     IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_s0
-4     host_data[0]  sg13g2_IOPadOut30mA  u_pad_host_data0
-5     host_data[1]  sg13g2_IOPadOut30mA  u_pad_host_data1
-6     host_data[2]  sg13g2_IOPadOut30mA  u_pad_host_data2
-7     host_data[3]  sg13g2_IOPadOut30mA  u_pad_host_data3
-8     IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_s0
-9     VDD           sg13g2_IOPadVdd      u_pad_vdd_s1
-10    VSS           sg13g2_IOPadVss      u_pad_vss_s1
-11    host_clk      sg13g2_IOPadOut30mA  u_pad_host_clk
-12    host_valid    sg13g2_IOPadOut30mA  u_pad_host_valid
-13    host_stall    sg13g2_IOPadIn       u_pad_host_stall
-14    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_s1
-15    host_data[4]  sg13g2_IOPadOut30mA  u_pad_host_data4
-16    host_data[5]  sg13g2_IOPadOut30mA  u_pad_host_data5
-17    host_data[6]  sg13g2_IOPadOut30mA  u_pad_host_data6
-18    host_data[7]  sg13g2_IOPadOut30mA  u_pad_host_data7
-19    IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_s1
-20    VDD           sg13g2_IOPadVdd      u_pad_vdd_s2
-21    VSS           sg13g2_IOPadVss      u_pad_vss_s2
-====  ============  ===================  ================
+====  ====  ============  ===================  ================
+Slot  Lead  Pad           Cell                 Instance
+====  ====  ============  ===================  ================
+1     23    VDD           sg13g2_IOPadVdd      u_pad_vdd_s0
+2     24    VSS           sg13g2_IOPadVss      u_pad_vss_s0
+3     25    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_s0
+4     26    host_data[0]  sg13g2_IOPadOut30mA  u_pad_host_data0
+5     27    host_data[1]  sg13g2_IOPadOut30mA  u_pad_host_data1
+6     28    host_data[2]  sg13g2_IOPadOut30mA  u_pad_host_data2
+7     29    host_data[3]  sg13g2_IOPadOut30mA  u_pad_host_data3
+8     30    IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_s0
+9     31    VDD           sg13g2_IOPadVdd      u_pad_vdd_s1
+10    32    VSS           sg13g2_IOPadVss      u_pad_vss_s1
+11    33    host_clk      sg13g2_IOPadOut30mA  u_pad_host_clk
+12    34    host_valid    sg13g2_IOPadOut30mA  u_pad_host_valid
+13    35    host_stall    sg13g2_IOPadIn       u_pad_host_stall
+14    36    IOVDD         sg13g2_IOPadIOVdd    u_pad_iovdd_s1
+15    37    NC
+16    38    host_data[4]  sg13g2_IOPadOut30mA  u_pad_host_data4
+17    39    host_data[5]  sg13g2_IOPadOut30mA  u_pad_host_data5
+18    40    host_data[6]  sg13g2_IOPadOut30mA  u_pad_host_data6
+19    41    host_data[7]  sg13g2_IOPadOut30mA  u_pad_host_data7
+20    42    IOVSS         sg13g2_IOPadIOVss    u_pad_iovss_s1
+21    43    VDD           sg13g2_IOPadVdd      u_pad_vdd_s2
+22    44    VSS           sg13g2_IOPadVss      u_pad_vss_s2
+====  ====  ============  ===================  ================
 
 The west side has no core supply pad. The lane column along it is fed by the
 core ring and the TopMetal straps from the other three sides.
@@ -172,43 +192,110 @@ rst_n must be held low for the length given in the specification, section 10
 4. Hand-off views
 =================
 
-The Makefile builds the hand-off views from the routed database, as the table
-below lists. The standard cells, pads and SRAMs are referenced by name and
-are taken from the PDK.
+The hand-off views are built by ``make views`` from the final database of the
+routed chip and written to the views folder of the build. The standard cells,
+pads and SRAMs are referenced by name and are taken from the PDK. The table
+below lists the views.
 
-=======  ======================================================================
-View     Contents
-=======  ======================================================================
-GDS      The whole chip with pad ring, bond pads, seal ring and fill, as
-         checked by DRC and LVS
-LEF      Abstract of the chip with its outline, bond pad pins and blockages
-Liberty  Timing model of the chip at the slow and fast corners, written from
-         the routed database with extracted parasitics
-Netlist  Verilog netlist of the routed chip, with pads, scan chains and clock
-         tree, and without fill or physical-only cells
-SPEF     Parasitics of the routed chip, one file for each extraction corner
-SDC      Constraints for functional mode and for scan shift mode, one file each
-=======  ======================================================================
+=======  ======================  ================================================
+View     Files                   Contents
+=======  ======================  ================================================
+GDS      grackler.gds            The whole chip with pad ring, bond pads, seal
+                                 ring and fill, as checked by DRC and LVS
+LEF      grackler.lef            Abstract of the chip with its die outline, one
+                                 TopMetal2 pin per bond pad and obstructions
+Liberty  grackler_slow.lib,      Timing model of the chip in functional mode at
+         grackler_fast.lib       the slow and the fast corner, written from the
+                                 routed database with that corner's extracted
+                                 parasitics and the clocks propagated through
+                                 the tree
+Netlist  grackler.v              Verilog netlist of the routed chip with pads,
+                                 SRAMs, scan chains, clock tree and antenna
+                                 diodes, without supply ports
+SPEF     grackler_slow.spef,     Parasitics of the routed chip, one file for
+         grackler_fast.spef      each extraction corner
+SDC      grackler_func.sdc,      Constraints for functional mode and for scan
+         grackler_shift.sdc      shift mode, as the final database is timed,
+                                 with propagated clocks
+=======  ======================  ================================================
+
+The LEF outline is the die, 2691.36 um square, with the seal ring inside it.
+Each of the 55 signal ports has one 70 um bond pad as its pin, and VDD, VSS,
+IOVDD and IOVSS have 8, 8, 6 and 6 bond pads as INOUT pins. The core ring
+and straps are obstructions, not pins. Seal ring and fill cover the die to
+its edge on every metal layer, so Metal1 to TopMetal1 are obstructed over
+the whole die and TopMetal2 everywhere except on the bond pads.
+
+The netlist leaves out the fill, pad filler and corner cells, which carry
+supplies only, and the bond pads. A bond pad is a TopMetal2 square without a
+timing view that joins its pad cell only through the port net, and it is
+held in the GDS and the LEF. The SPEF files scale capacitance through their
+C_UNIT line, by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off extracts.
+
+Each timing model is written in a session that loads its own corner alone,
+because with both corners loaded the fast model would carry the slow
+clock-to-output delays and hide hold misses at the next level. The models
+are written without the board's driving cell, which would otherwise be
+counted into every arc. test_mode and scan_enable are held low and have no
+arcs. dac_clk and host_clk are modelled as outputs with a clock-to-output
+arc from clk, so the next level must define clk_dac and clk_host on these
+pins as the functional constraints do. The supplies are pg_pins at the
+corner's voltages.
+
+``make views-readback`` reads every view back with the tools that
+integration uses. The GDS is opened in KLayout, the LEF and the netlist are
+read into OpenROAD with the PDK's LEFs and Liberty, and the models, netlist,
+SPEF and constraints are read into OpenSTA. Each worst slack must equal the
+flow's own report of the final stage, and every sampled clock-to-output
+delay of the fast model must be shorter than that of the slow one. The
+tables below give the results for run 12 (commit 16229b7), first the timing
+of the chip from its netlist, SPEF and constraints.
+
+==========  ======  ======================  =====================
+Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
+==========  ======  ======================  =====================
+Functional  Slow    0.047                   0.152
+Scan shift  Fast    1.982                   0.059
+==========  ======  ======================  =====================
+
+The models give the following delays from clk, or from spi_sclk for
+spi_miso, to the output pins at a 10 pF load. They include the clock tree
+and the pads.
+
+============  =========  =========
+Pin           Slow (ns)  Fast (ns)
+============  =========  =========
+dac_clk       7.385      3.181
+dac_data[0]   8.134      3.480
+host_clk      7.744      3.310
+host_data[0]  7.198      3.160
+spi_miso      6.857      2.914
+============  =========  =========
 
 5. Clock report
 ===============
 
-The project's clock report measures the core clock tree on the routed design
-with extracted parasitics, at the slow and the fast corner in functional
-mode. Arrivals are measured from the clk pad. The internal latency of each
-macro is taken from the specification, section 11 (Memories), so every
-figure that includes it is an estimate. The report holds the rows below for
-each corner.
+The clock report gives the core clock's arrivals on the routed design with
+extracted parasitics, at the slow and the fast corner in functional mode. It
+is written from the routed database by the project's clock report, and its
+header names the run. Arrivals are measured from the clk port, so the clk
+pad is included, and without the OCV derates of the constraints. The
+internal latency of each macro port is read from the macro's Liberty for the
+corner, as the midpoint of its address setup and hold window, by the rule of
+the specification, section 11 (Memories). Every figure that includes it is
+marked as an estimate. The report holds the rows below for each corner.
 
 ================  ======================================================================
 Row               Content
 ================  ======================================================================
-SRAM clock pins   For each of the 21 clock pins of the 12 macros, the arrival from the
-                  clk pad, the internal latency of that macro at that corner, and their
-                  sum
-Lane flop groups  For each lane 0 to 7, the earliest and latest arrival at its flops
+Internal latency  For each of the four macro types, the internal latency of each port
+SRAM clock pins   For each of the 21 clock pins of the 12 macros, the arrival, the
+                  internal latency of its port and their sum
+Lane flop groups  For each lane 0 to 7, the number of its flops and their earliest, mean
+                  and latest arrival, and the same for every clk_core flop
 Insertion delay   The latest arrival at any flop or SRAM clock pin, against the
                   specification's limit of 3.5 ns
-Skew              The spread of the flop arrivals and the SRAM sums together, against
-                  the specification's limit of 0.6 ns
+Skew              The spread of the flop arrivals and the SRAM sums together, with its
+                  earliest and latest pin, against the specification's limit of 0.6 ns
 ================  ======================================================================

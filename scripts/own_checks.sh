@@ -55,6 +55,7 @@ check topmetal2_spacing scripts/topmetal2_spacing.sh $final $placed
 check scan_shift        scripts/scan_shift/run.sh $final
 check reset_x           scripts/reset_x/run.sh $final
 check signal_layers     env SIGNAL_LAYERS_DB=$final $openroad_run scripts/signal_layers.tcl
+check pad_list_check    scripts/pad_list_check.sh doc/pad_list.rst $final $logs
 
 # -----------------------------------------------------------------------------
 # Clock slew

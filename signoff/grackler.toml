@@ -6,9 +6,14 @@ include  = "signoff/grackler.limits.toml"
 design   = "design.json"
 patience = 4
 
+# final names the routed database, so that a stage of a scratch build can
+# be judged with -D final=PATH while the flow is developed
+[vars]
+final = "build/grackler/11_final.odb"
+
 [files]
 synth = "build/grackler/1_synth.v"
-odb   = "build/grackler/11_final.odb"
+odb   = "$final"
 gds   = "build/grackler/grackler.gds"
 
 # -----------------------------------------------------------------------------
