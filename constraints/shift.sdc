@@ -96,11 +96,12 @@ port_delay input  clk_core 0.40 {adc0_frame adc1_data[2] adc1_data[3] adc1_data[
 port_delay input  clk_core 0.50 {host_stall}
 
 # rst_n is held high through every shift and changes only while the tester
-# clocks are stopped, so its release has no removal check here. Timed
-# against the tester edge, it would take a delay cell on the reset net that
-# the synchronized functional reset shares. Recovery stays bounded by the
-# budget above, and the scan shift simulation asserts that rst_n is high
-# at every shift edge.
+# clocks are stopped, so it is an asynchronous input here as in functional
+# mode, bounded to one tester period with no removal check. Timed against
+# the tester edge, the removal would take a delay cell on the reset trees
+# that the synchronized functional resets share. The scan shift simulation
+# asserts that rst_n is high at every shift edge.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # host_stall reaches only the D pin of the host port's stall register, and
