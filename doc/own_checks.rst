@@ -23,16 +23,18 @@ Check               Script                              Input            Rule
 ==================  ==================================  ===============  ===============================================
 floorplan check     scripts/floorplan_check.tcl         6_place.odb      starting utilization 52% within 2 points, and
                                                                          the other floorplan and scan items
-clock report        scripts/clock_report.tcl            11_final.odb      insertion delay at most 3.5 ns, skew at most
+clock report        scripts/clock_report.tcl            11_final.odb     insertion delay at most 3.5 ns, skew at most
                                                                          0.6 ns, at the slow and the fast corner
-hold buffers        scripts/hold_buffers.tcl            11_final.odb      hold buffers under 10% of standard-cell area
-TopMetal2 spacing   scripts/topmetal2_spacing.sh        11_final.odb,     5 um beside a line wider than 5 um over a
+hold buffers        scripts/hold_buffers.tcl            11_final.odb     hold buffers under 10% of standard-cell area
+TopMetal2 spacing   scripts/topmetal2_spacing.sh        11_final.odb,    5 um beside a line wider than 5 um over a
                                                         6_place.odb      parallel run of more than 50 um (TM2.bR)
-scan shift          scripts/scan_shift/run.sh           11_final.odb      every chain delivers its pattern unchanged
+scan shift          scripts/scan_shift/run.sh           11_final.odb     every chain delivers its pattern unchanged
                                                                          after exactly its length
-reset X             scripts/reset_x/run.sh              11_final.odb      no control output unknown after rst_n
+reset X             scripts/reset_x/run.sh              11_final.odb     no control output unknown after rst_n
 signal layers       scripts/signal_layers.tcl           11_final.odb     no wire, via or pin of a signal or clock net
                                                                          above Metal5
+pad list            scripts/pad_list_check.sh           11_final.odb     a fresh pad list equals doc/pad_list.rst but
+                                                                         for the line that names the run
 clock slew          scripts/own_checks.sh               constraints      no SDC sets set_max_transition -clock_path
 ==================  ==================================  ===============  ===============================================
 
@@ -221,9 +223,18 @@ scan-shift-bad-input         scan_shift/short_chain.v and          chain 3 deliv
 scan-shift-stall-input       scan_shift/stall_on_d.v and           chain 5's second flop takes host_stall on
                              stall_on_d.txt                        D in shift mode, and the toggling
                                                                    host_stall breaks the chain
+scan-shift-reset-input       scan_shift/short_chain.v with         rst_n is low at a shift edge, which the
+                             +reset_low=40                         shift constraints' exception excludes
 reset-x-bad-input            reset_x/unreset_output.v              host_valid comes from a flop without reset
                                                                    and stays unknown
 signal-layers-bad-input      signal_layers/topmetal1_wire.def      net n1 runs 100 um on TopMetal1 through two
                                                                    TopVia1 cuts
                              signal_layers/not_a_database.odb      the database can't be read
+pad-list-check-bad-input     pad_list/one_lead_changed.rst         lead 55 names dac_data[7] for dac_clk
 ===========================  ====================================  ============================================
+
+The pad-list comparison needs the final database, so its bad input runs
+with ``make signoff`` and not with ``make own-checks-bad-inputs``. So does
+the read-back of the hand-off views (Grackler-ECD chip integration notes,
+section 4), which ``make views-readback-bad-input`` shows failing on a
+truncated LEF.
