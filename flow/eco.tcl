@@ -50,16 +50,17 @@ proc cell_places {} {
     return $places
 }
 
-# Slew and capacitance misses on the core's own pins. The pads' board-facing
-# pins drive the 10 pF board load, above their Liberty limits, and sign-off
-# holds them to their delay tables instead, so they are not counted.
+# Slew and capacitance misses on the core's own pins, the input pads'
+# core-side outputs among them. The pads' board-facing pins drive the 10 pF
+# board load, above their Liberty limits, and sign-off holds them to their
+# delay tables instead, so they are not counted.
 proc core_drv_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_* $pin]} {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
             lappend pins $pin
         }
     }
@@ -100,8 +101,8 @@ proc sta_name {name} {
 
 # Up to four rounds: every core pin over a limit has its net's driver sized
 # up one step in its family. A driver whose family has no larger drive gets
-# a sg13g2_buf_8 beside it that drives its net instead. Pads stay as they
-# are.
+# a sg13g2_buf_8 beside it that drives its net instead. An input pad keeps
+# its cell and gets the buffer at the nearest point of the core.
 set slew_buffer_count 0
 proc size_up_drivers {file} {
     set out [open $file w]
@@ -120,16 +121,25 @@ proc size_up_drivers {file} {
         }
         set changed 0
         dict for {inst driver} $drivers {
-            if {[string match u_pad_* $inst]} continue
             set cell [get_cells [sta_name $inst]]
             set master [get_property $cell ref_name]
+            set db_inst [sta::sta_to_db_inst $cell]
             set larger [larger_cell $master]
+            if {[[$db_inst getMaster] isPad]} {
+                set larger ""
+            }
             if {$larger ne ""} {
                 replace_cell $cell $larger
                 puts $out "round $round: $inst $master -> $larger"
+            } elseif {[[sta::sta_to_db_net [get_nets -of_objects [get_pins [sta_name $driver]]]] isDoNotTouch]} {
+                puts $out "round $round: $inst $master drives a reset tree net, which is left as built"
+                continue
             } else {
-                set db_inst [sta::sta_to_db_inst $cell]
                 lassign [$db_inst getLocation] x y
+                set core [[ord::get_db_block] getCoreArea]
+                set inset [dbu 5.0]
+                set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+                set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
                 insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [sta_name $driver]]] \
                     -location [list [microns $x] [microns $y]] \
                     -buffer_name u_eco_slew_$::slew_buffer_count -net_name eco_slew_$::slew_buffer_count
