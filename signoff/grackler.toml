@@ -6,15 +6,15 @@ include  = "signoff/grackler.limits.toml"
 design   = "design.json"
 patience = 4
 
-# final names the routed database, so that a stage of a scratch build can
-# be judged with -D final=PATH while the flow is developed
+# build names the flow's folder, so that a scratch build can be judged with
+# -D build=PATH while the flow is developed
 [vars]
-final = "build/grackler/11_final.odb"
+build = "build/grackler"
 
 [files]
-synth = "build/grackler/1_synth.v"
-odb   = "$final"
-gds   = "build/grackler/grackler.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/11_final.odb"
+gds   = "$build/grackler.gds"
 
 # -----------------------------------------------------------------------------
 # Corners
