@@ -2,17 +2,17 @@ name,figure,value
 grackler,bench_frame_bytes_per_us,25.6
 grackler,bench_steady_end_ns,889556
 grackler,bench_steady_start_ns,464515
-grackler,cell_area_um2,875709
+grackler,cell_area_um2,875352
 grackler,core_area_um2,3.62948e+06
 grackler,die_area_um2,7.24342e+06
-grackler,excepted_endpoints,2021
-grackler,exceptions,26
-grackler,hold_slack_ns,0.058857
-grackler,max_delays_ns,25.24
+grackler,excepted_endpoints,5771
+grackler,exceptions,28
+grackler,hold_slack_ns,0.091968
+grackler,max_delays_ns,65.24
 grackler,multicycles,17
 grackler,period_ns,9.615
-grackler,power_mw,102.461
-grackler,setup_slack_ns,0.047299
+grackler,power_mw,102.501
+grackler,setup_slack_ns,0.092944
 grackler,synth_cells,47628
-grackler,timed_endpoints,29405
-grackler,wire_length_um,3.20097e+06
+grackler,timed_endpoints,29393
+grackler,wire_length_um,3.20412e+06
