@@ -156,8 +156,8 @@ R6  An asynchronous reset could corrupt   Serious   rst_n invalidates every SRAM
 =================================
 
 The serious findings of the first review that the layout decides were
-judged in run 12, the complete ``make signoff`` from a clean checkout of
-commit 16229b7 (``runs/12_clean_signoff.rst``).
+judged in run 16, the complete ``make signoff`` of release 1.0 from a clean
+checkout of commit a58d92e (``runs/16_release.rst``).
 
 ====  =============================================  ============================================
 ID    Run                                            Result
@@ -165,13 +165,13 @@ ID    Run                                            Result
 S4    project's clock report on the final database   Trunk along the north band and down the
                                                      spine, a branch along each lane channel,
                                                      SRAM clock pins on tap nets. Insertion
-                                                     2.800 ns slow and 1.383 ns fast (limit
+                                                     2.819 ns slow and 1.378 ns fast (limit
                                                      3.5 ns); skew with the SRAMs' internal
-                                                     latency 0.494 ns slow and 0.343 ns fast
+                                                     latency 0.410 ns slow and 0.329 ns fast
                                                      (limit 0.6 ns, plan target 0.3 ns not
                                                      reached). Global route without overflow.
-S6    sign-off timing in shift mode, scan shift      Shift mode setup +0.395 ns (slow) and hold
-      simulation                                     +0.059 ns (fast), every scan port against
+S6    sign-off timing in shift mode, scan shift      Shift mode setup +3.239 ns (slow) and hold
+      simulation                                     +0.092 ns (fast), every scan port against
                                                      its own chain's clock on the tester's one
                                                      waveform; 11 of 11 chains shift unchanged.
 S9    placement density per region                   Lane channels at 30.9% to 37.1% of their

@@ -494,37 +494,39 @@ final layout into ``build/grackler/layout.png``, and ``make congestion``
 the global-route congestion map of ``8_grt.odb`` into
 ``build/grackler/congestion.png``, with OpenROAD's viewer offscreen.
 
-Run 12, a complete ``make signoff`` from a clean checkout of commit
-16229b7, took 94 minutes on 15 cores and ended SIGNOFF OPEN: 28 checks
-passed, and the one open item is the locked top-layer limit, which the
-bond pads of the signal ports break by construction
-(``runs/12_clean_signoff.rst``).
+Run 16, a complete ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit a58d92e, took 48 minutes on 15 cores and ended SIGNOFF
+PASS with nothing open. That commit is release 1.0
+(``runs/16_release.rst``). ``--record`` and ``--release`` can't be given
+together, so ``runs/signoff.csv`` is written by a run of its own (run 15)
+before the release run compares with it.
 
 12. Results
 ===========
 
-Run 11 (commit 68b53d8) gave the results below, and run 12, from a clean
-checkout of commit 16229b7, repeated them exactly. Clock figures are those of
-the project's own clock report on the final database, and slack is
-sign-off's, one mode and corner at a time with the scaled extraction.
+Run 16 (release 1.0, commit a58d92e) gave the results below. Clock figures
+are those of the project's own clock report on the final database, and
+slack is sign-off's, one mode and corner at a time with the scaled
+extraction.
 
 ===============================  ===========  =================================
 Figure                           Result       Specification
 ===============================  ===========  =================================
-setup WNS, worst mode and        +0.047       at least 0
+setup WNS, worst mode and        +0.093       at least 0
 corner (ns)
-hold WNS, worst mode and corner  +0.059       at least 0
+hold WNS, worst mode and corner  +0.092       at least 0
 (ns)
-insertion delay, slow (ns)       2.800        at most 3.5
-skew with SRAM latency, slow     0.494        at most 0.6, plan 0.3
+reset recovery WNS, slow (ns)    +1.916       at least 0
+insertion delay, slow (ns)       2.819        at most 3.5
+skew with SRAM latency, slow     0.410        at most 0.6, plan 0.3
 (ns)
-skew with SRAM latency, fast     0.343        at most 0.6
+skew with SRAM latency, fast     0.329        at most 0.6
 (ns)
 global route overflow            0            none
 router violations                0            none
 antenna nets                     0            none
-hold buffers (% of cell area)    4.90         under 10
-cell area (um2)                  869,352
+hold buffers (% of cell area)    4.64         under 10
+cell area (um2)                  875,352
 ===============================  ===========  =================================
 
 Runs 07 to 09 missed on two groups of paths, because the shift mode's hold

@@ -249,14 +249,14 @@ read into OpenROAD with the PDK's LEFs and Liberty, and the models, netlist,
 SPEF and constraints are read into OpenSTA. Each worst slack must equal the
 flow's own report of the final stage, and every sampled clock-to-output
 delay of the fast model must be shorter than that of the slow one. The
-tables below give the results for run 12 (commit 16229b7), first the timing
-of the chip from its netlist, SPEF and constraints.
+tables below give the results for run 16 (release 1.0, commit a58d92e),
+first the timing of the chip from its netlist, SPEF and constraints.
 
 ==========  ======  ======================  =====================
 Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
 ==========  ======  ======================  =====================
-Functional  Slow    0.047                   0.152
-Scan shift  Fast    1.982                   0.059
+Functional  Slow    0.093                   0.214
+Scan shift  Fast    3.043                   0.092
 ==========  ======  ======================  =====================
 
 The models give the following delays from clk, or from spi_sclk for
@@ -266,11 +266,11 @@ and the pads.
 ============  =========  =========
 Pin           Slow (ns)  Fast (ns)
 ============  =========  =========
-dac_clk       7.385      3.181
-dac_data[0]   8.134      3.480
-host_clk      7.744      3.310
-host_data[0]  7.198      3.160
-spi_miso      6.857      2.914
+dac_clk       7.305      3.156
+dac_data[0]   8.131      3.479
+host_clk      7.500      3.243
+host_data[0]  7.223      3.186
+spi_miso      6.841      2.908
 ============  =========  =========
 
 5. Clock report

@@ -181,25 +181,25 @@ not route special nets, so the 55 signal port nets have no wire at all. The
 check counts the bond pads that touch their pad cell. A wire added to join a
 bond pad would be checked like any other wire and fail on TopMetal2.
 
-The database of run 12 (commit 16229b7) gives the figures below. Metal1
+The database of run 16, release 1.0, gives the figures below. Metal1
 carries no wire, and its vias reach the cell pins from Metal2.
 
 =====================  ==========  =======  ======
 Layer                  Wire (um)   Vias     Nets
 =====================  ==========  =======  ======
-Metal1                 0           --       53366
-Via1                   --          166405   53366
-Metal2                 804609.8    --       53366
-Via2                   --          153885   39638
-Metal3                 1147204.1   --       39638
-Via3                   --          23110    6840
-Metal4                 654703.4    --       6840
-Via4                   --          8329     2339
-Metal5                 594453.5    --       2339
+Metal1                 0           --       53148
+Via1                   --          165959   53148
+Metal2                 807403.0    --       53148
+Via2                   --          154397   39675
+Metal3                 1149724.7   --       39675
+Via3                   --          23189    6812
+Metal4                 648591.4    --       6812
+Via4                   --          8547     2350
+Metal5                 598404.0    --       2350
 TopVia1 to TopMetal2   0           0        0
 =====================  ==========  =======  ======
 
-Of the 53789 signal and clock nets, 53366 are routed. The 55 port nets have
+Of the 53571 signal and clock nets, 53148 are routed. The 55 port nets have
 no wire, and 368 nets with a single pin need none. The 55 port pins left out
 all lie on TopMetal2, and 165 pad and bond-pad pins are left out. Every one
 of the 55 bond pads abuts its pad cell. The four supply ports (IOVDD, IOVSS,

@@ -127,4 +127,9 @@ the new tree. The final script has no global-route database of its own,
 so its timing at global route was not measured. The shift repair with four threads inserts about 2,200 hold
 buffers on both databases, against 589 in run 11's run with eight threads,
 and that difference was not followed up. The equivalence of the netlist
-with cloned gates was not checked.
+with cloned gates was not checked here.
+
+Run 14 took the clones to the routed and filled chip, where sign-off's
+equivalence, RTL match, structure and crossings pass with them, and the
+project's clock report gives a skew of 0.410 ns slow and 0.329 ns fast
+against run 12's 0.494 and 0.343 ns (``runs/14_reset_trees.rst``).

@@ -23,8 +23,13 @@ and a die-area goal.
 Sign-off failed one check. ``electrical`` found ``u_pad_test_mode/p2c`` at
 1.224 ns against its limit of 1.2 ns at the slow corner, in both modes. The
 routed repair had left out every pin of the pad cells, and not only their
-board-facing pins. Run 15 mends that. Every other check passed, LVS with 27
-of 27 items on the new layout, and every own check passed.
+board-facing pins. Run 15 mends that. Every other check passed (28), among them
+DRC with the kit's main and extra rules (0 violations, 1,125 Pad.fR markers
+inside the kit's bond pads and I/O cells not counted), LVS with 27 of 27
+items, equivalence and RTL match with the cloned gates, and the 24
+gate-level runs. Every own check passed, the views read back, and the
+read-back and the pad-list comparison each failed on its bad input. The
+second ``make signoff`` took 2,553 s, of which DRC took 2,412 s.
 
 2. Reset distribution
 =====================

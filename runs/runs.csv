@@ -13,5 +13,6 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 11_far_registers,2026-12-25,68b53d8,gds,0.047,0.000,0.059,0,,869352,clock buffer beside 17 far registers; sign-off slack electrical and clocks pass; own checks pass
 12_clean_signoff,2026-12-25,16229b7,signoff,0.047,0.000,0.059,0,0,875709,make signoff from a clean checkout in 5645 s; SIGNOFF OPEN (28 passed; routing:top_layer open); own checks pass
 13_lane_skew,2026-12-25,d8ea1ec and working tree,grt,0.419,,0.074,0,,,"lane gates cloned by channel; skew at global route 0.452 to 0.303 ns slow, insertion 2.888 to 2.830 ns"
-14_reset_trees,2026-12-25,e7c9a28,signoff,0.093,0.000,0.092,0,,,"reset trees and gate clones from a clean checkout; rst_n recovery +0.047 to +1.897 ns; skew 0.410 ns slow; sign-off FAIL on one pad pin slew (electrical), LVS 27 of 27"
+14_reset_trees,2026-12-25,e7c9a28,signoff,0.093,0.000,0.092,0,0,,"reset trees and gate clones from a clean checkout; rst_n recovery +0.047 to +1.897 ns; skew 0.410 ns slow; sign-off FAIL on one pad pin slew (electrical), 28 checks pass with DRC and LVS"
 15_pad_slew_eco,2026-12-25,30da823,eco,0.093,0.000,0.092,0,,875352,"routed repair buffers the test_mode pad; 27 sign-off checks pass without DRC and LVS; runs/signoff.csv renewed"
+16_release,2026-12-25,a58d92e,signoff,0.093,0.000,0.092,0,0,875352,"release 1.0: make signoff --release from a clean checkout in 2862 s; SIGNOFF PASS (30 passed, nothing open); own checks, view read-back and pad list pass"
