@@ -142,7 +142,37 @@ shift, fast: +3.043 and +0.092 ns). Both bad inputs failed as expected.
 run's database. They differ from run 15's copies, which the run compared,
 only in the line that names the run.
 
-5. Stage times
+5. Against run 12
+=================
+
+The changes since run 12 are the new locked limits, the reset trees and the
+shift-mode treatment of rst_n (run 14), the lane gate clones (run 13), and
+the routed repair of the input pads' core-side pins (run 15). The main
+figures moved as follows.
+
+=========================================  ===============  ===============
+Figure                                     Run 12           Run 16
+=========================================  ===============  ===============
+verdict                                    SIGNOFF OPEN     SIGNOFF PASS
+                                                            (release)
+setup WNS, functional, slow (ns)           +0.047           +0.093
+hold WNS, shift, fast (ns)                 +0.059           +0.092
+reset recovery WNS, functional, slow (ns)  +0.047           +1.916
+reset removal WNS, functional, fast (ns)   +0.391           +0.376
+hold delay cells on a reset trunk          1 (hold12875)    0
+insertion delay, slow / fast (ns)          2.800 / 1.383    2.819 / 1.378
+skew with SRAM latency, slow / fast (ns)   0.494 / 0.343    0.410 / 0.329
+widest lane spread, slow (ns)              0.427 (lane 1)   0.197 (lane 6)
+hold buffers, share of cell area           4.90%            4.64%
+cell area (um2)                            875,709          875,352
+power, bench workload (mW)                 102.46           102.50
+make signoff, clean checkout (s)           5,645            2,862
+=========================================  ===============  ===============
+
+The release run is shorter mostly because a release leaves out the kit's
+extra DRC rules.
+
+6. Stage times
 ==============
 
 ==========  ===========
@@ -165,7 +195,7 @@ sign-off    about 1,000
 Sign-off's DRC took 891 s without the extra rules, against 2,412 s with them
 in run 14.
 
-6. Not run or estimated
+7. Not run or estimated
 =======================
 
 - The kit's extra DRC rules were not run on this layout. Run 14 passed them

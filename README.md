@@ -148,7 +148,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); CITIME_PLACEHOLDER |
+| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); 6 minutes (339 s) on 15 cores for commit 9c6309a, with an empty HOME |
 | `make place` | synthesis to scan-stitched placement |
 | `make gds` | the routed, filled GDS with seal ring |
 | `make views`, `make views-readback` | the hand-off views, and their read-back |
