@@ -24,25 +24,8 @@ proc fail {message} {
 # Database
 # -----------------------------------------------------------------------------
 
-set design build/grackler/11_final.odb
-if {[info exists ::env(SIGNAL_LAYERS_DB)]} {
-    set design $::env(SIGNAL_LAYERS_DB)
-}
-if {![file exists $design]} {
-    fail "no database $design"
-}
-if {[file extension $design] eq ".def"} {
-    read_lef $tech_lef
-    foreach lef $cell_lefs {
-        read_lef $lef
-    }
-    set status [catch {read_def $design} message]
-} else {
-    set status [catch {read_db $design} message]
-}
-if {$status || [ord::get_db_block] eq "NULL"} {
-    fail "$design can't be read: $message"
-}
+source scripts/open_design.tcl
+set design [open_design SIGNAL_LAYERS_DB]
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]

@@ -111,8 +111,14 @@ the clock report (section 5).
 - Duplicated code that is not mended: `tests/formal/reference_latency.sv`
   repeats the core's wiring of the tone unit, sequencer and lanes (the
   harness needs abstract memories), `grackler_core.sv` wires the two ADC
-  paths as near copies (RTL frozen), and `scripts/signal_layers.tcl` opens
-  its database with the same lines as `scripts/hold_buffers.tcl`.
+  paths as near copies (RTL frozen), and `flow/reset_tree.tcl` defines
+  `driven_net`, a copy of `output_of` in `flow/clock_report.tcl`, which the
+  placement stage does not source. Flow scripts stay as released.
+- Two paths of the flow that release 1.0 never took are weak. The routed
+  repair in `flow/eco.tcl` would try to resize a reset tree buffer, which is
+  dont_touch, before it checks the net's mark. The lane gate cloning in
+  `flow/cts.tcl` takes the clone's clock pin as CLK, so a cloned inverter
+  would stop the stage; only sg13g2_slgcp_1 gates were cloned.
 
 ## RTL freeze
 
