@@ -12,6 +12,7 @@ CORES   ?= 8
 include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
+include eco/eco1.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
 
@@ -32,7 +33,7 @@ early: $(BUILD_DIR)/6_place.odb
 floorplan-check: $(BUILD_DIR)/6_place.odb
 	openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-test: front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
+test: front eco1-front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
 
 # -----------------------------------------------------------------------------
 # Reference latency proof
@@ -55,13 +56,15 @@ vectors:
 
 # The whole chain from RTL to GDS and the hand-off views is rebuilt where
 # anything changed, then judged by sign-off and by the project's own
-# measurements, and the views are read back. Every part always runs, and
-# the target fails if any does.
+# measurements, and the views are read back. Release 1.0 comes first, then
+# the ECO of release 1.1 on its database, which eco1-signoff judges with
+# --release. Every part always runs, and the target fails if any does.
 signoff: $(BUILD_DIR)/grackler.gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 own-checks:
@@ -113,4 +116,4 @@ clock-report-file:
 	    CLOCK_REPORT_RUN="$(HANDOFF_RUN)" $(OWN_OPENROAD) scripts/clock_report.tcl
 
 clean:
-	rm -rf build/grackler build/signoff
+	rm -rf build/grackler build/eco1 build/signoff

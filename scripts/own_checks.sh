@@ -6,7 +6,9 @@
 # Usage: scripts/own_checks.sh
 # FINAL_DB names the final database, build/grackler/11_final.odb by default,
 # as in the sign-off configuration. Every check runs, and the script exits non-zero when any of them fails or
-# cannot run. Each check's output is in build/grackler/own_checks/NAME.log.
+# cannot run. Each check's output is in build/grackler/own_checks/NAME.log,
+# or in OWN_CHECKS_DIR/NAME.log for the database of an ECO, whose floorplan
+# and scan chains are those of release 1.0 in build/grackler.
 
 set -uo pipefail
 
@@ -16,8 +18,9 @@ cd "$root"
 build=build/grackler
 final=${FINAL_DB:-$build/11_final.odb}
 placed=$build/6_place.odb
-logs=$build/own_checks
+logs=${OWN_CHECKS_DIR:-$build/own_checks}
 mkdir -p "$logs"
+export SCAN_SHIFT_WORK=$logs/scan_shift RESET_X_WORK=$logs/reset_x
 
 openroad_run="openroad -no_init -no_splash -exit -threads 4"
 
@@ -49,7 +52,8 @@ check floorplan_check env FLOORPLAN_CHECK_DB=$placed $openroad_run scripts/floor
 # Final database
 # -----------------------------------------------------------------------------
 
-check clock_report      env CLOCK_REPORT_DB=$final $openroad_run scripts/clock_report.tcl
+check clock_report      env CLOCK_REPORT_DB=$final CLOCK_REPORT_DIR=${OWN_CHECKS_DIR:-$build}/reports \
+                            $openroad_run scripts/clock_report.tcl
 check hold_buffers      env HOLD_BUFFERS_DB=$final $openroad_run scripts/hold_buffers.tcl
 check topmetal2_spacing scripts/topmetal2_spacing.sh $final $placed
 check scan_shift        scripts/scan_shift/run.sh $final
