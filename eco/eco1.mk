@@ -10,7 +10,7 @@ ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_BUILD   := $(ECO1_DIR)/grackler
 ECO1_CONFIG  := signoff/grackler_eco1.toml
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_design.patch eco/eco1_model.patch eco/eco1_bench.patch
-ECO1_COPIED  := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex tests/cases/*.py)
+ECO1_COPIED  := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py tests/cases/*.hex tests/cases/*.py)
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-views-readback eco1-front eco1-signoff \
         eco1-own-checks
