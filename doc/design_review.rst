@@ -182,3 +182,15 @@ S10   sign-off electrical and timing, both modes,    Electrical passes with the 
       every corner                                   pad pins held to their delay tables; every
                                                      port budget is met at every corner.
 ====  =============================================  ============================================
+
+5. Release 1.1
+==============
+
+Release 1.1 adds the counter clear of the specification (section 4.2). It
+changes the behaviour of four registers and adds logic to the register
+file, the sample capture and the frame builder. No unit, clock, memory,
+pin, mode, floorplan region, clock tree, power grid or budget changes, so
+it is not an architecture change, and the plan was not reviewed again. The
+cases in which the clear meets a counted event, frame_reset, rst_n, an ADC
+hold and a read are given in the interface notes (section 5.12), and the
+bench tests them (``eco/eco1_bench.patch``).

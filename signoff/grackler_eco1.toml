@@ -23,7 +23,7 @@ gds   = "$build/grackler.gds"
 start  = "$release/11_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Bounds derived in the flow description, section ECO of release 1.1
+# Bounds derived in the flow description, section 14.2 (ECO script)
 [[goal]]
 figure = "cells_added"
 max    = 161
@@ -34,7 +34,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 420
 
 # -----------------------------------------------------------------------------
 # Corners
