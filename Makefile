@@ -115,5 +115,29 @@ clock-report-file:
 	CLOCK_REPORT_DB=$(OWN_FINAL) CLOCK_REPORT_DIR=$(OWN_BUILD)/reports CLOCK_REPORT_OUT=$(CLOCK_REPORT_FILE) \
 	    CLOCK_REPORT_RUN="$(HANDOFF_RUN)" $(OWN_OPENROAD) scripts/clock_report.tcl
 
+# -----------------------------------------------------------------------------
+# Stricter antenna deck
+# -----------------------------------------------------------------------------
+
+.PHONY: antenna-strict eco1-antenna-strict antenna-strict-bad-input
+
+# The kit's deck with a diode counted only where it is joined up to the
+# layer being checked. It runs on one core for about 14 minutes a GDS, so
+# make signoff leaves it out.
+antenna-strict: $(BUILD_DIR)/grackler.gds
+	scripts/antenna_strict.sh $< $(BUILD_DIR)/antenna_strict
+
+eco1-antenna-strict: $(ECO1_BUILD)/grackler.gds
+	scripts/antenna_strict.sh $< $(ECO1_BUILD)/antenna_strict
+
+# The release 1.0 GDS without its antenna diodes must fail the deck
+antenna-strict-bad-input: $(BUILD_DIR)/grackler.gds
+	@mkdir -p $(OWN_BAD_DIR)/antenna_strict
+	$(KLAYOUT) -b -r tests/cases/antenna_strict_strip_diodes.py -rd source=$< \
+	    -rd target=$(OWN_BAD_DIR)/antenna_strict/no_diodes.gds
+	$(call expect_failure,antenna_strict, \
+	    scripts/antenna_strict.sh $(OWN_BAD_DIR)/antenna_strict/no_diodes.gds $(OWN_BAD_DIR)/antenna_strict, \
+	    markers in)
+
 clean:
 	rm -rf build/grackler build/eco1 build/signoff

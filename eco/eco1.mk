@@ -13,7 +13,7 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_design.patch eco/eco1_model.patch ec
 ECO1_COPIED  := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.py tests/cases/*.hex tests/cases/*.py)
 
 .PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-views-readback eco1-front eco1-signoff \
-        eco1-own-checks
+        eco1-own-checks eco1-picture
 
 eco1-src: $(ECO1_SRC)/.patched
 
@@ -107,3 +107,9 @@ eco1-signoff: eco1-views $(ECO1_BUILD)/1_synth.v
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) eco1-views-readback || status=1; \
 	exit $$status
+
+# The new cells beside the counter flops, drawn by OpenROAD's viewer
+# without a display
+eco1-picture: $(ECO1_BUILD)/11_final.odb
+	ECO1_PICTURE_DB=$< ECO1_PICTURE_PNG=$(ECO1_BUILD)/eco1.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -no_splash -exit eco/eco1_picture.tcl
