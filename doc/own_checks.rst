@@ -43,6 +43,12 @@ check has its own target of the same name in ``scripts/own_checks.mk``,
 which the Makefile includes. Logs are written to
 ``build/grackler/own_checks``.
 
+``make eco1-own-checks`` runs the same script on release 1.1's final
+database and writes its logs to ``build/eco1/grackler/own_checks``. The
+floorplan check and the TopMetal2 spacing read release 1.0's placed
+database, and the scan shift its chain list, because the ECO changes
+neither the floorplan nor the chains.
+
 2. Clock report
 ===============
 
@@ -232,6 +238,15 @@ signal-layers-bad-input      signal_layers/topmetal1_wire.def      net n1 runs 1
                              signal_layers/not_a_database.odb      the database can't be read
 pad-list-check-bad-input     pad_list/one_lead_changed.rst         lead 55 names dac_data[7] for dac_clk
 ===========================  ====================================  ============================================
+
+``scripts/antenna_strict.sh`` runs the kit's antenna deck in a stricter
+form on a GDS: a protection diode counts on a layer only where it is joined
+to the gate up to that layer. It runs for about 14 minutes on one core and
+fails on any marker, so it stands outside ``make signoff``, in the targets
+``antenna-strict`` and ``eco1-antenna-strict``. ``antenna-strict-bad-input``
+removes the 1,240 antenna diodes from release 1.0's GDS
+(``tests/cases/antenna_strict_strip_diodes.py``), and the deck must then
+fail. In run 17 it found 428 markers there, on Metal3 to TopMetal2.
 
 The pad-list comparison needs the final database, so its bad input runs
 with ``make signoff`` and not with ``make own-checks-bad-inputs``. So does

@@ -124,3 +124,89 @@ crossing has no hold check.
    1.208 ^ u_eco1_frame_count_next_0/X (sg13g2_and2_1)
    1.157   data required time
    0.051   slack (MET)
+
+6. Sign-off of the ECO
+======================
+
+``signoff run signoff/grackler_eco1.toml --record`` ran on the result, in
+both modes at the three corners, without ``--release``. It ended
+**SIGNOFF PASS** with 30 checks passed (rebuilt, levels, faults and record
+had nothing to judge) and wrote the 17 figures of ``grackler_eco1`` to
+``runs/signoff.csv``. The bench figures were written again by ``--only
+bench --record`` once the bench patch was committed. The main items are
+listed below.
+
+=============  ===================================================================
+Check          Figures and notes
+=============  ===================================================================
+bench          18 of 18 items, 25.60 frame bytes per us
+coverage       lines 99.0%, branches 97.8%
+mutants        30 of 30 over all modules, 18 of 20 in control logic
+gatesim        24 of 24
+size           37,189 logic cells (47,745 with buffers), 6,100 registers
+equiv, rtl     the final netlist equals the patched synthesis and the patched
+               RTL, scan_enable and test_mode held low
+crossings      7,531 crossings, against 5,611 in release 1.0: the new paths from
+               the SPI write address register to the 128 counter flops
+frozen         ports, pins, pin order, outline, clock tree and placement
+               unchanged; cells_added 161, cells_moved 0, nets_rerouted 400
+slack          setup +0.093 ns (func, slow), hold +0.051 ns (shift, fast)
+power, ir      102.51 mW, 0.565% (6.78 mV)
+drc            0 violations with the main and the extra rules, 2,630 s
+lvs            27 of 27
+goals          die area, throughput and the three ECO bounds
+=============  ===================================================================
+
+The project's own checks passed on the ECO's database, with insertion
+delay 2.819 ns and skew 0.410 ns at the slow corner, hold buffers at 4.63%
+of the cell area, 11 of 11 scan chains and every output known after reset.
+The clock report regenerated from the ECO's database equals
+``doc/clock_report.txt`` but for its two header lines, and the pad list
+equals ``doc/pad_list.rst``. The views read back, with the flow's final
+slack in both sessions.
+
+7. Extra DRC rules and the stricter antenna deck
+================================================
+
+A ``--release`` run of a design of over 10,000 cells leaves out the kit's
+extra DRC rules, so sign-off's drc ran without it on release 1.0's GDS of
+run 16 (``signoff run signoff/grackler.toml --only drc -D
+build=PATH``) and, above, on release 1.1's GDS.
+
+=======  ==============  =======  ============  ==============================
+Release  GDS             Rules    Violations    Time
+=======  ==============  =======  ============  ==============================
+1.0      run 16          main,    0             2,486 s
+                         extra
+1.1      run 17          main,    0             2,630 s
+                         extra
+=======  ==============  =======  ============  ==============================
+
+Both counted 1,125 Pad.fR markers where the kit's bond pads meet their I/O
+cells, which sign-off notes and does not count, as in every release 1.0
+run.
+
+The kit's antenna deck was run in the stricter form of
+``scripts/antenna_strict.sh``, which counts a diode on a layer only where
+it is joined up to that layer. It found no marker on either GDS, in 827 s
+for release 1.0 and 810 s for release 1.1, so nothing in the flow needed a
+fix. The same deck on release 1.0's GDS with its 1,240 antenna diodes
+removed found 428 markers, so the deck does see the nets that the diodes
+protect.
+
+============================  =============================================
+Rule                          Markers without the diodes
+============================  =============================================
+Ant.b_Metal3                  20
+Ant.b_Metal4                  102
+Ant.b_Metal5                  102
+Ant.b_TopMetal1               102
+Ant.b_TopMetal2               102
+============================  =============================================
+
+8. Not checked here
+===================
+
+The ECO's GDS of this run is a development build. Run 18 builds release 1.1
+again from a clean checkout, and the extra rules and the stricter antenna
+deck stand for its GDS only where the two are equal.
