@@ -501,6 +501,13 @@ PASS with nothing open. That commit is release 1.0
 together, so ``runs/signoff.csv`` is written by a run of its own (run 15)
 before the release run compares with it.
 
+Run 18, a complete ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit af77e1b, built and signed off both releases in 91
+minutes on 15 cores: release 1.0 as in run 16, then the ECO of release 1.1
+on its database (section 14). Both configurations ended SIGNOFF PASS with
+nothing open, and that commit is release 1.1 (``runs/18_release_1_1.rst``).
+The figures of ``grackler_eco1`` in ``runs/signoff.csv`` come from run 17.
+
 12. Results
 ===========
 

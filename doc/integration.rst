@@ -273,6 +273,24 @@ host_data[0]  7.223      3.186
 spi_miso      6.841      2.908
 ============  =========  =========
 
+Release 1.1 is delivered with the same views, built by ``make eco1-views``
+from the final database of the ECO into its own views folder. The ECO adds
+logic inside the core alone, so the LEF, the pins of the models and the
+constraints are those of release 1.0. ``make eco1-views-readback`` gave the
+slack below for run 18 (release 1.1), and the same clock-to-output delays
+as release 1.0 to the picosecond.
+
+==========  ======  ======================  =====================
+Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
+==========  ======  ======================  =====================
+Functional  Slow    0.093                   0.214
+Scan shift  Fast    3.043                   0.051
+==========  ======  ======================  =====================
+
+The hold slack of scan shift mode is that of the path from the SPI write
+address register to FRAME_COUNT, which the ECO added and which the shift
+constraints time from the tester's one clock source.
+
 5. Clock report
 ===============
 

@@ -207,6 +207,7 @@ Ant.b_TopMetal2               102
 8. Not checked here
 ===================
 
-The ECO's GDS of this run is a development build. Run 18 builds release 1.1
-again from a clean checkout, and the extra rules and the stricter antenna
-deck stand for its GDS only where the two are equal.
+The ECO's GDS of this run is a development build. Run 18 built release 1.1
+again from a clean checkout, and its GDS equals this run's but for the
+timestamps of its records (``runs/18_release_1_1.rst``), so the extra rules
+and the stricter antenna deck stand for it. Run 18 did not run either.

@@ -17,3 +17,4 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 15_pad_slew_eco,2026-12-25,30da823,eco,0.093,0.000,0.092,0,,875352,"routed repair buffers the test_mode pad; 27 sign-off checks pass without DRC and LVS; runs/signoff.csv renewed"
 16_release,2026-12-25,a58d92e,signoff,0.093,0.000,0.092,0,0,875352,"release 1.0: make signoff --release from a clean checkout in 2862 s; SIGNOFF PASS (30 passed, nothing open); own checks, view read-back and pad list pass"
 17_eco1,2026-12-25,031159d and working tree,signoff,0.093,0.000,0.051,,0,876831,"counter clear ECO on run 16's database: 161 cells added, 0 moved, 400 nets rerouted; trunks routed again after clock_row2 came out at an antenna ratio of 775; sign-off of grackler_eco1 without --release SIGNOFF PASS (30 passed) with the extra DRC rules; extra DRC rules also pass on run 16's GDS; strict antenna deck 0 markers on both"
+18_release_1_1,2026-12-25,af77e1b,signoff,0.093,0.000,0.051,0,0,876831,"release 1.1: make signoff --release from a clean checkout in 5473 s; release 1.0 SIGNOFF PASS (30 passed) repeating run 16's DEF and GDS; ECO SIGNOFF PASS (31 passed, frozen: 161 cells added, 0 moved, 400 nets rerouted) repeating run 17's; own checks, view read-back and pad list pass on both"
