@@ -39,7 +39,8 @@ its stricter form found no marker on either (run 17, on GDS files that run
 18 repeated but for their timestamps). Figures below come from run 18
 unless a row names another run. Its record is `runs/18_release_1_1.rst`,
 and run 17 (`runs/17_eco1.rst`) records how the ECO was made. The commits
-after af77e1b change only records and documents.
+after af77e1b add records, documents and the GDS checksum script, and
+change nothing that the build reads.
 
 The ECO (flow description, section 14) adds 161 cells on the sites of fill
 cells beside their loads: an AND at the D pin of each of the 128 counter
