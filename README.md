@@ -232,7 +232,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` of both configurations (release 1.1's on the patched copy), the flow through global placement, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); 11 minutes (637 s) on 15 cores for commit af77e1b, with an empty HOME, beside run 18 |
+| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` of both configurations (release 1.1's on the patched copy), the flow through global placement, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); 9 minutes (542 s) on 15 cores for commit 5dfce60, with an empty HOME (637 s for af77e1b beside run 18) |
 | `make place` | synthesis to scan-stitched placement |
 | `make gds` | the routed, filled GDS with seal ring |
 | `make views`, `make views-readback` | the hand-off views, and their read-back |
