@@ -164,6 +164,69 @@ def frame_bytes(words):
 
 
 # -----------------------------------------------------------------------------
+# Event counters
+# -----------------------------------------------------------------------------
+
+ADDR_SLIP_COUNT0 = 0x0011
+ADDR_SLIP_COUNT1 = 0x0012
+ADDR_DROP_COUNT = 0x0013
+ADDR_FRAME_COUNT = 0x0014
+COUNTER_ADDRESSES = (ADDR_SLIP_COUNT0, ADDR_SLIP_COUNT1, ADDR_DROP_COUNT, ADDR_FRAME_COUNT)
+
+
+def kept_by_clear(event_cycle, clear_cycle):
+    """Whether a counter clear performed in clear_cycle leaves an event of
+    event_cycle counted.
+
+    The event is added at the edge that ends event_cycle + 1 and the clear
+    takes effect at the edge that ends clear_cycle. When both fall on the
+    same edge the clear wins.
+    """
+    return event_cycle >= clear_cycle
+
+
+class Counters:
+    """SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT and FRAME_COUNT at event granularity.
+
+    A count of None is one that the scenario does not know, such as the slips
+    and frames before the first sync. A register write of any value clears
+    the counter it addresses.
+    """
+
+    def __init__(self, unknown=()):
+        self.values = {address: None if address in unknown else 0 for address in COUNTER_ADDRESSES}
+        self.adc_held = [False, False]
+        self.frame_reset = False
+
+    def held(self, address):
+        if address in (ADDR_DROP_COUNT, ADDR_FRAME_COUNT):
+            return self.frame_reset
+        return self.adc_held[address - ADDR_SLIP_COUNT0]
+
+    def count(self, address):
+        if not self.held(address) and self.values[address] is not None:
+            self.values[address] = (self.values[address] + 1) & MASK32
+
+    def forget(self, address):
+        self.values[address] = None
+
+    def write(self, address, value):
+        if address in self.values:
+            self.values[address] = 0
+
+    def control(self, value):
+        """A CONTROL write, after the slips found before it have been counted."""
+        self.adc_held = [bool(value & 1), bool(value & 2)]
+        self.frame_reset = bool(value & 16)
+        if self.frame_reset:
+            self.values[ADDR_DROP_COUNT] = 0
+            self.values[ADDR_FRAME_COUNT] = 0
+
+    def registers(self):
+        return dict(self.values)
+
+
+# -----------------------------------------------------------------------------
 # Calibration
 # -----------------------------------------------------------------------------
 

@@ -38,6 +38,8 @@ module frame_builder (
 
     output logic [1:0]   stored_slots,
     input  logic         slot_done,
+    input  logic         drop_clear,
+    input  logic         frame_count_clear,
 
     output logic [31:0]  drop_count,
     output logic [31:0]  frame_count
@@ -426,11 +428,15 @@ module frame_builder (
             frame_counted <= frame_stored;
             drop_counted  <= window_refused || frame_discarded;
 
-            if (frame_counted) begin
+            if (frame_count_clear) begin
+                frame_count <= 32'd0;
+            end else if (frame_counted) begin
                 frame_count <= frame_count + 32'd1;
             end
 
-            if (drop_counted) begin
+            if (drop_clear) begin
+                drop_count <= 32'd0;
+            end else if (drop_counted) begin
                 drop_count <= drop_count + 32'd1;
             end
         end

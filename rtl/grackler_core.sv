@@ -122,6 +122,9 @@ module grackler_core (
     logic [127:0] sample1;
     logic [31:0]  slip_count0;
     logic [31:0]  slip_count1;
+    logic [1:0]   slip_clear;
+    logic         drop_clear;
+    logic         frame_count_clear;
 
     adc_receiver u_adc0 (
         .clk       (adc0_clk),
@@ -151,6 +154,7 @@ module grackler_core (
         .hold_flag1  (hold_flag1),
         .restart     (restart),
         .tick_offset (tick_offset_next),
+        .slip_clear  (slip_clear),
         .tick_due    (tick_due),
         .tick        (tick),
         .sample0     (sample0),
@@ -370,6 +374,8 @@ module grackler_core (
         .buffer_rdata    (buffer_rdata),
         .stored_slots    (stored_slots),
         .slot_done       (slot_done),
+        .drop_clear      (drop_clear),
+        .frame_count_clear (frame_count_clear),
         .drop_count      (drop_count),
         .frame_count     (frame_count)
     );
@@ -447,6 +453,9 @@ module grackler_core (
         .cal_start        (cal_start),
         .cal_stop         (cal_stop),
         .fail_clear       (fail_clear),
+        .slip_clear       (slip_clear),
+        .drop_clear       (drop_clear),
+        .frame_count_clear (frame_count_clear),
         .table_wr_valid   (table_wr_valid),
         .table_wr_index   (table_wr_index),
         .table_wr_data    (table_wr_data),

@@ -31,6 +31,9 @@ module register_file (
     output logic         cal_start,
     output logic         cal_stop,
     output logic [15:0]  fail_clear,
+    output logic [1:0]   slip_clear,
+    output logic         drop_clear,
+    output logic         frame_count_clear,
 
     output logic         table_wr_valid,
     output logic [9:0]   table_wr_index,
@@ -211,6 +214,12 @@ module register_file (
             endcase
         end
     end
+
+    // Counter clears, for a write of any value
+    assign slip_clear[0]     = write_event && (write_address == ADDR_SLIP_COUNT0);
+    assign slip_clear[1]     = write_event && (write_address == ADDR_SLIP_COUNT1);
+    assign drop_clear        = write_event && (write_address == ADDR_DROP_COUNT);
+    assign frame_count_clear = write_event && (write_address == ADDR_FRAME_COUNT);
 
     // -------------------------------------------------------------------------
     // Calibration pulses

@@ -12,6 +12,7 @@ module sample_capture (
     input  logic         hold_flag1,
     input  logic         restart,
     input  logic [4:0]   tick_offset,
+    input  logic [1:0]   slip_clear,
     output logic         tick_due,
     output logic         tick,
     output logic [127:0] sample0,
@@ -157,6 +158,8 @@ module sample_capture (
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                slip_count_q <= '0;
+            end else if (slip_clear[adc]) begin
                 slip_count_q <= '0;
             end else if (slip_q) begin
                 slip_count_q <= slip_count_q + 32'd1;

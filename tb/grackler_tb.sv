@@ -172,6 +172,7 @@ module grackler_tb;
     bit   [31:0] snapshot [int];
     longint      first_slot [2] = '{0, 0};
     bit          odd_reset_seen = 1'b0;
+    bit          sweep_counted [$];
 
     // =========================================================================
     // Register access
@@ -308,6 +309,13 @@ module grackler_tb;
     // Edge 48 of a write performed between ticks tick - 1 and tick
     function automatic realtime edge_before_tick(int tick);
         return tick_time(tick) - 16.0 * core_period;
+    endfunction
+
+    // The core performs a write in the cycle that starts at the second rising
+    // clk edge after edge 48 (two synchronizer stages, then the edge detector),
+    // so edge 48 is placed midway between the two edges before that cycle.
+    function automatic realtime edge_for_cycle(realtime start);
+        return start - 1.5 * core_period;
     endfunction
 
     // Waits at least one time step, so a loop on a computed time that rounds
@@ -571,6 +579,51 @@ module grackler_tb;
                              + real'(percent) / 100.0 * (build_time - 140.0 * core_period));
     endtask
 
+    // a[15:0] is the address and a[31:16] the signed offset in core cycles
+    // of the cycle that performs the write, counted from the one that starts
+    // at the anchor edge
+    task automatic write_in_cycle(input bit [31:0] a, input bit [31:0] value, input realtime anchor);
+        realtime edge48;
+
+        edge48 = edge_for_cycle(anchor + real'(int'(signed'(a[31:16]))) * core_period);
+        if (a[14:0] == REG_CONTROL)
+            control_write(value, edge48);
+        else
+            u_spi.write_at(a[14:0], value, edge48);
+    endtask
+
+    // FRAME_COUNT then holds the frames completed after the write, so the
+    // write must come while no frame is on the host port
+    function automatic void frame_count_cleared();
+        check(!u_host.in_frame(), "FRAME_COUNT cleared while a frame was on the host port");
+        frames_since_clear = 0;
+    endfunction
+
+    // Frame completions and drops are not seen at the pins, so their clears
+    // are swept over consecutive core cycles around the event, one event per
+    // position. Every position must read the event either counted or not, and
+    // as the clear moves later the result must switch exactly once, from
+    // counted to not counted.
+    task automatic check_sweep(input bit [14:0] address, input int positions);
+        string pattern;
+        int    switches;
+
+        pattern = "";
+        switches = 0;
+        foreach (sweep_counted[k]) begin
+            pattern = {pattern, sweep_counted[k] ? "1" : "0"};
+            if (k > 0 && sweep_counted[k] != sweep_counted[k - 1])
+                switches++;
+        end
+        $display("[%0t] clears of register 0x%04h from early to late kept the event as %s", $time, address, pattern);
+        check(sweep_counted.size() == positions,
+              $sformatf("%0d sweep reads of register 0x%04h, expected %0d", sweep_counted.size(), address, positions));
+        check(sweep_counted[0] && !sweep_counted[positions - 1] && switches == 1,
+              $sformatf("clears of register 0x%04h kept the event as %s, expected one switch from 1 to 0",
+                        address, pattern));
+        sweep_counted.delete();
+    endtask
+
     task automatic chip_reset_action(input int tick, input int low_ns, input int during_frame);
         realtime start;
 
@@ -604,7 +657,32 @@ module grackler_tb;
                     control_write(b, edge_before_tick(tick));
                 else
                     u_spi.write_at(15'(a), b, edge_before_tick(tick));
+                if (a == 32'(REG_FRAME_COUNT))
+                    frame_count_cleared();
             end
+            ACT_WRITE_AT: begin
+                write_in_cycle(a, b, tick_time(tick));
+                if (a[14:0] == REG_FRAME_COUNT)
+                    frame_count_cleared();
+            end
+            ACT_WRITE_BUILD: begin
+                if (build_time <= 0.0)
+                    fail("no frame build time measured");
+                write_in_cycle(a, b, tick_time(tick) + $floor(build_time / core_period + 0.5) * core_period);
+            end
+            ACT_SWEEP_READ: begin
+                u_spi.transfer(1'b1, 15'(a), 32'h0, 56, 50.0, tick_time(tick), value);
+                check(value == (b & 32'hFFFF) || value == (b >> 16),
+                      $sformatf("tick %0d: register 0x%04h read %0d, expected %0d or %0d",
+                                tick, a, value, b & 32'hFFFF, b >> 16));
+                sweep_counted.push_back(value == (b & 32'hFFFF));
+                if (a == 32'(REG_FRAME_COUNT)) begin
+                    check(!u_host.in_frame(), "FRAME_COUNT swept while a frame was on the host port");
+                    frames_since_clear = int'(value);
+                end
+            end
+            ACT_SWEEP_CHECK:
+                check_sweep(15'(a), int'(b));
             ACT_EXPECT: begin
                 u_spi.transfer(1'b1, 15'(a), 32'h0, 56, 50.0, tick_time(tick), value);
                 check(value == b, $sformatf("tick %0d: register 0x%04h read 0x%08h, expected 0x%08h",
@@ -769,6 +847,16 @@ module grackler_tb;
         for (int address = REG_CAL_FAIL; address <= REG_CAL_WINDOWS; address++)
             expect_reg(15'(address), 32'h0);
 
+        // Slip counts clear on a complete write only
+        for (int adc = 0; adc < 2; adc++) begin
+            read_reg(REG_SLIP_COUNT0 + 15'(adc), value);
+            check(value != 0, $sformatf("SLIP_COUNT%0d is 0 after rst_n, so a clear cannot be seen", adc));
+            u_spi.transfer(1'b0, REG_SLIP_COUNT0 + 15'(adc), 32'hFFFF_FFFF, 47, 10.0, 0.0, unused);
+            expect_reg(REG_SLIP_COUNT0 + 15'(adc), value);
+            u_spi.transfer(1'b0, REG_SLIP_COUNT0 + 15'(adc), 32'h0, adc == 0 ? 48 : 70, 40.0, 0.0, unused);
+            expect_reg(REG_SLIP_COUNT0 + 15'(adc), 32'h0);
+        end
+
         // spi_cs_n raised 0 to 40 ns after the last sclk edge of a write
         delays = '{0.001, 10.0, 20.0, 30.0, 40.0};
         foreach (delays[k]) begin
@@ -815,7 +903,9 @@ module grackler_tb;
         write_reg(REG_STATUS, 32'hFFFF_FFFF);
         write_reg(REG_CAL_VALID, 32'hFFFF_FFFF);
         write_reg(REG_CAL_FAIL, 32'hFFFF_FFFF);
+        write_reg(REG_CAL_FAIL_COUNT, 32'hFFFF_FFFF);
         expect_reg(REG_STATUS, 32'h0);
+        expect_reg(REG_CAL_FAIL_COUNT, 32'h0);
         expect_reg(REG_CAL_VALID, 32'h0);
         expect_reg(REG_CAL_FAIL, 32'h0);
         unmapped = '{15'h000E, 15'h000F, 15'h001A, 15'h0100, 15'h3FFF, 15'h4400, 15'h7FFF};
@@ -883,6 +973,7 @@ module grackler_tb;
         bit [31:0] unused;
         bit [31:0] slips0;
         bit [31:0] slips1;
+        bit [31:0] counts [4][4];
         realtime   pulse;
         realtime   edge48;
         realtime   edge16;
@@ -953,6 +1044,33 @@ module grackler_tb;
         write_reg(REG_CONTROL, 32'h1F);
         reset_pulse($realtime + 500.0, 100.0);
         expect_reset_values();
+
+        // A counter clear as the first transfer after rst_n, one counter each
+        // time. rst_n rises at the same point of an ADC 0 slot every time, so
+        // the slips counted before the clear repeat. FRAME_COUNT is read first,
+        // before the first window after rst_n can complete.
+        for (int k = 0; k < 4; k++) begin
+            pulse = adc_origin[0] + (real'(16 * (slot_now(0) + 2)) + 6.0) * adc_period;
+            reset_pulse(pulse - 100.0, 100.0);
+            #(1.0);
+            write_reg(REG_SLIP_COUNT0 + 15'(k), 32'hFFFF_FFFF);
+            for (int n = 3; n >= 0; n--)
+                read_reg(REG_SLIP_COUNT0 + 15'(n), counts[k][n]);
+        end
+        $display("[%0t] %0d and %0d slips counted before the first transfer after rst_n",
+                 $time, counts[2][0], counts[2][1]);
+        for (int k = 0; k < 4; k++) begin
+            for (int n = 0; n < 4; n++) begin
+                if (n == k || n >= 2)
+                    check(counts[k][n] == 0,
+                          $sformatf("register 0x%04h read %0d after rst_n and a clear of register 0x%04h",
+                                    REG_SLIP_COUNT0 + 15'(n), counts[k][n], REG_SLIP_COUNT0 + 15'(k)));
+                else
+                    check(counts[k][n] != 0 && counts[k][n] == counts[2][n],
+                          $sformatf("SLIP_COUNT%0d read %0d after rst_n and a clear of register 0x%04h, %0d without",
+                                    n, counts[k][n], REG_SLIP_COUNT0 + 15'(k), counts[2][n]));
+            end
+        end
 
         // Mid-traffic reset, then tables loaded again before use
         #(30.0e3);

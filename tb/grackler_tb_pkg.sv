@@ -57,11 +57,18 @@ package grackler_tb_pkg;
     localparam int ACT_EXPECT_RANGE = 14;
     localparam int ACT_ADC_SET      = 15;
     localparam int ACT_LATE_WRITE   = 16;
+    localparam int ACT_WRITE_AT     = 17;
+    localparam int ACT_WRITE_BUILD  = 18;
+    localparam int ACT_SWEEP_READ   = 19;
+    localparam int ACT_SWEEP_CHECK  = 20;
 
     localparam int FLAG_RESIDUALS   = 1 << 8;
     localparam int FLAG_OPTIONAL    = 1 << 9;
 
     localparam bit [31:0] VECTOR_MAGIC = 32'h4752_5643;
+
+    // Vector folder, from the checkout root
+    localparam string CASES = "tests/cases/";
 
     // =========================================================================
     // Run state
@@ -132,15 +139,15 @@ package grackler_tb_pkg;
         string path;
         int    row;
 
-        path = {"tests/cases/", name, ".hex"};
+        path = {CASES, name, ".hex"};
         foreach (vectors[i])
             vectors[i] = 0;
         $readmemh(path, vectors);
         if (vectors[HDR_MAGIC] != VECTOR_MAGIC)
             fail({"cannot read ", path});
-        $readmemh("tests/cases/sine_table.hex", sine_table);
+        $readmemh({CASES, "sine_table.hex"}, sine_table);
         if (sine_table[1023] != 16'h7FFF)
-            fail("cannot read tests/cases/sine_table.hex");
+            fail({"cannot read ", CASES, "sine_table.hex"});
 
         row_of_tick.delete();
         for (int k = 0; k < int'(vectors[HDR_ROW_COUNT]); k++) begin

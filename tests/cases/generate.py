@@ -64,6 +64,10 @@ ACT_DAC = 13           # check the DAC samples after the last restart
 ACT_EXPECT_RANGE = 14  # read starting at tick, a: address, b: lowest | highest << 16
 ACT_ADC_SET = 15       # reset ADC a with edge 48 b core cycles after tick - 1
 ACT_LATE_WRITE = 16    # write b to address a 200 cycles before the frame after tick starts
+ACT_WRITE_AT = 17      # write b to address a[15:0] in the cycle a[31:16] (signed) after the tick cycle
+ACT_WRITE_BUILD = 18   # the same, counted from the cycle of the first byte of the frame after tick
+ACT_SWEEP_READ = 19    # read address a at tick, b: counted value | not counted value << 16
+ACT_SWEEP_CHECK = 20   # the last b sweep reads of address a switch once, from counted to not
 
 FLAG_RESIDUALS = 1 << 8
 FLAG_OPTIONAL = 1 << 9
@@ -101,6 +105,14 @@ STALL_POSITIONS = 2
 # not meet a build are placed 75 ticks into a window.
 BUILD_TICKS = 75
 BUILD_ESTIMATE = 35
+
+# Core cycles of the counter clear sweeps, counted from the first byte of a
+# frame (FRAME_COUNT) and from the last tick of a window refused while
+# cal_reset is set (DROP_COUNT). A frame is complete 8 cycles before its first
+# byte and the refusal comes 24 cycles after the tick, so each range holds the
+# event's cycle and four on either side.
+FRAME_SWEEP = range(-12, -3)
+DROP_SWEEP = range(20, 29)
 
 # Tones at multiples of 406.25 kHz (increments on the 2^27 grid) put the
 # reference phases on multiples of 2^25, which read only 64 table entries, so
@@ -144,6 +156,7 @@ class Case:
 
         # Scenario state
         self.cal = model.Calibration()
+        self.counters = model.Counters(unknown=(REG_SLIP_COUNT0, REG_SLIP_COUNT1, REG_FRAME_COUNT))
         self.control = 0
         self.first = 0
         self.zero = {}
@@ -187,6 +200,10 @@ class Case:
     def store(self, sums, optional=False):
         self.frames.append(([sums + self.cal.window(sums)], optional))
         self.stored += 1
+        if optional:
+            self.counters.forget(REG_FRAME_COUNT)
+        else:
+            self.counters.count(REG_FRAME_COUNT)
 
     def windows(self, count):
         """Stores the next count windows and returns the last tick of the last."""
@@ -200,6 +217,14 @@ class Case:
 
     def write(self, tick, address, value):
         self.action(ACT_WRITE, tick, address, value)
+        self.register_write(address, value)
+
+    def write_at(self, tick, cycles, address, value, kind=ACT_WRITE_AT):
+        self.action(kind, tick, address | ((cycles & 0xFFFF) << 16), value)
+        self.register_write(address, value)
+
+    def register_write(self, address, value):
+        self.counters.write(address, value)
         if address == REG_CAL_CONTROL:
             if value & CAL_START:
                 self.cal.start(value, self.min_a)
@@ -211,11 +236,19 @@ class Case:
             if value & CAL_RESET and not self.control & CAL_RESET:
                 self.cal.reset()
             self.control = value
+            self.counters.control(value)
 
     def expect(self, tick, address, value=None):
         if value is None:
-            value = self.cal.registers()[address]
+            value = {**self.cal.registers(), **self.counters.registers()}[address]
+        assert value is not None, (self.name, tick, address)
         self.action(ACT_EXPECT, tick, address, value)
+
+    def skip(self, adc, tick):
+        """ADC adc sends no word for tick, so that tick counts one slip."""
+        self.action(ACT_SKIP, tick, adc)
+        self.repeat[(adc, tick)] = True
+        self.counters.count(REG_SLIP_COUNT0 + adc)
 
     def cal_registers(self, tick):
         """Reads every calibration register and returns the next free tick."""
@@ -233,19 +266,26 @@ class Case:
         A write ends at its edge 48, 16 cycles before its tick, and starts
         about 19.6 ticks earlier. A read starts on its tick and lasts 23.3.
         """
-        busy = []
+        segments = [[]]
         for kind, tick, a, b in self.actions:
+            busy = segments[-1]
             if kind == ACT_RESTART:
-                busy = []
+                segments.append([])
             elif kind == ACT_WRITE:
                 busy.append((tick - 20.3, tick, (kind, tick, a, b)))
-            elif kind in (ACT_EXPECT, ACT_SNAPSHOT, ACT_EXPECT_DELTA, ACT_EXPECT_RANGE):
+            elif kind in (ACT_WRITE_AT, ACT_WRITE_BUILD):
+                edge = tick + model.signed(a >> 16, 16) / model.TIMER_CYCLES
+                if kind == ACT_WRITE_BUILD:
+                    edge += BUILD_ESTIMATE
+                busy.append((edge - 19.6, edge + 0.7, (kind, tick, a, b)))
+            elif kind in (ACT_EXPECT, ACT_SNAPSHOT, ACT_EXPECT_DELTA, ACT_EXPECT_RANGE, ACT_SWEEP_READ):
                 busy.append((tick, tick + 23.5, (kind, tick, a, b)))
             elif kind == ACT_BUILD_WRITE:
                 edge = tick + b / 100.0 * BUILD_ESTIMATE
                 busy.append((edge - 19.6, edge + 0.7, (kind, tick, a, b)))
-        for k in range(1, len(busy)):
-            assert busy[k][0] >= busy[k - 1][1], (self.name, busy[k - 1][2], busy[k][2])
+        for busy in segments:
+            for k in range(1, len(busy)):
+                assert busy[k][0] >= busy[k - 1][1], (self.name, busy[k - 1][2], busy[k][2])
 
     def write_file(self):
         self.check_schedule()
@@ -490,7 +530,67 @@ def case_adc_reset():
         case.frames.append(([sums + copy.deepcopy(case.cal).window(sums) for sums in candidates], False))
         case.cal.window(candidates[0])
         case.first += case.window
+
+    slip_clears(case)
     case.write_file()
+
+
+def slip_clears(case):
+    """Write clears of SLIP_COUNT0 and SLIP_COUNT1 against slips on known ticks."""
+    counters = case.counters
+    base = case.first
+
+    # Known counts from here on
+    case.write(base + 20, REG_SLIP_COUNT0, 0xFFFF_FFFF)
+    case.write(base + 45, REG_SLIP_COUNT1, 0)
+    case.skip(1, base + 60)
+
+    for adc in (0, 1):
+        address = REG_SLIP_COUNT0 + adc
+        other = REG_SLIP_COUNT1 - adc
+        start = base + 100 + 600 * adc
+
+        # Plain clear of two slips. The ADC source keeps one skipped slot at a
+        # time, so a read separates the two skips.
+        case.skip(adc, start + 10)
+        case.expect(start + 30, other)
+        case.skip(adc, start + 60)
+        case.expect(start + 65, address)
+        case.write(start + 110, address, 0x0000_0001 << (16 * adc))
+        case.expect(start + 115, address)
+        case.expect(start + 140, other)
+
+        # A slip at a tick, with the clear performed in the cycle after the
+        # tick (lost), in the tick cycle and in the cycle before (both kept)
+        for k, cycles in enumerate((1, 0, -1)):
+            tick = start + 190 + 50 * k
+            case.action(ACT_SKIP, tick, adc)
+            case.repeat[(adc, tick)] = True
+            case.write_at(tick, cycles, address, 0xA5A5_0000 + 0x1111 * k)
+            if model.kept_by_clear(0, cycles):
+                counters.count(address)
+            case.expect(tick + 5, address)
+
+        # The hold is set in the tick cycle of a slip, which is still counted.
+        # A clear while held keeps the count at 0 until the tick between
+        # release and first word counts one slip.
+        tick = start + 350
+        last = start + 470
+        case.skip(adc, tick)
+        case.write_at(tick, 0, REG_CONTROL, ADC0_RESET << adc)
+        for held in range(tick + 1, last):
+            case.zero[(adc, held)] = True
+        case.expect(tick + 5, address)
+        case.write(tick + 60, address, 0xFFFF_FFFF)
+        case.expect(tick + 65, address)
+        case.action(ACT_ADC_CLEAR, last, 0, 0)
+        case.control = 0
+        counters.control(0)
+        counters.count(address)
+        case.expect(last + 10, address)
+        case.expect(last + 35, other)
+
+    case.windows(13)
 
 
 def case_phase_500k():
@@ -528,11 +628,23 @@ def case_unit_resets():
     assert case.cal.valid == 0xFFFF
     case.action(ACT_MEASURE, case.first - 1)
     case.windows(1)
+    case.action(ACT_SNAPSHOT, case.first - 60, REG_SLIP_COUNT0)
+    case.action(ACT_SNAPSHOT, case.first - 35, REG_SLIP_COUNT1)
+
+    # FRAME_COUNT cleared in each cycle around a frame's completion, each
+    # time read after the frame has left the host port
+    for k, cycles in enumerate(FRAME_SWEEP):
+        last = case.windows(1)
+        case.write_at(last, cycles, REG_FRAME_COUNT, model.mix32(k), kind=ACT_WRITE_BUILD)
+        case.action(ACT_SWEEP_READ, last + 87, REG_FRAME_COUNT, 1)
+    case.action(ACT_SWEEP_CHECK, 0, REG_FRAME_COUNT, len(FRAME_SWEEP))
+    case.windows(1)
 
     # Demodulation resets during a frame build drop it and restart the window
     for percent in (0, 35, 70, 100):
         last = case.first + w - 1
         case.action(ACT_BUILD_WRITE, last, DEMOD_RESET, percent)
+        case.counters.count(REG_DROP_COUNT)
         case.action(ACT_WRITE, last + 80, REG_CONTROL, 0)
         case.first = last + 80
         case.windows(1)
@@ -543,11 +655,39 @@ def case_unit_resets():
         last = case.first + w - 1
         case.action(ACT_BUILD_WRITE, last, CAL_RESET, percent)
         case.cal.reset()
+        case.counters.count(REG_DROP_COUNT)
         case.action(ACT_WRITE, last + 85, REG_CONTROL, 0)
         case.first += w
         case.windows(1)
     case.expect(case.first + 40, REG_DROP_COUNT, 8)
     case.expect(case.first + 65, REG_CAL_VALID)
+
+    # Plain clears of FRAME_COUNT and of DROP_COUNT, each leaving the other
+    first = case.first
+    case.expect(first + 90, REG_FRAME_COUNT)
+    case.windows(1)
+    case.write(first + 196, REG_FRAME_COUNT, 0x8000_0000)
+    case.expect(first + 200, REG_FRAME_COUNT)
+    case.expect(first + 225, REG_DROP_COUNT)
+    case.windows(1)
+    case.write(first + 270, REG_DROP_COUNT, 0xFFFF_FFFF)
+    case.expect(first + 275, REG_DROP_COUNT)
+    case.expect(first + 300, REG_FRAME_COUNT)
+    case.windows(1)
+
+    # DROP_COUNT cleared in each cycle around the refusal of a window whose
+    # readout starts while cal_reset is set
+    case.write(first + 345, REG_CONTROL, CAL_RESET)
+    for k, cycles in enumerate(DROP_SWEEP):
+        last = case.first + w - 1
+        case.skip_window()
+        case.counters.count(REG_DROP_COUNT)
+        case.write_at(last, cycles, REG_DROP_COUNT, 0x0101_0101 * k)
+        case.action(ACT_SWEEP_READ, last + 30, REG_DROP_COUNT, 1)
+    case.action(ACT_SWEEP_CHECK, 0, REG_DROP_COUNT, len(DROP_SWEEP))
+    case.write(last + 76, REG_CONTROL, 0)
+    case.action(ACT_EXPECT_DELTA, last + 80, REG_SLIP_COUNT0, 0)
+    case.action(ACT_EXPECT_DELTA, last + 105, REG_SLIP_COUNT1, 0)
 
     # frame_reset while a frame is on the port, held over two window ends.
     # Whether a window that ends while frame_reset is set is still sent after
@@ -555,6 +695,11 @@ def case_unit_resets():
     last = case.windows(1)
     case.frames.pop()
     case.action(ACT_SEND_WRITE, last, FRAME_RESET)
+    case.counters.control(FRAME_RESET)
+    case.write(last + 100, REG_DROP_COUNT, 0x0000_FFFF)
+    case.write(last + 130, REG_FRAME_COUNT, 0xFFFF_0000)
+    case.expect(last + 135, REG_DROP_COUNT)
+    case.expect(last + 160, REG_FRAME_COUNT)
     case.write(last + 1 + 2 * w + 50, REG_CONTROL, 0)
     assert case.cal.valid == 0 and not case.cal.accumulating
     for _ in range(2):
@@ -570,6 +715,7 @@ def case_unit_resets():
     case.action(ACT_FRAMES, 0, len(case.frames))
     case.action(ACT_CHIP_RESET, last, 100, 1)
     case.cal = model.Calibration()
+    case.counters = model.Counters(unknown=(REG_SLIP_COUNT0, REG_SLIP_COUNT1, REG_FRAME_COUNT))
     case.restart()
     case.windows(2)
     case.expect(2 * w + BUILD_TICKS, REG_CAL_VALID, 0)
@@ -681,7 +827,14 @@ def case_cal_degenerate():
     case.windows(2)
     assert case.cal.valid == 0xFFFF and case.cal.fail == 0 and case.cal.fail_count == 48
     assert active_weights(case) != kept
-    case.cal_registers(30 * w + BUILD_TICKS)
+    tick = case.cal_registers(30 * w + BUILD_TICKS)
+    case.windows(2)
+
+    # CAL_FAIL_COUNT ignores a write, and a counter clear leaves it alone
+    case.write(tick + 20, REG_CAL_FAIL_COUNT, 0xFFFF_FFFF)
+    case.write(tick + 45, REG_SLIP_COUNT0, 0x0000_0030)
+    case.expect(tick + 50, REG_CAL_FAIL_COUNT)
+    case.expect(tick + 75, REG_SLIP_COUNT0)
     case.windows(2)
     case.write_file()
 
