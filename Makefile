@@ -12,7 +12,6 @@ CORES   ?= 8
 include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
-include eco/eco1.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
 
@@ -33,7 +32,7 @@ early: $(BUILD_DIR)/6_place.odb
 floorplan-check: $(BUILD_DIR)/6_place.odb
 	openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-test: front eco1-front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
+test: front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
 
 # -----------------------------------------------------------------------------
 # Reference latency proof
@@ -56,15 +55,13 @@ vectors:
 
 # The whole chain from RTL to GDS and the hand-off views is rebuilt where
 # anything changed, then judged by sign-off and by the project's own
-# measurements, and the views are read back. Release 1.0 comes first, then
-# the ECO of release 1.1 on its database, which eco1-signoff judges with
-# --release. Every part always runs, and the target fails if any does.
+# measurements, and the views are read back. Every part always runs, and
+# the target fails if any does.
 signoff: $(BUILD_DIR)/grackler.gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 own-checks:
@@ -119,7 +116,7 @@ clock-report-file:
 # Stricter antenna deck
 # -----------------------------------------------------------------------------
 
-.PHONY: antenna-strict eco1-antenna-strict antenna-strict-bad-input
+.PHONY: antenna-strict antenna-strict-bad-input
 
 # The kit's deck with a diode counted only where it is joined up to the
 # layer being checked. It runs on one core for about 14 minutes a GDS, so
@@ -127,10 +124,7 @@ clock-report-file:
 antenna-strict: $(BUILD_DIR)/grackler.gds
 	scripts/antenna_strict.sh $< $(BUILD_DIR)/antenna_strict
 
-eco1-antenna-strict: $(ECO1_BUILD)/grackler.gds
-	scripts/antenna_strict.sh $< $(ECO1_BUILD)/antenna_strict
-
-# The release 1.0 GDS without its antenna diodes must fail the deck
+# The GDS without its antenna diodes must fail the deck
 antenna-strict-bad-input: $(BUILD_DIR)/grackler.gds
 	@mkdir -p $(OWN_BAD_DIR)/antenna_strict
 	$(KLAYOUT) -b -r tests/cases/antenna_strict_strip_diodes.py -rd source=$< \
@@ -139,5 +133,43 @@ antenna-strict-bad-input: $(BUILD_DIR)/grackler.gds
 	    scripts/antenna_strict.sh $(OWN_BAD_DIR)/antenna_strict/no_diodes.gds $(OWN_BAD_DIR)/antenna_strict, \
 	    markers in)
 
+# -----------------------------------------------------------------------------
+# Releases 1.0 and 1.1
+# -----------------------------------------------------------------------------
+
+.PHONY: releases releases-check releases-check-bad-input
+
+# Both releases are rebuilt and signed off with --release from their commit,
+# in a folder of their own, and their GDS must equal run 18's byte for byte
+# once the record timestamps are zeroed. The folder has no lock beside it,
+# so sign-off reports the lock check there as not applicable.
+RELEASE_COMMIT ?= af77e1b
+RELEASES_DIR   ?= build/releases
+RELEASES_SRC    = $(RELEASES_DIR)/src
+RELEASES_GDS    = 1.0=$(RELEASES_SRC)/build/grackler/grackler.gds \
+                  1.1=$(RELEASES_SRC)/build/eco1/grackler/grackler.gds
+
+releases:
+	rm -rf $(RELEASES_DIR)
+	mkdir -p $(RELEASES_DIR)/home
+	git clone --quiet --no-checkout . $(RELEASES_SRC)
+	git -C $(RELEASES_SRC) checkout --quiet $(RELEASE_COMMIT)
+	@status=0; \
+	env HOME=$(abspath $(RELEASES_DIR))/home $(MAKE) -C $(RELEASES_SRC) signoff SIGNOFF_ARGS=--release \
+	    > $(RELEASES_DIR)/signoff.log 2>&1 || status=1; \
+	grep -h "^SIGNOFF" $(RELEASES_DIR)/signoff.log; \
+	$(MAKE) releases-check releases-check-bad-input || status=1; \
+	exit $$status
+
+releases-check:
+	scripts/release_digest_check.sh runs/release_gds.sha256 $(RELEASES_GDS)
+
+# One wrong digest must fail the comparison of the rebuilt 1.0 GDS
+releases-check-bad-input:
+	$(call expect_failure,release_digest_check, \
+	    scripts/release_digest_check.sh tests/cases/release_digest/one_digest_changed.sha256 \
+	    1.0=$(RELEASES_SRC)/build/grackler/grackler.gds, \
+	    differs from 570bca6b125388e1e8b42b43b407e397ae952b79886117ce5077c24fe0706402)
+
 clean:
-	rm -rf build/grackler build/eco1 build/signoff
+	rm -rf build/grackler build/signoff

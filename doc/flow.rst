@@ -506,7 +506,8 @@ checkout of commit af77e1b, built and signed off both releases in 91
 minutes on 15 cores: release 1.0 as in run 16, then the ECO of release 1.1
 on its database (section 14). Both configurations ended SIGNOFF PASS with
 nothing open, and that commit is release 1.1 (``runs/18_release_1_1.rst``).
-The figures of ``grackler_eco1`` in ``runs/signoff.csv`` come from run 17.
+The figures of ``grackler_eco1``, the sign-off configuration of release 1.1
+in that commit, come from run 17 in ``runs/signoff.csv``.
 
 12. Results
 ===========
@@ -573,129 +574,43 @@ TopMetal2 spacing     no two supply lines closer than 5 um beside a line wider
                       than 5 um over more than 50 um
 ====================  ==========================================================
 
-14. ECO of release 1.1
-======================
+14. Release 1.1 (ECO)
+=====================
 
-14.1 Sources and reference netlist
-----------------------------------
+Release 1.1 added the counter clear of the specification (section 4.2,
+Register map) as an ECO on the routed database of release 1.0. The script
+``eco/eco1.tcl`` of commit af77e1b edited the release 1.0 final database,
+and the final stage, GDS and views then ran on the result with the release
+1.0 rules. The cells added are listed below.
 
-Release 1.1 adds the counter clear of the specification (section 4.2) to
-the release 1.0 layout as an ECO. The release 1.0 RTL, testbench, model,
-vectors and flow scripts stay as released, so that ``make`` still builds the
-release 1.0 database. The changes of release 1.1 are patches in ``eco/``,
-which ``make eco1-src`` applies in the order below to a copy of the sources
-in ``build/eco1/src``.
-
-===================  ==========================================================
-Patch                Change
-===================  ==========================================================
-eco1_rtl.patch       register_file decodes a write to each counter into a
-                     clear, which sample_capture and frame_builder take ahead
-                     of the counter's increment
-eco1_design.patch    design.json names the copy's RTL, bench, vectors and
-                     model
-eco1_model.patch     the model clears the counters on a write
-eco1_bench.patch     the bench tests the clear and every case in which it
-                     meets an event, a reset or a read
-===================  ==========================================================
-
-``make eco1-synth`` runs ``flow/synth.tcl`` unchanged on the copy and writes
-``build/eco1/grackler/1_synth.v``, the netlist that sign-off's equivalence
-check holds the ECO to. ``eco/cone_difference.py`` counts the cells in the
-fan-in cones of the 128 counter flops in the two synthesized netlists, with
-the synthesis buffers left out.
-
-=====================  ===========  ============
-Netlist                Cone cells   Difference
-=====================  ===========  ============
-release 1.0            435
-release 1.1 (patched)  585          +150
-=====================  ===========  ============
-
-Synthesis folds the clear into every bit's next-state logic and adds the
-decode of the four addresses, so the difference touches the cone of each
-of the 128 flops.
-
-14.2 ECO script
----------------
-
-``eco/eco1.tcl`` edits ``build/grackler/11_final.odb``, the release 1.0
-final database, and writes ``build/eco1/grackler/10_eco.odb``. It finds
-every object by its RTL name: the 128 counter flops, the 15 flops of the
-SPI write address register and the two flops of the write synchronizer
-whose XOR is the write event. The logic below is then added.
-
-==============================  =====  ==================================================
+==============================  =====  ==============================================
 Cells                           Count  Function
-==============================  =====  ==================================================
-sg13g2_and2_1                   128    one at each counter flop's D pin, the old next
-                                       value AND the counter's active-low clear
-sg13g2_xor2_1                   1      write event, from the synchronizer's last stage
-                                       and the stage after it
-sg13g2_nor4_1, sg13g2_nor2_1,   4      address bits [14:4] equal to 0x001, the page
-sg13g2_and4_1                          that holds all four counters
-sg13g2_and2_2                   1      that page written
-sg13g2_inv_1                    3      address bits [2:0] inverted
-sg13g2_nor4_1                   4      address bits [3:0] of each counter
-sg13g2_nand2_2                  4      active-low clear of each counter
-sg13g2_buf_2                    16     four for each clear, one for each group of eight
-                                       flops, which keeps every fanout at the library's
-                                       limit of 8
+==============================  =====  ==============================================
+sg13g2_and2_1                   128    one at each counter flop's D pin, the old
+                                       next value AND the counter's active-low clear
+sg13g2_xor2_1, nor4_1, nor2_1,  17     write event, decode of the four counter
+and4_1, and2_2, inv_1, nand2_2         addresses and the clear of each counter
+sg13g2_buf_2                    16     one for each group of eight flops, which
+                                       keeps every fanout at the library's limit of 8
 total                           161
-==============================  =====  ==================================================
+==============================  =====  ==============================================
 
-This gives 145 logic cells against the 150 of the netlist difference and
-16 buffers, so 161 is the bound on cells added. The decode stands beside
-the write address register, each clear's NAND at the centre of its
-counter's flops, each buffer at the centre of its group of eight, found by
-halving the flops along x and then along y, and each AND beside its flop.
+Every cell was placed on fill sites within 100 um of its load, and no cell
+of release 1.0 moved. The 237 fill cells under the new cells were removed,
+so the base layers changed as well as the metal.
 
-Every free site of the routed database holds a fill cell. The script
-gathers the runs of abutting fill cells in each row, and places each new
-cell in the run nearest to its load, within 100 um. The fill cells under
-the new cell are removed, and the sites that a removed fill cell leaves
-free beside it are filled again at the end. No cell of release 1.0 moves,
-so the bound on cells moved is 0. Placement in free space succeeded for
-every cell in run 17, with the farthest AND 19.6 um from its flop.
+The 161 new nets and the 145 nets of release 1.0 that gained or lost a pin
+were routed again, globally and then in detail. The 20 clock trunk nets
+were routed again with them, because the router does not restore the
+trunks' wide wires from their guides, and a first attempt without them left
+clock_row2 at a Metal5 antenna ratio of 775. To clear its own markers the
+router also ripped up and routed again 94 neighbour nets of its choice.
+Sign-off counted 400 nets rerouted against a bound of 420, the sum of these
+four groups, because 19 trunks came out unchanged and clock_row2 is also
+one of the 94 (run 17).
 
-The script starts the global router's incremental mode before the first
-edit, removes the wires of the nets that it touches and routes them
-globally and then in detail. These are the 161 new nets and the 145 nets
-of release 1.0 that gain or lose a pin: the 128 next-value nets that now
-end on an AND instead of a flop, the 15 write address bits and the two
-synchronizer outputs. The first route (run 17, first attempt) left the
-clock trunk net clock_row2 with a Metal5 antenna ratio of 775, because the
-router does not restore the trunks' wide wires from their guides. The 20
-nets with a non-default rule are therefore routed again as well, as in the
-release 1.0 repair round (section 9), and 19 of them came out unchanged.
-The router also rips up and routes again neighbours of the new wires to
-clear its own markers (776 after its first pass in run 17), and those
-neighbours are the router's choice, not the script's. Run 17 routed 94
-such nets again: the trunk net clock_row2, 14 clock leaf nets, 12 reset
-tree nets and 67 other signal nets.
-
-The bounds in ``signoff/grackler_eco1.toml`` follow from the above.
-
-===============  =====  ========================================================
-Figure           Bound  Derivation
-===============  =====  ========================================================
-cells_added      161    the cells of the table above
-cells_moved      0      new cells stand on fill sites only
-nets_rerouted    420    161 new nets, 145 touched nets, 20 clock trunks and 94
-                        neighbours in run 17, which the bound admits again
-===============  =====  ========================================================
-
-14.3 Final stages
------------------
-
-``build/eco1/grackler/10_eco.odb`` takes the place of the release 1.0
-repair round's checkpoint, so that ``flow/final.tcl``, ``flow/gds.py`` and
-the view rules of ``flow/views.mk`` run on it unchanged, with
-``BUILD_DIR=build/eco1/grackler``: ``make eco1`` writes the final database,
-``make eco1-gds`` the GDS with seal ring and fill and ``make eco1-views``
-the hand-off views in ``build/eco1/grackler/views``. ``make eco1-signoff``
-runs ``signoff run signoff/grackler_eco1.toml --release``, the project's own
-measurements on the ECO's database and the read-back of its views, and
-``make signoff`` runs it after release 1.0. The own measurements that
-need the placed database or the scan chain list read those of release 1.0,
-which the ECO does not change.
+``make releases`` rebuilds releases 1.0 and 1.1 from commit af77e1b. It
+clones that commit into ``build/releases/src``, runs its own ``make signoff
+SIGNOFF_ARGS=--release`` there, and compares the two GDS checksums with
+those of run 18 in ``runs/release_gds.sha256``. The ECO's make targets, its
+sign-off configuration and its scripts exist in that commit only.

@@ -16,9 +16,7 @@ to a host. Software controls it through the registers of an SPI slave. This
 document gives what is seen at the pins and registers, and the outcome
 wherever two requests meet on one address or resource. The arithmetic and the
 cycle-level schedule behind it are in the Grackler-ECD specification, cited
-by section number and title. Release 1.1 differs from release 1.0 only in
-that a write clears SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT and FRAME_COUNT
-(section 4.2), and text that names no release holds for both.
+by section number and title.
 
 A core cycle is one period of clk. The core performs each SPI access in one
 core cycle, within six core cycles of the spi_sclk edge that hands it over
@@ -212,8 +210,8 @@ values are listed in the specification, section 4.2 (Register map). A read
 returns the whole register as it stands in the cycle in which the core
 performs the read. Reads of unmapped and write-only addresses return 0.
 Writes to read-only and unmapped addresses are ignored, and writes to unused
-bits are ignored. The exception is release 1.1, in which a write to
-SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that counter.
+bits are ignored. The exception is a write to SLIP_COUNT0, SLIP_COUNT1,
+DROP_COUNT or FRAME_COUNT, which clears that counter.
 
 4.2 Write effect and clearing
 -----------------------------
@@ -236,14 +234,10 @@ Address        Name            Write                                     Also cl
                                other fields at the next start taken
 0x000D         CAL_MIN_A       at the next start taken
 0x0010         STATUS          ignored                                   cal_reset
-0x0011         SLIP_COUNT0     ignored in release 1.0. In release 1.1    held while ADC 0 is held
-                               any value clears it (section 5.12)
-0x0012         SLIP_COUNT1     ignored in release 1.0. In release 1.1    held while ADC 1 is held
-                               any value clears it (section 5.12)
-0x0013         DROP_COUNT      ignored in release 1.0. In release 1.1    frame_reset
-                               any value clears it (section 5.12)
-0x0014         FRAME_COUNT     ignored in release 1.0. In release 1.1    frame_reset
-                               any value clears it (section 5.12)
+0x0011         SLIP_COUNT0     any value clears it (section 5.12)        held while ADC 0 is held
+0x0012         SLIP_COUNT1     any value clears it (section 5.12)        held while ADC 1 is held
+0x0013         DROP_COUNT      any value clears it (section 5.12)        frame_reset
+0x0014         FRAME_COUNT     any value clears it (section 5.12)        frame_reset
 0x0015         CAL_FAIL        a one clears the bit in the next cycle    cal_reset
 0x0016         CAL_FAIL_COUNT  ignored                                   cal_reset
 0x0017         CAL_VALID       ignored                                   cal_reset
@@ -252,6 +246,11 @@ Address        Name            Write                                     Also cl
 0x4000-0x43FF  TABLE           both tables in one cycle, within six
                                cycles (section 5.1)
 =============  ==============  ========================================  ========================
+
+In release 1.0 the four counters are read-only and a write to them is
+ignored. ID is the same in every release, so software tells release 1.0
+apart by writing a counter and reading it back (specification, section 4.2,
+Register map).
 
 4.3 Field rules
 ---------------
@@ -310,8 +309,8 @@ TONE_AMPn                   Each DAC sample takes the amplitude at the start of 
 CAL_CONTROL, CAL_MIN_A      The tone selections, scale shift and CAL_MIN_A of a running
                             accumulation or solve do not change. The new values are taken at the
                             next start.
-SLIP_COUNTn, DROP_COUNT,    Release 1.1 only. The counter is cleared while it counts, with the
-FRAME_COUNT                 outcomes of section 5.12.
+SLIP_COUNTn, DROP_COUNT,    The counter is cleared while it counts, with the outcomes of section
+FRAME_COUNT                 5.12.
 WINDOW, TICK_OFFSET, TABLE  Sections 5.3, 5.4 and 5.1.
 ==========================  ======================================================================
 
@@ -421,11 +420,10 @@ minimum lengths and the port states are given in the specification, section
 |              | or crossing to the     | capture register of ADC N reads 0 while it is held and   |
 |              | core                   | until its first new word. The lanes use 0 for its coils, |
 |              |                        | the schedule runs, frames are still built and            |
-|              |                        | SLIP_COUNTn is held, though in release 1.1 a write still |
-|              |                        | clears it (section 5.12). Ticks after the core side is   |
-|              |                        | released count slips by the rule of the specification,   |
-|              |                        | section 5.2, so each tick before the first new word adds |
-|              |                        | one.                                                     |
+|              |                        | SLIP_COUNTn is held, though a write still clears it      |
+|              |                        | (section 5.12). Ticks after the core side is released    |
+|              |                        | count slips by the rule of the specification, section    |
+|              |                        | 5.2, so each tick before the first new word adds one.    |
 +--------------+------------------------+----------------------------------------------------------+
 | demod_reset  | window being           | Discarded and not read out. No drop is counted.          |
 |              | accumulated            |                                                          |
@@ -473,12 +471,12 @@ that cycle is any of six (section 1), the order of a read and a nearby
 increment is free. A counter read while its clearing reset is set returns 0,
 and SLIP_COUNTn read while ADC N is held returns the held value.
 
-In release 1.1 a read performed in the first cycle after a write clears the
-counter returns 0, whatever events fall in the cycle before, of or after the
-write. Through the SPI port the earliest read after a write is performed one
-SPI transfer later, and it returns the events counted from the cycle of the
-write on. SLIP_COUNTn cleared while ADC N is held reads 0 until the first
-slip counted after the release.
+A read performed in the first cycle after a write clears the counter returns
+0, whatever events fall in the cycle before, of or after the write. Through
+the SPI port the earliest read after a write is performed one SPI transfer
+later, and it returns the events counted from the cycle of the write on.
+SLIP_COUNTn cleared while ADC N is held reads 0 until the first slip counted
+after the release.
 
 5.11 ADC words against the tick
 -------------------------------
@@ -491,12 +489,11 @@ take the previous word again and a slip is counted.
 5.12 Counter clear against counting and resets
 ----------------------------------------------
 
-In release 1.1 a write of any value to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT
-or FRAME_COUNT clears that counter and nothing else, at the edge that ends
-cycle t, the cycle in which the core performs the write. An event counted in
-cycle e is added at the edge that ends cycle e+1 (specification, section
-4.2, Register map). The clear meets events, resets and reads with the
-outcomes below.
+A write of any value to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT
+clears that counter and nothing else, at the edge that ends cycle t, the
+cycle in which the core performs the write. An event counted in cycle e is
+added at the edge that ends cycle e+1 (specification, section 4.2, Register
+map). The clear meets events, resets and reads with the outcomes below.
 
 +-----------------------------+----------------------------------------------------------------+
 | Case                        | Outcome                                                        |
@@ -509,9 +506,9 @@ outcomes below.
 | Event in cycle t+1          | Counted. The counter reads 0 in cycles t+1 and t+2, and 1 from |
 |                             | t+3.                                                           |
 +-----------------------------+----------------------------------------------------------------+
-| frame_reset set             | DROP_COUNT and FRAME_COUNT read 0 and count nothing, as in     |
-|                             | release 1.0, and the write has no further effect. A write to   |
-|                             | SLIP_COUNTn clears it, because frame_reset does not act on it. |
+| frame_reset set             | DROP_COUNT and FRAME_COUNT read 0 and count nothing, and the   |
+|                             | write has no further effect. A write to SLIP_COUNTn clears it, |
+|                             | because frame_reset does not act on it.                        |
 +-----------------------------+----------------------------------------------------------------+
 | frame_reset set or released | Never in cycle t-1, t or t+1, because frame_reset changes only |
 |                             | by a CONTROL write and two writes are at least one SPI         |
@@ -519,7 +516,7 @@ outcomes below.
 |                             | holds what the two writes give in their order.                 |
 +-----------------------------+----------------------------------------------------------------+
 | rst_n low                   | No write is performed, and a write cut by rst_n is not         |
-|                             | performed. rst_n clears the counters, as in release 1.0.       |
+|                             | performed. rst_n clears the counters.                          |
 +-----------------------------+----------------------------------------------------------------+
 | rst_n released              | Never in cycle t-1, t or t+1, because the first write after    |
 |                             | rst_n rises is performed only after a complete SPI transfer.   |

@@ -18,8 +18,8 @@ per-coil calibration, and sends one 160-word frame per window to a host over
 an 8-bit port. The chip is built in IHP SG13G2 as one flat level named
 ``grackler``, with its pad ring, seal ring and fill, and runs its core at
 104 MHz (9.615 ns) at the slow corner (1.08 V, 125 C). It contains about
-32,000 cells, 12 SRAM macros and 83 pads. Two releases are described, and
-they differ only in the counter clear of section 4.2 (section 17, Releases).
+32,000 cells, 12 SRAM macros and 83 pads. The releases are listed in
+section 17 (Releases).
 
 The units, their clocks and memories are listed in the table below. Every
 unit is one module of the same name.
@@ -224,54 +224,52 @@ it.
 
 Registers are 32 bits wide at word addresses. Unused bits read as zero and
 writes to them are ignored. Reads of unmapped addresses return zero. Writes
-to read-only registers are ignored, except that in release 1.1 a write to
-SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that counter.
+to read-only registers are ignored, except that a write to SLIP_COUNT0,
+SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that counter.
 
-The registers are listed below. The Access column gives release 1.0, and the
-In 1.1 column gives the access of release 1.1 where it differs. RO/WC is
-read-only except that a write of any value clears the register to 0. The
-write data is ignored.
+The registers are listed below. RO/WC is read-only except that a write of
+any value clears the register to 0. The write data is ignored.
 
-=======  ==============  ======  ======  ===========  ===============================================
-Address  Name            Access  In 1.1  Reset        Fields
-=======  ==============  ======  ======  ===========  ===============================================
-0x0000   ID              RO              0x4752_4B31  chip identifier
-0x0001   CONTROL         RW              0x0000_0000  [0] adc0_reset, [1] adc1_reset,
-                                                      [2] demod_reset, [3] cal_reset,
-                                                      [4] frame_reset
-0x0002   WINDOW          RW              100          [12:0] samples per window, 100 to 4096;
-                                                      a write outside the range stores the nearer
-                                                      end
-0x0003   TICK_OFFSET     RW              0            [4:0] timer value of the tick, 0 to 25;
-                                                      a larger value stores 25
-0x0004   TONE_INC0       RW              0            excitation phase increment of tone 0
-0x0005   TONE_INC1       RW              0            tone 1
-0x0006   TONE_INC2       RW              0            tone 2
-0x0007   TONE_INC3       RW              0            tone 3
-0x0008   TONE_AMP0       RW              0            [15:0] excitation amplitude of tone 0,
-                                                      unsigned
-0x0009   TONE_AMP1       RW              0            tone 1
-0x000A   TONE_AMP2       RW              0            tone 2
-0x000B   TONE_AMP3       RW              0            tone 3
-0x000C   CAL_CONTROL     RW              0x0000_0010  [1:0] primary tone, [3:2] secondary tone,
-                                                      [7:4] scale shift 0 to 8 (larger stores 8),
-                                                      [8] start, [9] stop (both read as 0)
-0x000D   CAL_MIN_A       RW              0            minimum signal level for a solve
-0x0010   STATUS          RO              0            [0] calibration accumulating,
-                                                      [1] solve running,
-                                                      [2] any CAL_FAIL bit set
-0x0011   SLIP_COUNT0     RO      RO/WC   0            ticks that found no new ADC 0 word, or two
-0x0012   SLIP_COUNT1     RO      RO/WC   0            the same for ADC 1
-0x0013   DROP_COUNT      RO      RO/WC   0            frames dropped
-0x0014   FRAME_COUNT     RO      RO/WC   0            frames completed in the frame buffer
-0x0015   CAL_FAIL        RO/W1C          0            [15:0] sticky solve failure for each coil
-0x0016   CAL_FAIL_COUNT  RO              0            coil solves that failed
-0x0017   CAL_VALID       RO              0            [15:0] coil has valid weights
-0x0018   CAL_ACTIVE      RO              0            [15:0] active weight set of each coil
-0x0019   CAL_WINDOWS     RO              0            windows in the last accumulation
-0x4000   TABLE           WO                           [15:0] quarter-wave table entry; address
--0x43FF                                               0x4000 + i writes entry i of both tables
-=======  ==============  ======  ======  ===========  ===============================================
+=======  ==============  ======  ===========  ===============================================
+Address  Name            Access  Reset        Fields
+=======  ==============  ======  ===========  ===============================================
+0x0000   ID              RO      0x4752_4B31  chip identifier
+0x0001   CONTROL         RW      0x0000_0000  [0] adc0_reset, [1] adc1_reset,
+                                              [2] demod_reset, [3] cal_reset,
+                                              [4] frame_reset
+0x0002   WINDOW          RW      100          [12:0] samples per window, 100 to 4096;
+                                              a write outside the range stores the nearer
+                                              end
+0x0003   TICK_OFFSET     RW      0            [4:0] timer value of the tick, 0 to 25;
+                                              a larger value stores 25
+0x0004   TONE_INC0       RW      0            excitation phase increment of tone 0
+0x0005   TONE_INC1       RW      0            tone 1
+0x0006   TONE_INC2       RW      0            tone 2
+0x0007   TONE_INC3       RW      0            tone 3
+0x0008   TONE_AMP0       RW      0            [15:0] excitation amplitude of tone 0,
+                                              unsigned
+0x0009   TONE_AMP1       RW      0            tone 1
+0x000A   TONE_AMP2       RW      0            tone 2
+0x000B   TONE_AMP3       RW      0            tone 3
+0x000C   CAL_CONTROL     RW      0x0000_0010  [1:0] primary tone, [3:2] secondary tone,
+                                              [7:4] scale shift 0 to 8 (larger stores 8),
+                                              [8] start, [9] stop (both read as 0)
+0x000D   CAL_MIN_A       RW      0            minimum signal level for a solve
+0x0010   STATUS          RO      0            [0] calibration accumulating,
+                                              [1] solve running,
+                                              [2] any CAL_FAIL bit set
+0x0011   SLIP_COUNT0     RO/WC   0            ticks that found no new ADC 0 word, or two
+0x0012   SLIP_COUNT1     RO/WC   0            the same for ADC 1
+0x0013   DROP_COUNT      RO/WC   0            frames dropped
+0x0014   FRAME_COUNT     RO/WC   0            frames completed in the frame buffer
+0x0015   CAL_FAIL        RO/W1C  0            [15:0] sticky solve failure for each coil
+0x0016   CAL_FAIL_COUNT  RO      0            coil solves that failed
+0x0017   CAL_VALID       RO      0            [15:0] coil has valid weights
+0x0018   CAL_ACTIVE      RO      0            [15:0] active weight set of each coil
+0x0019   CAL_WINDOWS     RO      0            windows in the last accumulation
+0x4000   TABLE           WO                   [15:0] quarter-wave table entry; address
+-0x43FF                                       0x4000 + i writes entry i of both tables
+=======  ==============  ======  ===========  ===============================================
 
 Counters are 32 bits wide, wrap, and are cleared by rst_n. SLIP_COUNTn is
 also held at its value while ADC n is held in reset. DROP_COUNT and
@@ -281,22 +279,20 @@ and CAL_FAIL_COUNT change at the edge that ends the cycle after the event
 they count, so a slip found at the tick just before ADC n is held is still
 counted, and an event in the cycle before a clear is not.
 
-In release 1.1 a write to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or
-FRAME_COUNT clears that counter and nothing else. The clear acts at the edge
-that ends the cycle in which the core performs the write (cycle t), so the
-counter reads 0 in cycle t+1. An event in cycle t-1 would be added at that
-same edge and is not counted, because the clear has priority. Events from
-cycle t on are counted. An event in cycle t makes the counter read 0 in
-cycle t+1 and 1 from cycle t+2, and an event in cycle t+1 makes it read 1
-from cycle t+3.
+A write to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that
+counter and nothing else. The clear acts at the edge that ends the cycle in
+which the core performs the write (cycle t), so the counter reads 0 in cycle
+t+1. An event in cycle t-1 would be added at that same edge and is not
+counted, because the clear has priority. Events from cycle t on are counted.
+An event in cycle t makes the counter read 0 in cycle t+1 and 1 from cycle
+t+2, and an event in cycle t+1 makes it read 1 from cycle t+3.
 
 While frame_reset is set, DROP_COUNT and FRAME_COUNT read 0 and count
-nothing, as in release 1.0, and a write to them has no further effect.
-frame_reset does not act on SLIP_COUNTn in either release. A write to
-SLIP_COUNTn while ADC n is held clears it, and the counter then reads 0
-until the first slip counted after the release. rst_n clears the counters,
-the SPI slave and the write hand-off, so a write cut by rst_n is not
-performed and clears nothing.
+nothing, and a write to them has no further effect. frame_reset does not act
+on SLIP_COUNTn. A write to SLIP_COUNTn while ADC n is held clears it, and
+the counter then reads 0 until the first slip counted after the release.
+rst_n clears the counters, the SPI slave and the write hand-off, so a write
+cut by rst_n is not performed and clears nothing.
 
 A write that clears a counter never falls in the cycle before, of or after
 a change of frame_reset, adcN_reset or rst_n. The two CONTROL bits change
@@ -305,6 +301,13 @@ transfer apart (over 400 core cycles at 10 MHz), which is also far longer
 than the eight-cycle release of the core side of ADC n. After rst_n rises,
 the first write is performed only after a complete SPI transfer. The counter
 value is then the one that the two requests give in their order.
+
+In release 1.0 the four counters are read-only, and a write to them is
+ignored. ID is the same in every release, so software tells release 1.0
+apart by writing a counter that reads other than 0 and reading it back.
+SLIP_COUNTn with ADC n held suits best, because it counts nothing during the
+hold. Release 1.0 returns the value before the write, and later releases
+return 0.
 
 Register writes take effect in the cycle after the core performs them, with
 these exceptions. WINDOW is taken at the start of the next window. A
@@ -1372,20 +1375,15 @@ register's D pin                                           scan_enable is high
 17. Releases
 ============
 
-Release 1.1 is an engineering change of the release 1.0 layout. The releases
-differ only as the table below gives, and text that names no release holds
-for both.
+The releases are listed below.
 
-=======  ===========  =============================================================
-Release  ID           Change from the previous release
-=======  ===========  =============================================================
-1.0      0x4752_4B31  first release
-1.1      0x4752_4B31  A write of any value to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT
-                      or FRAME_COUNT clears that counter (section 4.2). These
-                      writes are ignored in release 1.0.
-=======  ===========  =============================================================
-
-Because ID is the same, software tells the releases apart by writing a
-counter that reads other than 0 and reading it back. SLIP_COUNTn with ADC n
-held suits best, because it counts nothing during the hold. Release 1.1 then
-returns 0, and release 1.0 returns the value before the write.
+=======  ==================================================================
+Release  Change from the previous release
+=======  ==================================================================
+1.0      first release
+1.1      counter clear of section 4.2 (Register map), added by an ECO on the
+         release 1.0 layout
+1.2      the function of release 1.1 in a new implementation with spare
+         cells for metal-only changes, and the pinout, outline, clocks and
+         limits of release 1.0
+=======  ==================================================================

@@ -5,10 +5,9 @@
 
 # Usage: scripts/own_checks.sh
 # FINAL_DB names the final database, build/grackler/11_final.odb by default,
-# as in the sign-off configuration. Every check runs, and the script exits non-zero when any of them fails or
-# cannot run. Each check's output is in build/grackler/own_checks/NAME.log,
-# or in OWN_CHECKS_DIR/NAME.log for the database of an ECO, whose floorplan
-# and scan chains are those of release 1.0 in build/grackler.
+# as in the sign-off configuration. Every check runs, and the script exits
+# non-zero when any of them fails or cannot run. Each check's output is in
+# build/grackler/own_checks/NAME.log, or in OWN_CHECKS_DIR/NAME.log.
 
 set -uo pipefail
 
