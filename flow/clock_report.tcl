@@ -13,15 +13,6 @@ proc is_clock_cell {master} {
     return [regexp {^sg13g2_(buf|inv|slgcp)_} $master]
 }
 
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "[$inst getName] drives no net"
-}
-
 # The pin at the far end of a delay chain
 proc chain_end {iterm} {
     while {[string match u_clock_delay_* [[$iterm getInst] getName]]} {

@@ -265,7 +265,7 @@ foreach iterm $hung {
             $sink disconnect
             $sink connect $clone_net
         }
-        lappend clones [$clone findITerm CLK]
+        lappend clones [$clone findITerm [[$iterm getMTerm] getName]]
     }
 }
 puts "clock gates cloned by channel: [llength $clones]"
@@ -287,6 +287,9 @@ foreach iterm $sinks {
     }
 }
 
+# The padding holds from here on, since the fixed spare groups and the
+# trunk buffers can't be moved apart later
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM

@@ -128,12 +128,13 @@ proc size_up_drivers {file} {
             if {[[$db_inst getMaster] isPad]} {
                 set larger ""
             }
-            if {$larger ne ""} {
+            if {[$db_inst isDoNotTouch] ||
+                [[sta::sta_to_db_net [get_nets -of_objects [get_pins [sta_name $driver]]]] isDoNotTouch]} {
+                puts $out "round $round: $inst $master is dont_touch or drives a dont_touch net, and is left as built"
+                continue
+            } elseif {$larger ne ""} {
                 replace_cell $cell $larger
                 puts $out "round $round: $inst $master -> $larger"
-            } elseif {[[sta::sta_to_db_net [get_nets -of_objects [get_pins [sta_name $driver]]]] isDoNotTouch]} {
-                puts $out "round $round: $inst $master drives a reset tree net, which is left as built"
-                continue
             } else {
                 lassign [$db_inst getLocation] x y
                 set core [[ord::get_db_block] getCoreArea]

@@ -10,17 +10,8 @@
 
 set reset_fanout 8
 
-proc driven_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "[$inst getName] drives no net"
-}
-
-# The pad's reset net, and each synchronizer's reset net, which stage2
-# reaches through the test-mode bypass gate
+# The pad's reset net, each synchronizer's reset net, which stage2 reaches
+# through the test-mode bypass gate, and the SPI clear
 proc reset_nets {} {
     set nets [list [pad_core_net rst_n]]
     foreach stage [[ord::get_db_block] getInsts] {
@@ -32,7 +23,7 @@ proc reset_nets {} {
             foreach net $level {
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
-                    set output [driven_net [$iterm getInst]]
+                    set output [output_of [$iterm getInst]]
                     if {[string match *_rst_n [$output getName]]} {
                         set found $output
                     }
@@ -46,12 +37,14 @@ proc reset_nets {} {
         }
         lappend nets $found
     }
-    return [lsort -unique $nets]
-}
 
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # The SPI clear, spi_cs_n in functional mode and rst_n in test mode
+    set clear [[ord::get_db_block] findNet u_core.u_spi.select_rst_n]
+    if {$clear eq "NULL"} {
+        error "no SPI clear net u_core.u_spi.select_rst_n"
+    }
+    lappend nets $clear
+    return [lsort -unique $nets]
 }
 
 # Recursive bisection along the longer side into groups of equal size
@@ -64,7 +57,7 @@ proc split_groups {entries count} {
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $entries]
+    set sorted [lsort -real -index $axis $entries]
     set low_count [expr {$count / 2}]
     set cut [expr {int(round([llength $sorted] * double($low_count) / $count))}]
     return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
@@ -73,11 +66,10 @@ proc split_groups {entries count} {
 
 # Buffer size from the star length of wire to the group's loads
 proc group_master {entries x y} {
-    set length 0
+    set length 0.0
     foreach entry $entries {
-        incr length [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        set length [expr {$length + abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
     }
-    set length [microns $length]
     if {$length < 200.0} {
         set name sg13g2_buf_2
     } elseif {$length < 600.0} {
@@ -93,18 +85,11 @@ proc group_master {entries x y} {
 proc add_tree_buffer {name entries x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [group_master $entries $x $y] u_$name]
-    $inst setLocation $x $y
+    $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     [$inst findITerm X] connect $net
-
-    # global_connect skips dont_touch instances, so the supplies are joined here
-    foreach iterm [$inst getITerms] {
-        switch [[$iterm getMTerm] getSigType] {
-            POWER  { $iterm connect [$block findNet VDD] }
-            GROUND { $iterm connect [$block findNet VSS] }
-        }
-    }
+    connect_supplies $inst
     foreach entry $entries {
         set iterm [lindex $entry 2]
         $iterm disconnect
@@ -137,8 +122,8 @@ proc build_reset_tree {net} {
         set next {}
         set index 0
         foreach group [split_groups $entries $count] {
-            set x [expr {round([::tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]))}]
-            set y [expr {round([::tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
+            set x [expr {[::tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group])}]
+            set y [expr {[::tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group])}]
             lappend next [add_tree_buffer ${tag}_${level}_$index $group $x $y]
             incr index
         }
@@ -160,8 +145,8 @@ proc build_reset_tree {net} {
 set reset_tree_insts {}
 set reset_tree_nets {}
 set reset_tree_roots [reset_nets]
-if {[llength $reset_tree_roots] != 4} {
-    error "expected rst_n and three synchronized reset nets, found [lmap net $reset_tree_roots { $net getName }]"
+if {[llength $reset_tree_roots] != 5} {
+    error "expected rst_n, three synchronized reset nets and the SPI clear, found [lmap net $reset_tree_roots { $net getName }]"
 }
 foreach net $reset_tree_roots {
     build_reset_tree $net

@@ -24,12 +24,6 @@ set stripe_width 40.0
 # Helpers
 # -----------------------------------------------------------------------------
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # Units in a boustrophedon order over their bounding box, with an odd number
 # of stripes, so that the chain starts at the west or north end and leaves
 # at the far end.
@@ -169,7 +163,7 @@ proc make_units {flops} {
             lappend unit $::second_stage($flop)
         }
         lappend units $unit
-        set ::unit_place($unit) [centre $flop]
+        set ::unit_place($unit) [inst_centre $flop]
     }
     return $units
 }
@@ -178,7 +172,7 @@ proc pad_y {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     foreach iterm [[$bterm getNet] getITerms] {
         if {[[[$iterm getInst] getMaster] isPad]} {
-            return [lindex [centre [$iterm getInst]] 1]
+            return [lindex [inst_centre [$iterm getInst]] 1]
         }
     }
     error "no pad on $port"
@@ -220,10 +214,14 @@ dict for {clock plan} $chain_plan {
         lassign [lindex $inputs $band] - number port
         set order [concat [snake $falling_units] [snake $rising_units]]
 
-        # Never end on a lone first stage
-        set last [lindex $order end]
-        if {[llength $last] == 1 && [info exists first_stage($last)] && [llength $order] > 1} {
-            set order [linsert [lrange $order 0 end-1] end-1 $last]
+        # Never end on a lone first stage. Spare flops, whose D is tied,
+        # count as such, and several may stand at the end.
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            set unit [lindex $order $index]
+            if {[llength $unit] > 1 || ![info exists first_stage($unit)]} {
+                set order [concat [lreplace $order $index $index] [list $unit]]
+                break
+            }
         }
         dict set chains $number [list $clock $port [concat {*}$order]]
     }
