@@ -24,6 +24,15 @@ set_flow_dont_use
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The groups stand on the placed logic before repair, so that the scan
+# enable net is buffered with their flops on it, and before stitching, so
+# that each spare flop joins its domain's chain.
+source $::env(FLOW_DIR)/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Reset trees
 # -----------------------------------------------------------------------------
 

@@ -7,8 +7,10 @@
 # the tables (build/grackler/reports). Without CLOCK_REPORT_CORNER the script
 # starts one session for each corner, because with both corners loaded the
 # arrivals mix them, and joins both tables in clock_report.txt. With
-# CLOCK_REPORT_OUT it also writes the hand-off file of every SRAM clock pin
-# and lane there, whose header names the run given in CLOCK_REPORT_RUN.
+# CLOCK_REPORT_OUT it also writes the hand-off file of every SRAM clock pin,
+# lane and spare flop there, whose header names the run given in
+# CLOCK_REPORT_RUN. The spare flops' regions come from the placement step's
+# list beside the database, or from CLOCK_REPORT_SPARES.
 
 if {![info exists ::env(FLOW_DIR)]} {
     set ::env(FLOW_DIR) flow
@@ -329,6 +331,40 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     }
 }
 
+# Spare flops, with the region and clock of the placement step's list
+set spare_list [file join [file dirname $design] spare_cells.txt]
+if {[info exists ::env(CLOCK_REPORT_SPARES)]} {
+    set spare_list $::env(CLOCK_REPORT_SPARES)
+}
+if {![file exists $spare_list]} {
+    fail "no spare cell list $spare_list"
+}
+set spare_rows {}
+set channel [open $spare_list]
+foreach entry [split [read $channel] "\n"] {
+    if {$entry eq "" || [string index $entry 0] eq "#"} continue
+    if {[llength $entry] != 5} {
+        close $channel
+        fail "unparsed line in $spare_list: $entry"
+    }
+    lassign $entry group cell master region clock
+    if {$master ne "sg13g2_sdfrbpq_1"} continue
+    set pin [get_pins -quiet $cell/CLK]
+    set value ""
+    if {$pin ne ""} {
+        set value [arrival $pin 0.0]
+    }
+    if {$value eq ""} {
+        lappend missing $cell/CLK
+        continue
+    }
+    lappend spare_rows [list $cell $region $clock $value]
+}
+close $channel
+if {[llength $spare_rows] == 0} {
+    fail "no spare flop in $spare_list"
+}
+
 if {[llength $macro_rows] != 12} {
     fail "[llength $macro_rows] macros with a clocked pin, 12 expected"
 }
@@ -377,6 +413,13 @@ line [format "  %-44s %6d %8.3f %8.3f %8.3f" "every clk_core flop" [llength $val
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 if {[llength [array names lane_arrivals]] != 8} {
     fail "[llength [array names lane_arrivals]] lane flop groups, 8 expected"
+}
+
+line ""
+line "Spare flops, arrival from the port of their own clock"
+line [format "  %-26s %-16s %-9s %8s" flop region clock arrival]
+foreach row $spare_rows {
+    line [format "  %-26s %-16s %-9s %8.3f" {*}$row]
 }
 
 # Insertion delay counts the macro pins as they are, skew counts them with
@@ -448,6 +491,12 @@ if {$handoff ne ""} {
     lappend section [format "  %-46s %6d %9.3f %9.3f %9.3f" "every clk_core flop" \
         [llength $values] [tcl::mathfunc::min {*}$values] [mean $values] \
         [tcl::mathfunc::max {*}$values]]
+    lappend section "" \
+        "Spare flops, arrival from the port of their own clock" \
+        [format "  %-26s %-16s %-9s %9s" flop region clock arrival]
+    foreach row $spare_rows {
+        lappend section [format "  %-26s %-16s %-9s %9.3f" {*}$row]
+    }
     lappend section "" \
         "Insertion delay and skew" \
         [format "  %-16s %9s %7s %8s   %s" figure ns limit verdict pins] \
