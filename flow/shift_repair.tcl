@@ -22,10 +22,10 @@ estimate_parasitics -placement
 # is timed in the functional session.
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
 
-# The hold margin is 0.15 ns here, against 0.08 ns in the functional
-# sessions, so that routing leaves nothing for a shift round on the routed
-# database.
-repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
+# The functional session before has already held every path that both
+# modes time to 0.08 ns, so the same margin here adds cells only where
+# shift mode alone is short.
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
