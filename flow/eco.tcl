@@ -156,12 +156,16 @@ proc size_up_drivers {file} {
     close $out
 }
 
+# Setup is repaired up to a small margin, since a path left within a few
+# picoseconds of zero has nothing for sign-off's extraction to take.
+set setup_margin 0.05
+
 set rerouted 0
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 set drv_misses  [core_drv_pins]
 write_drv_misses $reports/${to}_drv_before.txt $drv_misses
-if {$setup_slack < 0 || $hold_slack < 0 || [llength $drv_misses] > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0 || [llength $drv_misses] > 0} {
     set rerouted 1
     set before [cell_places]
     remove_fillers
@@ -169,7 +173,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $drv_misses] > 0} {
     # Setup is repaired by sizing alone. Buffering needs a route tree for
     # every net, and the global routes restored from a routed database miss
     # the pins inside the macros (RSZ-0074).
-    repair_timing -setup -skip_last_gasp -sequence "sizeup,swap" -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -sequence "sizeup,swap" -repair_tns 100
     # Slew and capacitance at sign-off's scaled loads. repair_design would
     # buffer, which needs the route trees that the restored global routes
     # lack (RSZ-0074), so each miss is mended by sizing its driver up.
