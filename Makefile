@@ -61,7 +61,7 @@ signoff: $(BUILD_DIR)/grackler.gds views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input || status=1; \
+	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs || status=1; \
 	exit $$status
 
 own-checks:

@@ -253,3 +253,88 @@ with ``make signoff`` and not with ``make own-checks-bad-inputs``. So does
 the read-back of the hand-off views (Grackler-ECD chip integration notes,
 section 4), which ``make views-readback-bad-input`` shows failing on a
 truncated LEF.
+
+10. Spare cells
+===============
+
+Placement adds groups of spare cells for metal-only changes right after
+global placement (``flow/spares.tcl``) and lists every cell in
+``build/grackler/spare_cells.txt`` with its group, master, region and the
+clock of its flop. Each group (spare_NN) contains the 16 cells below. The
+gates and tie cells are dont_touch. The flop is not, because the tree builder
+stops on a dont_touch sink.
+
+================  ================  ==============================================
+Cells             Master            Connection
+================  ================  ==============================================
+inv0, inv1        sg13g2_inv_1      inputs tied low, output open
+nand0, nand1      sg13g2_nand2_1    inputs tied low, output open
+nor0, nor1        sg13g2_nor2_1     inputs tied low, output open
+and               sg13g2_and2_1     inputs tied low, output open
+or                sg13g2_or2_1      inputs tied low, output open
+xor               sg13g2_xor2_1     inputs tied low, output open
+mux               sg13g2_mux2_1     inputs tied low, output open
+buf               sg13g2_buf_4      input tied low, output open
+flop              sg13g2_sdfrbpq_1  D tied low, RESET_B tied high, CLK on the listed
+                                    clock, SCE on scan_enable, SCD and Q in a chain
+tielo0 to tielo2  sg13g2_tielo      seven inputs each
+tiehi             sg13g2_tiehi      RESET_B of the flop
+================  ================  ==============================================
+
+``scripts/spare_check.tcl`` compares the final database with that list and
+holds the groups to the rules below. Every instance whose name begins with
+``spare_`` counts as a spare cell. Distances are Manhattan distances between
+cell centres, and the region of a cell is the floorplan region of
+``flow/regions.tcl`` that holds its centre.
+
+========  ======================================================================
+Item      Rule
+========  ======================================================================
+list      The database and the list hold the same spare cells, each with the
+          same master and named with its group as prefix. Every line that is
+          not a comment must parse.
+groups    Every group holds each of the 16 cells exactly once, placed, and
+          every cell lies in the region that the list names.
+coverage  Every logic cell lies in a region and within 200 um of every cell of
+          one complete group of the same region.
+ties      Every gate input is driven by a tie cell of its own group, the flop's
+          D by a tie-low and RESET_B by a tie-high. No tie net has more than 8
+          loads.
+outputs   Every gate output has no net, or a net without another pin or a port.
+flops     CLK is traced through buffers and inverters, with no inversion, to the
+          pad of the listed clock, and SCE through buffers to the scan_enable
+          pad.
+area      The spare cells take 1% to 2% of the standard-cell area.
+========  ======================================================================
+
+Logic cells are the cells of LEF class CORE other than the spares, which
+takes in tie cells, clock and hold buffers and flops. Fill and decap cells
+(CORE SPACER) and antenna diodes (CORE ANTENNACELL) are left out. The
+standard-cell area counts every CORE and CORE ANTENNACELL cell. The flop's
+SCD and Q pins are left to the scan checks.
+
+The check prints one line for each item and a table of the coverage by
+region. The worst distance of a region is taken over its logic cells, each
+measured to the farthest cell of its best group. The first 10 uncovered
+cells are listed with their centres in um from the core's southwest corner.
+``make spare-check`` runs the check, and ``scripts/own_checks.sh`` runs it
+among the others.
+
+The two bad inputs are made from the final database by the scripts in
+``tests/cases/spare_check``, and both keep the list of the placement. They
+need the final database, so ``make spare-check-bad-inputs`` runs with
+``make signoff`` and not with ``make own-checks-bad-inputs``. The target
+passes only when each input fails with the message below.
+
+================  ===================================  ===============================
+Script            Change                               Expected failure
+================  ===================================  ===============================
+remove_group.tcl  the 16 cells of spare_00 removed     spare_00 has 0 of its 16 cells
+open_input.tcl    spare_00_nand0/B disconnected        spare_00_nand0/B has no net
+================  ===================================  ===============================
+
+``make spare-list`` writes the hand-off list of spare cells
+(``spare_cells.rst`` in the hand-off folder) from the final database with
+``scripts/spare_list.tcl``. It gives the number of groups in each region
+and one row for each spare cell, with its group, master, region, the centre
+of the cell in die coordinates and the clock of each flop.

@@ -68,7 +68,8 @@ $(BUILD_DIR)/1_synth.v: $(DESIGN_FILES) $(FUNC_SDC) $(FLOW_DIR)/synth.tcl $(FLOW
 	$(call run_stage,1_synth,$(YOSYS) -q -c $(FLOW_DIR)/synth.tcl)
 	cp $(FUNC_SDC) $(BUILD_DIR)/1_synth.sdc
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/common.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/common.tcl \
+                              $(FLOW_DIR)/query.tcl
 	$(call run_stage,2_floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan.tcl)
 
 $(BUILD_DIR)/3_macros.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/macros.tcl

@@ -8,7 +8,8 @@ OWN_FINAL     ?= $(OWN_BUILD)/11_final.odb
 OWN_BAD_DIR   ?= $(OWN_BUILD)/own_checks/bad_inputs
 OWN_OPENROAD  := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
-.PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers
+.PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers spare-check
+.PHONY: spare-list spare-check-bad-inputs
 .PHONY: own-checks-bad-inputs clock-report-bad-input hold-buffers-bad-input \
         topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input scan-shift-reset-input \
         reset-x-bad-input signal-layers-bad-input
@@ -36,6 +37,21 @@ reset-x:
 
 signal-layers:
 	SIGNAL_LAYERS_DB=$(OWN_FINAL) $(OWN_OPENROAD) scripts/signal_layers.tcl
+
+spare-check:
+	SPARE_CHECK_DB=$(OWN_FINAL) SPARE_CHECK_LIST=$(OWN_BUILD)/spare_cells.txt \
+	    $(OWN_OPENROAD) scripts/spare_check.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off spare cell list
+# -----------------------------------------------------------------------------
+
+# HANDOFF_DIR and HANDOFF_RUN are set in the top Makefile, beside pad-list
+SPARE_LIST_OUT ?= $(HANDOFF_DIR)/spare_cells.rst
+
+spare-list:
+	SPARE_LIST_DB=$(OWN_FINAL) SPARE_LIST_OUT=$(SPARE_LIST_OUT) SPARE_LIST_RUN="$(HANDOFF_RUN)" \
+	    $(OWN_OPENROAD) scripts/spare_list.tcl
 
 # -----------------------------------------------------------------------------
 # Each check on its bad input
@@ -107,3 +123,22 @@ signal-layers-bad-input:
 	$(call expect_failure,signal_layers_not_a_database, \
 	    SIGNAL_LAYERS_DB=tests/cases/signal_layers/not_a_database.odb $(OWN_OPENROAD) scripts/signal_layers.tcl, \
 	    not_a_database.odb can't be read)
+
+# The bad inputs of the spare check are made from the final database, so
+# they run with make signoff rather than with own-checks-bad-inputs. Both
+# keep the placement's list, which then no longer matches the database.
+SPARE_BAD_DIR := $(OWN_BAD_DIR)/spare_check
+SPARE_CHECK_BAD = SPARE_CHECK_LIST=$(OWN_BUILD)/spare_cells.txt $(OWN_OPENROAD) scripts/spare_check.tcl
+
+spare-check-bad-inputs:
+	@mkdir -p $(SPARE_BAD_DIR)
+	SPARE_BAD_DB=$(OWN_FINAL) SPARE_BAD_DIR=$(SPARE_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/spare_check/remove_group.tcl > $(SPARE_BAD_DIR)/remove_group.log 2>&1
+	SPARE_BAD_DB=$(OWN_FINAL) SPARE_BAD_DIR=$(SPARE_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/spare_check/open_input.tcl > $(SPARE_BAD_DIR)/open_input.log 2>&1
+	$(call expect_failure,spare_check_remove_group, \
+	    SPARE_CHECK_DB=$(SPARE_BAD_DIR)/remove_group.odb $(SPARE_CHECK_BAD), \
+	    has 0 of its 16 cells)
+	$(call expect_failure,spare_check_open_input, \
+	    SPARE_CHECK_DB=$(SPARE_BAD_DIR)/open_input.odb $(SPARE_CHECK_BAD), \
+	    spare_00_nand0/B has no net)

@@ -58,6 +58,8 @@ check topmetal2_spacing scripts/topmetal2_spacing.sh $final $placed
 check scan_shift        scripts/scan_shift/run.sh $final
 check reset_x           scripts/reset_x/run.sh $final
 check signal_layers     env SIGNAL_LAYERS_DB=$final $openroad_run scripts/signal_layers.tcl
+check spare_check       env SPARE_CHECK_DB=$final SPARE_CHECK_LIST=$build/spare_cells.txt \
+                            $openroad_run scripts/spare_check.tcl
 check pad_list_check    scripts/pad_list_check.sh doc/pad_list.rst $final $logs
 
 # -----------------------------------------------------------------------------
