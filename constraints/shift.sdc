@@ -113,18 +113,19 @@ set_false_path -hold -from [get_ports rst_n]
 # bit and requires every chain to shift unchanged.
 set_false_path -from [get_ports host_stall] -to [get_pins {u_core.u_host.stall_q$_DFFE_PN0N_/D}]
 
-# Every flop takes its scan input here, so a path from one clock to another,
-# which can only end at a D pin or a macro pin, is never captured in shift
-# mode. The functional constraints give the same clock pairs no hold check,
-# as asynchronous crossings, and holding them to the tester's common edge
-# took about half of the shift repair's delay cells. The scan shift
-# simulation shifts every chain unchanged while the crossing sources toggle.
-set_false_path -hold -from [get_clocks clk_adc0] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc0]
-set_false_path -hold -from [get_clocks clk_adc1] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc1]
-set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+# Every flop takes its scan input here, so a path from a register of one
+# clock to another clock, which can only end at a D pin or a macro pin, is
+# never captured in shift mode. The functional constraints give the same
+# clock pairs no hold check, as asynchronous crossings, and holding them to
+# the tester's common edge took about half of the shift repair's delay
+# cells. Ports keep their hold checks. The scan shift simulation shifts
+# every chain unchanged while the crossing sources toggle.
+set_false_path -hold -from [all_registers -clock clk_adc0] -to [get_clocks clk_core]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_adc0]
+set_false_path -hold -from [all_registers -clock clk_adc1] -to [get_clocks clk_core]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_adc1]
+set_false_path -hold -from [all_registers -clock clk_spi] -to [get_clocks clk_core]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_spi]
 
 port_delay output clk_core 0.45 {dac_data[10] dac_data[11] dac_data[12] dac_data[13]}
 port_delay output clk_core 0.40 {dac_clk host_clk}

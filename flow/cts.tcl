@@ -272,6 +272,27 @@ puts "clock gates cloned by channel: [llength $clones]"
 lappend sinks {*}$clones
 lappend hung {*}$clones
 
+# A tap drives its leaf tree's root and at most 7 hung pins, within the
+# library's fanout limit of 8. A pin whose tap is full takes the nearest
+# tap of the same row with room.
+set hung_load [dict create]
+proc free_tap {tap x} {
+    if {![dict exists $::hung_load $tap] || [dict get $::hung_load $tap] < 7} {
+        return $tap
+    }
+    lassign [split $tap ,] row
+    set columns [lsort -real -index 1 [lmap column {0 1 2 3} {
+        list $column [expr {abs([lindex $::column_x $column] - $x)}]
+    }]]
+    foreach entry $columns {
+        set other $row,[lindex $entry 0]
+        if {![dict exists $::hung_load $other] || [dict get $::hung_load $other] < 7} {
+            return $other
+        }
+    }
+    error "every tap of row $row drives 7 hung pins"
+}
+
 foreach iterm $sinks {
     lassign [pin_point $iterm] x y
     set tap [tap_of $x $y]
@@ -280,6 +301,8 @@ foreach iterm $sinks {
     # branch above their tap, so that the leaf trees are built for the flops
     # alone.
     if {$iterm in $hung} {
+        set tap [free_tap $tap $x]
+        dict incr hung_load $tap
         $iterm connect [dict get $branch_nets $tap]
         set hung_tap($iterm) $tap
     } else {
@@ -287,12 +310,23 @@ foreach iterm $sinks {
     }
 }
 
-# The padding holds from here on, since the fixed spare groups and the
-# trunk buffers can't be moved apart later
+# The padding holds from here on, since the fixed spare groups, trunk
+# buffers and gates can't be moved apart later
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
+}
+
+# The gates stay where they are now, since the tree builder places each
+# tree's first buffer beside its gate. A later legalization in a crowded
+# spot moved the calibration gate 160 um away from that buffer and put
+# 1.2 ns of wire on its output.
+foreach iterm $hung {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
 }
 
 create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
@@ -498,9 +532,15 @@ estimate_parasitics -placement
 set target [sram_target]
 foreach iterm $roots {
     set net [$iterm getNet]
-    if {[root_middle $iterm] > $target + $tap_stage / 2 && [llength [$net getITerms]] > 2} {
+    set branch [dict get $branch_nets $root_tap($iterm)]
+    set branch_loads [llength [lmap load [$branch getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+    }]]
+    if {[root_middle $iterm] > $target + $tap_stage / 2 && [llength [$net getITerms]] > 2 &&
+        $branch_loads < 8} {
         $iterm disconnect
-        $iterm connect [dict get $branch_nets $root_tap($iterm)]
+        $iterm connect $branch
     }
 }
 estimate_parasitics -placement
