@@ -8,7 +8,12 @@ import pya
 GDS_FILE = gds_file      # noqa: F821
 LYP_FILE = lyp_file      # noqa: F821
 OUT_FILE = out_file      # noqa: F821
-WIDTH = 2000
+WIDTH = int(globals().get("width", 2000))
+
+# Spare groups are drawn as marks 40 um wide, since a group of 19 um is
+# under one pixel
+MARK_FILE = globals().get("mark_file", "")
+MARK_SIZE = 40.0
 
 view = pya.LayoutView()
 view.load_layout(GDS_FILE, False)
@@ -24,6 +29,27 @@ while not layers.at_end():
     properties.visible = (properties.source_layer, properties.source_datatype) in shown
     view.set_layer_properties(layers, properties)
     layers.next()
+
+if MARK_FILE:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    marks = layout.layer(pya.LayerInfo(1000, 0, "spare groups"))
+    count = 0
+    with open(MARK_FILE) as lines:
+        for line in lines:
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            half = MARK_SIZE / 2
+            top.shapes(marks).insert(pya.DBox(x - half, y - half, x + half, y + half))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"no spare group in {MARK_FILE}")
+    mark_properties = pya.LayerPropertiesNode()
+    mark_properties.source = "1000/0"
+    mark_properties.fill_color = 0xd01060
+    mark_properties.frame_color = 0xd01060
+    mark_properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), mark_properties)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
