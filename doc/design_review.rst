@@ -193,4 +193,39 @@ pin, mode, floorplan region, clock tree, power grid or budget changes, so
 it is not an architecture change, and the plan was not reviewed again. The
 cases in which the clear meets a counted event, frame_reset, rst_n, an ADC
 hold and a read are given in the interface notes (section 5.12), and the
-bench tests them (``eco/eco1_bench.patch``).
+bench tests them (section 5 of the testbench notes).
+
+6. Release 1.2
+==============
+
+Release 1.2 implements release 1.1's function again from synthesis, with
+spare cells in the floorplan (specification, section 12.6). No unit, clock,
+memory, pin, mode or budget changes, so it is a change of the physical plan
+and not of the microarchitecture. The spare plan was reviewed before the
+work, and its findings are listed below with the test or run that covers
+each. R3 did not hold, and the plan kept its rule.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+R1   A spare flop with its scan enable tied  Serious   The spare flop's scan enable is on      scan shift simulation through
+     low, once chained, loads 0 on every               scan_enable, and the stitcher chains    all 11 chains; floorplan check
+     shift, and one left out of the chains             it by location in its own domain, with  (every flop chained) in CI
+     fails "every flop chained".                       D tied low and reset tied high.
+R2   One tie cell a level drove 22 inputs,   Serious   Three tie-low cells and one tie-high    sign-off electrical (fanout);
+     over the library's fanout limit of 8.             cell a group, at most 7 inputs each,    spare check (ties, at most 7
+                                                       all dont_touch.                         loads)
+R3   A rebuild of releases 1.0 and 1.1 in a  Serious   None. Sign-off reports the lock as not  run 20 (``make releases``)
+     folder under build/ would fail the      (not      applicable where no lock is found, and
+     lock check.                             shown)    the record says so.
+R4   Manhattan coverage counted through the  Minor     Coverage counts only groups in the      spare check (coverage) on the
+     calibration macro.                                cell's own region.                      final database
+R5   A removed extra group left coverage     Minor     The check compares names, masters and   spare check's bad input with
+     met, so the check could not see it.               groups with the placement's list.       the last group removed
+R6   The group count did not add up.         Minor     The count is derived per region from    flow description, section 6.1;
+                                                       the geometry.                           spare check (coverage)
+R7   Every spare flop was on clk_core, also  Minor     Each spare flop takes the ungated tree  clock report (spare flops);
+     beside the SPI slave and the ADC                  of its region's clock and that clock's  spare check (flops); scan shift
+     receivers.                                        chain.                                  simulation
+===  ======================================  ========  ======================================  ================================
+

@@ -31,9 +31,10 @@ macros     macros.tcl          3_macros.odb          the 12 SRAMs placed along t
                                                      halos
 scan       scan.tcl            4_scan.odb            every flop swapped to sg13g2_sdfrbpq_1
 pdn        pdn.tcl             5_pdn.odb             core ring, straps and SRAM grids
-place      place.tcl,          6_place.odb           global placement by wire length, reset
-           reset_tree.tcl,                           trees, design repair, scan stitching by
-           stitch.tcl                                location, legal placement
+place      place.tcl,          6_place.odb           global placement by wire length, spare
+           spares.tcl,                               cell groups, reset trees, design repair,
+           reset_tree.tcl,                           scan stitching by location, legal
+           stitch.tcl                                placement
 cts        cts.tcl,            7_cts.odb             clock trunk, leaf trees, balance, repair in
            shift_repair.tcl                          both modes
 grt        grt.tcl             8_grt.odb             antenna cells at the macros, global route,
@@ -225,7 +226,7 @@ buffers its net to every scan flop.
 
 Before any repair, ``flow/reset_tree.tcl`` builds a buffer tree on each
 reset net as the specification gives in section 13.4 (Reset trees): rst_n
-behind its pad and the output of each reset synchronizer. The loads are
+behind its pad, the output of each reset synchronizer and the SPI clear. The loads are
 split by recursive bisection of their placed area into groups of at most 8,
 each behind a buffer at its centre, and the trees are marked dont_touch.
 Repair therefore leaves them whole, and no hold delay cell lands on a reset
@@ -244,6 +245,56 @@ stage, so the slack of the forwarded clocks, which leaves out the delay of
 their own pads, and the hold slack are not yet meaningful. Signals route on
 Metal2 to Metal5. ``reports/6_place_regions.txt`` gives the cell density of
 each region of the floorplan and of each lane channel.
+
+6.1 Spare cells
+---------------
+
+``flow/spares.tcl`` places the spare groups of the specification (section
+12.6) right after global placement. The groups stand on the placed logic
+before any repair, so that design repair buffers the scan enable net with
+the spare flops on it, and before stitching, so that the stitcher chains
+each spare flop in its own domain. The regions come from
+``flow/regions.tcl``, which derives them from the placed macros and their
+halos (10 um, and 20 um on a pin edge), so that they follow the floorplan.
+
+A group's 16 cells stand on four rows, two sites apart for the placement
+padding, in a block of 19.2 um by 15.12 um, and are fixed (FIRM), so that
+legalization moves the logic around them and keeps the block whole. A cell
+centre then lies at most 17 um from the block's middle, after the block is
+snapped to the rows. Each region's free area is cut into rectangles at the
+macro halos, and a rectangle of width w and height h is split into a by b
+tiles with the fewest groups for which w/2a + h/2b is at most 182 um. A
+group at the middle of each tile then reaches every point of its tile
+within 182 + 17 = 199 um, inside the bar of 200 um. Strips narrower than a
+group are left to the groups beside them, which the spare check confirms.
+The three extra groups stand at the middle of their units' placed cells
+(u_spi and u_regs, u_frame and u_host, u_capture), moved to the nearest
+free point of that region. The counts of the dev build (run 19) follow.
+
+==============  ========================  ==============  ======
+Region          Free area (um)            Tiles           Groups
+==============  ========================  ==============  ======
+ADC column      113 x 1,905               1 x 8           8
+spine           133 x 1,905               1 x 9           9
+lane channel    703 x 155, each           4 x 1           4 each
+frame buffer    956 x 224, 186 x 240,     7 x 1, 1 x 2,   10
+                65 x 240                  1 x 1
+calibration     956 x 264, 151 x 149      5 x 2, 1 x 1    11
+tone band       956 x 258                 5 x 2           10
+tables          186 x 366, 266 x 366      1 x 3, 1 x 4    7
+north band      956 x 404                 6 x 2           12
+extra groups    SPI slave (in tables),                    3
+                frame builder, sample
+                capture (lane channel 1)
+total                                                     86
+==============  ========================  ==============  ======
+
+The narrow ADC column and spine and the rule that counts only a cell's own
+region set the count, which is above the plan's estimate of 55 to 65. The
+86 groups take 17,008 um2, 1.95% of the final standard-cell area in run 19.
+``build/grackler/spare_cells.txt`` lists every spare cell with its group,
+master, region and clock, and the spare check holds the final database to
+it (own checks, section 10).
 
 7. Clock tree
 =============
@@ -298,9 +349,14 @@ Each register clock pin is moved to the tap of its row and column. Every
 SRAM clock pin hangs directly on the tap net nearest its pin. The clock
 gates (sg13g2_slgcp_1) and the inverter that clocks the falling-edge host
 flops also hang on their tap, each moved first to the middle of its own
-flops across, on the row that holds most of them. While the leaf trees are
-built, these loads wait on the branch above their tap, and they return to
-the tap afterwards.
+flops across, on the row that holds most of them, and is fixed (FIRM)
+once legalized. The tree builder places a tree's first buffer beside its
+gate, and a later legalization moved the calibration gate 160 um away from
+that buffer, which put 1.2 ns of wire delay on the gate's output (run 19).
+A tap takes at most 7 such pins beside its tree's root, within the fanout
+limit of 8, and a pin whose tap is full hangs on the nearest tap of the
+same row. While the leaf trees are built, these loads wait on the branch
+above their tap, and they return to the tap afterwards.
 
 Some lanes' flops spill over their macro into the next channel. A clock
 gate whose flops beside the lane macros lie in more than one channel is
@@ -320,7 +376,8 @@ every clock driver within the kit's fanout limit of 8, and delays the whole
 level alike. The ADC and SPI clocks get trees of their own from their pads
 in the same run.
 
-The tree builder can leave a register that placement put far from the rest
+Spare flops stand alone in their groups and are such registers too. The
+tree builder can leave a register that placement put far from the rest
 of its tree, such as a lane's readout register beside the frame builder, on
 a net of an upper level at the end of 500 um of wire; run 09 measured 226 ps
 of slew at such a clock pin at the typical corner, against 150 ps. Every
@@ -341,7 +398,8 @@ proceeds in three steps.
    sg13g2_buf_2 (about 0.14 ns each) ahead of their buffer.
 2. The latest SRAM arrival with its internal latency is the target. A tree
    whose flops arrive, at the middle of their spread, more than half a tap
-   stage after the target is moved up to the row branch above its tap.
+   stage after the target is moved up to the row branch above its tap,
+   while that branch drives fewer than 8 pins.
 3. Every tree whose middle is early by more than half a chain stage gets a
    chain in front of its root, in up to six passes.
 
@@ -350,11 +408,23 @@ proceeds in three steps.
 
 The mode's constraints are read again with ``::clock_tree_built`` set, and
 clocks are propagated. Setup and hold are repaired at both corners in one
-session, with a hold margin of 0.03 ns and hold buffers limited to 10% of
+session, with a hold margin of 0.08 ns and hold buffers limited to 10% of
 the cell area, and the cells are legalized. A second session,
 ``flow/shift_repair.tcl``, repairs the same database against the shift
 constraints, whose scan inputs and test-mode resets the functional session
-does not time.
+does not time, with the same hold margin of 0.08 ns.
+
+The shift repair put 2,176 delay cells on the 1.0 database. Read at the
+fast corner on its input (run 19), half of them held D paths from a
+register of one clock to another (clk_adc0, clk_adc1 and clk_spi with
+clk_core) to the tester's common edge. No flop captures D in shift mode,
+and the functional constraints give these pairs no hold check, so the
+shift constraints now give them none either, and ports keep theirs. The
+other half repeated, at a margin of 0.15 ns, the functional session's
+repair at 0.08 ns of the paths that both modes time. With both changes the
+shift repair adds 47 cells. Run 12's count of 589 was the tool's: it
+resets its count of inserted buffers when it backs one out, and run 12's
+database holds 2,250 delay cells from that repair.
 
 The flow's own functional sessions leave out the paths below, which
 ``flow/func_exceptions.tcl`` names. The committed constraints are not
@@ -376,6 +446,8 @@ themselves, so that the flow and sign-off time them alike:
   core period that bounds the other clk_adc0 paths. scan_enable is held low,
   so SCD passes no functional value, and the hold delay that shift mode
   needs on these pins fits the longer bound.
+* In shift mode the paths from a register of one clock to another clock
+  have no hold check, as above.
 * In shift mode the path from host_stall to the D pin of the host port's
   stall register is false. scan_enable is held high, so that register takes
   its scan input, and the tester's zero hold would otherwise put about
@@ -421,8 +493,11 @@ to ``9_route.spef`` and its two scaled copies.
 ================================
 
 ``flow/eco.tcl`` repairs the routed database when the functional session,
-and then the shift session, finds a negative setup or hold slack, or a core
-pin over its slew or capacitance limit. It reads the scaled parasitics of
+and then the shift session, finds a setup slack under 0.05 ns, a negative
+hold slack, or a core pin over its slew or capacitance limit. Setup is
+repaired up to that margin, since a path left a few picoseconds above zero
+has nothing for sign-off's extraction to take (run 19 ended at +0.010 ns
+without it). It reads the scaled parasitics of
 the stage before, removes the fill cells, repairs setup by sizing and hold
 by buffers, and legalizes with every unchanged cell locked. Setup buffering
 and repair_design are left out, because both need a route tree for each
@@ -433,7 +508,8 @@ in its own family, in up to four rounds, and a driver whose family has no
 larger drive (sg13g2_a22oi_1, sg13g2_o21ai_1) gets a sg13g2_buf_8 beside it
 that drives the net. The pads' board-facing pins are not counted, because
 sign-off holds them to their delay tables. ``reports/<stage>_sized.txt``
-lists every change. Every net on a new, resized or moved cell loses its
+lists every change. A dont_touch cell, or the driver of a dont_touch net
+(a reset tree, a spare tie), is left as built and listed. Every net on a new, resized or moved cell loses its
 wires, and these nets alone are routed again, globally and then in detail.
 Fill cells are placed again afterwards. A round that finds nothing to
 repair leaves the routing as it is.

@@ -33,6 +33,9 @@ scan shift          scripts/scan_shift/run.sh           11_final.odb     every c
 reset X             scripts/reset_x/run.sh              11_final.odb     no control output unknown after rst_n
 signal layers       scripts/signal_layers.tcl           11_final.odb     no wire, via or pin of a signal or clock net
                                                                          above Metal5
+spare check         scripts/spare_check.tcl             11_final.odb,    spare cells as listed, a complete group within
+                                                        spare_cells.txt  200 um of every logic cell in its region, inputs
+                                                                         tied, outputs open, 1% to 2% of the cell area
 pad list            scripts/pad_list_check.sh           11_final.odb     a fresh pad list equals doc/pad_list.rst but
                                                                          for the line that names the run
 clock slew          scripts/own_checks.sh               constraints      no SDC sets set_max_transition -clock_path
@@ -42,12 +45,6 @@ clock slew          scripts/own_checks.sh               constraints      no SDC 
 check has its own target of the same name in ``scripts/own_checks.mk``,
 which the Makefile includes. Logs are written to
 ``build/grackler/own_checks``.
-
-``make eco1-own-checks`` runs the same script on release 1.1's final
-database and writes its logs to ``build/eco1/grackler/own_checks``. The
-floorplan check and the TopMetal2 spacing read release 1.0's placed
-database, and the scan shift its chain list, because the ECO changes
-neither the floorplan nor the chains.
 
 2. Clock report
 ===============
@@ -237,19 +234,27 @@ signal-layers-bad-input      signal_layers/topmetal1_wire.def      net n1 runs 1
                                                                    TopVia1 cuts
                              signal_layers/not_a_database.odb      the database can't be read
 pad-list-check-bad-input     pad_list/one_lead_changed.rst         lead 55 names dac_data[7] for dac_clk
+spare-check-bad-inputs       spare_check/remove_group.tcl on the   the last group, an extra one, is missing
+                             final database                        from the database but not from the list
+                             spare_check/open_input.tcl on the     spare_00_nand0/B has no net
+                             final database
+releases-check-bad-input     release_digest/one_digest_changed     the rebuilt release 1.0 GDS differs from
+                             .sha256                               the listed digest
 ===========================  ====================================  ============================================
 
 ``scripts/antenna_strict.sh`` runs the kit's antenna deck in a stricter
 form on a GDS: a protection diode counts on a layer only where it is joined
 to the gate up to that layer. It runs for about 14 minutes on one core and
-fails on any marker, so it stands outside ``make signoff``, in the targets
-``antenna-strict`` and ``eco1-antenna-strict``. ``antenna-strict-bad-input``
+fails on any marker, so it stands outside ``make signoff``, in the target
+``antenna-strict``. ``antenna-strict-bad-input``
 removes the 1,240 antenna diodes from release 1.0's GDS
 (``tests/cases/antenna_strict_strip_diodes.py``), and the deck must then
 fail. In run 17 it found 428 markers there, on Metal3 to TopMetal2.
 
-The pad-list comparison needs the final database, so its bad input runs
-with ``make signoff`` and not with ``make own-checks-bad-inputs``. So does
+The pad-list comparison and the spare check need the final database, so
+their bad inputs run with ``make signoff`` and not with ``make
+own-checks-bad-inputs``. The comparison of the rebuilt releases' GDS
+digests runs with ``make releases``. So does
 the read-back of the hand-off views (Grackler-ECD chip integration notes,
 section 4), which ``make views-readback-bad-input`` shows failing on a
 truncated LEF.

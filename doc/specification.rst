@@ -1096,6 +1096,49 @@ the east and the host port on the south. No side holds more than 22 pads.
 The order on each side and the pad cells are given in the Grackler-ECD chip
 integration notes, section 1 (Package and pads).
 
+12.6 Spare cells
+----------------
+
+Spare cells are placed with the logic, so that a late change can be made in
+the metal layers alone. They stand in groups of one mix, which covers the
+small changes that such an ECO makes: a gate added to a decode (NAND2,
+NOR2, AND2, OR2), an inverted bit (inverter), a comparison or parity bit
+(XOR2), a multiplexer select (MUX2), a longer wire (buffer of drive 4) and
+a register bit (scan flop). The group is listed below.
+
+================  =====  ===================================================
+Cell              Count  Connection in the base layout
+================  =====  ===================================================
+sg13g2_inv_1      2      input tied low, output open
+sg13g2_nand2_1    2      inputs tied low, output open
+sg13g2_nor2_1     2      inputs tied low, output open
+sg13g2_and2_1     1      inputs tied low, output open
+sg13g2_or2_1      1      inputs tied low, output open
+sg13g2_xor2_1     1      inputs tied low, output open
+sg13g2_mux2_1     1      inputs tied low, output open
+sg13g2_buf_4      1      input tied low, output open
+sg13g2_sdfrbpq_1  1      D tied low, RESET_B tied high, clock, scan enable
+                         and scan chain as every other flop
+sg13g2_tielo      3      7 tied inputs each
+sg13g2_tiehi      1      the flop's RESET_B
+================  =====  ===================================================
+
+A group takes 197.8 um2. Each tie cell drives at most 7 inputs, within the
+library's fanout limit of 8, and the gates and tie cells are dont_touch. A
+cell is named ``spare_<group>_<cell>`` (for example ``spare_07_nand1``).
+The spare flop is clocked from the ungated tree of its region's clock:
+clk_spi for the group beside the SPI slave, clk_adc0 or clk_adc1 in the
+ADC column after the nearer receiver, and clk_core elsewhere.
+
+Every standard cell of the core logic has a complete group within 200 um
+(Manhattan, cell centre to cell centre) in its own region, because a
+metal-only wire can't cross a macro strip. The regions for this rule tile
+the core: the ADC column, the four lane channels, the spine, and from south
+to north east of the spine the frame buffer, calibration, tone band, tables
+and north band. The register file and SPI slave, the frame builder and host
+port, and the sample capture get one group more each. The spare cells take
+between 1% and 2% of the standard-cell area.
+
 13. Clock tree
 ==============
 
@@ -1172,7 +1215,12 @@ u_core.core_rst_n   1,726  4       clk_core
 rst_n behind pad    70     3       clk_spi and the reset synchronizers
 u_core.adc0_rst_n   7      1       clk_adc0
 u_core.adc1_rst_n   7      1       clk_adc1
+SPI clear           85     3       clk_spi
 ==================  =====  ======  ================================
+
+The SPI clear (u_core.u_spi.select_rst_n) is spi_cs_n in functional mode
+and rst_n in test mode, and clears the SPI slave's bit counter and shift
+register.
 
 The trees and their buffers are marked dont_touch, so timing repair neither
 strings fanout buffers along them nor puts a hold delay cell on a trunk. The
@@ -1230,7 +1278,8 @@ Chains  Clock     Flops
 10      clk_spi   every flop of spi_slave
 ======  ========  ==================================================
 
-No chain crosses a clock domain, and none ends on the first stage of a
+Each chain also holds the spare flops of its clock (section 12.6). No
+chain crosses a clock domain, and none ends on the first stage of a
 synchronizer. The falling-edge host output flops stand at the head of their
 chain, so that no bit is lost where a rising-edge flop would feed them.
 
@@ -1361,7 +1410,7 @@ rst_n, sync                        maximum delay of one    asynchronous inputs, 
                                    check
 =================================  ======================  ================================================
 
-The shift constraints hold the two exceptions below.
+The shift constraints hold the exceptions below.
 
 =================================  ======================  ================================================
 Paths                              Exception               Reason
@@ -1370,6 +1419,10 @@ rst_n to every reset pin           no hold (removal)       rst_n is high through
                                    check                   only while the tester clocks are stopped
 host_stall to the stall            false path              the register takes its scan input while
 register's D pin                                           scan_enable is high
+registers of one clock to another  no hold check           every flop takes its scan input while
+clock (clk_core with clk_adc0,                             scan_enable is high, so such a path ends at a D
+clk_adc1 and clk_spi)                                      or macro pin that nothing captures, and the
+                                                           functional constraints give it no hold check
 =================================  ======================  ================================================
 
 17. Releases
