@@ -118,12 +118,12 @@ set_false_path -from [get_ports host_stall] -to [get_pins {u_core.u_host.stall_q
 # never captured in shift mode. The functional constraints give the same
 # clock pairs no hold check, as asynchronous crossings, and holding them to
 # the tester's common edge took about half of the shift repair's delay
-# cells. Ports keep their hold checks. The scan shift simulation shifts
-# every chain unchanged while the crossing sources toggle.
+# cells. Ports keep their hold checks. From clk_core to the ADC clocks only
+# the unit resets cross, and test mode takes those from rst_n, so there is
+# no such path here. The scan shift simulation shifts every chain unchanged
+# while the crossing sources toggle.
 set_false_path -hold -from [all_registers -clock clk_adc0] -to [get_clocks clk_core]
-set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_adc0]
 set_false_path -hold -from [all_registers -clock clk_adc1] -to [get_clocks clk_core]
-set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_adc1]
 set_false_path -hold -from [all_registers -clock clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_spi]
 

@@ -416,13 +416,13 @@ does not time, with the same hold margin of 0.08 ns.
 
 The shift repair put 2,176 delay cells on the 1.0 database. Read at the
 fast corner on its input (run 19), half of them held D paths from a
-register of one clock to another (clk_adc0, clk_adc1 and clk_spi with
-clk_core) to the tester's common edge. No flop captures D in shift mode,
+register of one clock to another (clk_adc0, clk_adc1 and clk_spi to
+clk_core, and clk_core to clk_spi) to the tester's common edge. No flop captures D in shift mode,
 and the functional constraints give these pairs no hold check, so the
 shift constraints now give them none either, and ports keep theirs. The
 other half repeated, at a margin of 0.15 ns, the functional session's
 repair at 0.08 ns of the paths that both modes time. With both changes the
-shift repair adds 47 cells. Run 12's count of 589 was the tool's: it
+shift repair adds 46 cells. Run 12's count of 589 was the tool's: it
 resets its count of inserted buffers when it backs one out, and run 12's
 database holds 2,250 delay cells from that repair.
 

@@ -1419,9 +1419,9 @@ rst_n to every reset pin           no hold (removal)       rst_n is high through
                                    check                   only while the tester clocks are stopped
 host_stall to the stall            false path              the register takes its scan input while
 register's D pin                                           scan_enable is high
-registers of one clock to another  no hold check           every flop takes its scan input while
-clock (clk_core with clk_adc0,                             scan_enable is high, so such a path ends at a D
-clk_adc1 and clk_spi)                                      or macro pin that nothing captures, and the
+registers of clk_adc0, clk_adc1    no hold check           every flop takes its scan input while
+and clk_spi to clk_core, and of                            scan_enable is high, so such a path ends at a D
+clk_core to clk_spi                                        or macro pin that nothing captures, and the
                                                            functional constraints give it no hold check
 =================================  ======================  ================================================
 
