@@ -291,7 +291,7 @@ total                                                     86
 
 The narrow ADC column and spine and the rule that counts only a cell's own
 region set the count, which is above the plan's estimate of 55 to 65. The
-86 groups take 17,008 um2, 1.95% of the final standard-cell area in run 19.
+86 groups take 17,008 um2, 1.96% of the final standard-cell area in run 21.
 ``build/grackler/spare_cells.txt`` lists every spare cell with its group,
 master, region and clock, and the spare check holds the final database to
 it (own checks, section 10).
@@ -583,35 +583,43 @@ minutes on 15 cores: release 1.0 as in run 16, then the ECO of release 1.1
 on its database (section 14). Both configurations ended SIGNOFF PASS with
 nothing open, and that commit is release 1.1 (``runs/18_release_1_1.rst``).
 The figures of ``grackler_eco1``, the sign-off configuration of release 1.1
-in that commit, come from run 17 in ``runs/signoff.csv``.
+in that commit, come from run 17 in ``runs/signoff.csv`` of that commit.
+
+Run 21, a complete ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 4128d23, built and signed off release 1.2
+(``runs/21_release_1_2.rst``). Its figures in ``runs/signoff.csv`` were
+written by run 19 from build C, whose flow the release commit holds. The
+make target ``releases`` rebuilds releases 1.0 and 1.1 from af77e1b (run
+20).
 
 12. Results
 ===========
 
-Run 16 (release 1.0, commit a58d92e) gave the results below. Clock figures
-are those of the project's own clock report on the final database, and
-slack is sign-off's, one mode and corner at a time with the scaled
-extraction.
+Run 21 (release 1.2, commit 4128d23) gave the results below, beside
+run 16 (release 1.0, commit a58d92e). Clock figures are those of the
+project's own clock report on the final database, and slack is
+sign-off's, one mode and corner at a time with the scaled extraction.
 
-===============================  ===========  =================================
-Figure                           Result       Specification
-===============================  ===========  =================================
-setup WNS, worst mode and        +0.093       at least 0
+===============================  =========  =========  =====================
+Figure                           Run 16     Run 21     Specification
+===============================  =========  =========  =====================
+setup WNS, worst mode and        +0.093     +0.182     at least 0
 corner (ns)
-hold WNS, worst mode and corner  +0.092       at least 0
+hold WNS, worst mode and corner  +0.092     +0.070     at least 0
 (ns)
-reset recovery WNS, slow (ns)    +1.916       at least 0
-insertion delay, slow (ns)       2.819        at most 3.5
-skew with SRAM latency, slow     0.410        at most 0.6, plan 0.3
+reset recovery WNS, slow (ns)    +1.916     +1.953     at least 0
+insertion delay, slow (ns)       2.819      2.868      at most 3.5
+skew with SRAM latency, slow     0.410      0.521      at most 0.6, plan 0.3
 (ns)
-skew with SRAM latency, fast     0.329        at most 0.6
+skew with SRAM latency, fast     0.329      0.349      at most 0.6
 (ns)
-global route overflow            0            none
-router violations                0            none
-antenna nets                     0            none
-hold buffers (% of cell area)    4.64         under 10
-cell area (um2)                  875,352
-===============================  ===========  =================================
+global route overflow            0          0          none
+router violations                0          0          none
+antenna nets                     0          0          none
+hold buffers (% of cell area)    4.64       1.34       under 10
+cell area (um2)                  875,352    868,350
+spare groups                     none       86         coverage bar 200 um
+===============================  =========  =========  =====================
 
 Runs 07 to 09 missed on two groups of paths, because the shift mode's hold
 and the functional mode's setup asked opposite things of the same pins:

@@ -249,14 +249,14 @@ read into OpenROAD with the PDK's LEFs and Liberty, and the models, netlist,
 SPEF and constraints are read into OpenSTA. Each worst slack must equal the
 flow's own report of the final stage, and every sampled clock-to-output
 delay of the fast model must be shorter than that of the slow one. The
-tables below give the results for run 16 (release 1.0, commit a58d92e),
+tables below give the results for run 21 (release 1.2, commit 4128d23),
 first the timing of the chip from its netlist, SPEF and constraints.
 
 ==========  ======  ======================  =====================
 Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
 ==========  ======  ======================  =====================
-Functional  Slow    0.093                   0.214
-Scan shift  Fast    3.043                   0.092
+Functional  Slow    0.182                   0.189
+Scan shift  Fast    2.935                   0.070
 ==========  ======  ======================  =====================
 
 The models give the following delays from clk, or from spi_sclk for
@@ -266,30 +266,17 @@ and the pads.
 ============  =========  =========
 Pin           Slow (ns)  Fast (ns)
 ============  =========  =========
-dac_clk       7.305      3.156
-dac_data[0]   8.131      3.479
-host_clk      7.500      3.243
-host_data[0]  7.223      3.186
-spi_miso      6.841      2.908
+dac_clk       7.361      3.163
+dac_data[0]   8.342      3.531
+host_clk      7.280      3.154
+host_data[0]  7.195      3.152
+spi_miso      6.537      2.843
 ============  =========  =========
 
-Release 1.1 is delivered with the same views, built by ``make eco1-views``
-from the final database of the ECO into its own views folder. The ECO adds
-logic inside the core alone, so the LEF, the pins of the models and the
-constraints are those of release 1.0. ``make eco1-views-readback`` gave the
-slack below for run 18 (release 1.1), and the same clock-to-output delays
-as release 1.0 to the picosecond.
-
-==========  ======  ======================  =====================
-Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
-==========  ======  ======================  =====================
-Functional  Slow    0.093                   0.214
-Scan shift  Fast    3.043                   0.051
-==========  ======  ======================  =====================
-
-The hold slack of scan shift mode is that of the path from the SPI write
-address register to FRAME_COUNT, which the ECO added and which the shift
-constraints time from the tester's one clock source.
+Releases 1.0 and 1.1 keep the views of their own databases, which ``make
+releases`` builds from commit af77e1b. Release 1.2 has release 1.0's pins,
+so its LEF, the pins of its models and its constraints' ports are those of
+release 1.0. Its netlist also holds the spare cells (section 6).
 
 5. Clock report
 ===============

@@ -149,7 +149,7 @@ hold buffers, share of cell area    4.63%             1.27%
 cell area (um2)                     876,831           867,788
 power (mW)                          102.51            103.78
 wire length (um)                    3,216,632         3,276,430
-spare groups, share, worst distance none              86, 1.96%, 189.7 um
+spare groups, share, farthest       none              86, 1.96%, 189.7 um
 strict antenna deck                 0 markers         8 markers on one gate
                                                       pair, ratio 200.7
 ==================================  ================  ========================

@@ -18,5 +18,6 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 16_release,2026-12-25,a58d92e,signoff,0.093,0.000,0.092,0,0,875352,"release 1.0: make signoff --release from a clean checkout in 2862 s; SIGNOFF PASS (30 passed, nothing open); own checks, view read-back and pad list pass"
 17_eco1,2026-12-25,031159d and working tree,signoff,0.093,0.000,0.051,,0,876831,"counter clear ECO on run 16's database: 161 cells added, 0 moved, 400 nets rerouted; trunks routed again after clock_row2 came out at an antenna ratio of 775; sign-off of grackler_eco1 without --release SIGNOFF PASS (30 passed) with the extra DRC rules; extra DRC rules also pass on run 16's GDS; strict antenna deck 0 markers on both"
 18_release_1_1,2026-12-25,af77e1b,signoff,0.093,0.000,0.051,0,0,876831,"release 1.1: make signoff --release from a clean checkout in 5473 s; release 1.0 SIGNOFF PASS (30 passed) repeating run 16's DEF and GDS; ECO SIGNOFF PASS (31 passed, frozen: 161 cells added, 0 moved, 400 nets rerouted) repeating run 17's; own checks, view read-back and pad list pass on both"
-19_spare_floorplan,2026-12-26,432702f and 07ca821,signoff,0.029,0.000,0.070,0,0,872146,"86 spare groups after global placement (1.95% of cell area, coverage met); SPI clear tree; shift repair 46 delay cells against 2176; build B's calibration gate moved 160 um by legalization (insertion 4.244 ns) and tap2_2 at fanout 9, mended by fixed gates and 7 hung pins a tap; sign-off --record on build C: exceptions failed on two shift hold cuts that match no path (removed in 07ca821), every other check passed; strict antenna deck 8 markers on one net (ratio 200.7)"
+19_spare_floorplan,2026-12-26,432702f and 07ca821,signoff,0.029,0.000,0.070,0,0,867788,"86 spare groups after global placement (1.95% of cell area, coverage met); SPI clear tree; shift repair 46 delay cells against 2176; build B's calibration gate moved 160 um by legalization (insertion 4.244 ns) and tap2_2 at fanout 9, mended by fixed gates and 7 hung pins a tap; sign-off --record on build C: exceptions failed on two shift hold cuts that match no path (removed in 07ca821), every other check passed; strict antenna deck 8 markers on one net (ratio 200.7)"
 20_releases,2026-12-26,af77e1b (make releases from b5e5bbf),signoff,0.093,0.000,0.051,0,0,876831,"releases 1.0 and 1.1 rebuilt by their own make signoff --release in 6200 s: SIGNOFF PASS (29 and 30 passed, lock not applicable); both GDS equal to run 18's digests; the digest comparison fails on its bad input"
+21_release_1_2,2026-12-26,4128d23,signoff,0.182,0.000,0.070,0,0,868350,"release 1.2: make signoff --release from a clean checkout in 4144 s; SIGNOFF PASS (30 passed, lock compared, record 19 of 19); own checks with the spare check pass (86 groups, 1.96%, farthest 189.7 um); hold buffers 1.34%; skew 0.521 ns slow; every bad input fails as expected; strict antenna deck 8 markers (ratio 200.7)"
