@@ -334,7 +334,9 @@ passes only when each input fails with the message below.
 ================  ===================================  ===============================
 Script            Change                               Expected failure
 ================  ===================================  ===============================
-remove_group.tcl  the 16 cells of spare_00 removed     spare_00 has 0 of its 16 cells
+remove_group.tcl  the 16 cells of the last group       has 0 of its 16 cells (list and
+                  removed (spare_85, the sample        groups fail, coverage passes)
+                  capture's extra group)
 open_input.tcl    spare_00_nand0/B disconnected        spare_00_nand0/B has no net
 ================  ===================================  ===============================
 
