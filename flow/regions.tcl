@@ -170,13 +170,3 @@ proc free_rectangles {box keepouts} {
     lappend rectangles {*}$open
     return $rectangles
 }
-
-proc inside_any {boxes x y} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}

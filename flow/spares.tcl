@@ -222,6 +222,13 @@ proc row_at {y} {
     error "no row at y [microns $y]"
 }
 
+set masters [dict create]
+foreach {cell master_name ties} $spare_mix {
+    dict set masters $cell $master_name
+}
+set row_pitch [dbu $row_height]
+set site [dbu $site_width]
+
 set listing [open $build/spare_cells.txt w]
 puts $listing "# Spare cells written by flow/spares.tcl: group cell master region clock"
 set spare_area 0.0
@@ -229,22 +236,16 @@ set number 0
 foreach group $groups {
     lassign $group region x y clock
     set tag spare_[format %02d $number]
-    set masters [dict create]
-    foreach {cell master_name ties} $spare_mix {
-        dict set masters $cell $master_name
-    }
 
     # Cells on the rows about the group point, fixed so that legalization
     # keeps the group's shape
     set cells [dict create]
-    set row_pitch [dbu $row_height]
     set bottom [dbu [expr {$core_y + $y - $group_height / 2}]]
     set row_y [expr {[$core yMin] + round(double($bottom - [$core yMin]) / $row_pitch) * $row_pitch}]
+    set left [dbu [expr {$core_x + $x - $group_width / 2}]]
     foreach names $group_rows {
         set row [row_at $row_y]
         set origin [[$row getBBox] xMin]
-        set left [dbu [expr {$core_x + $x - $group_width / 2}]]
-        set site [dbu $site_width]
         set cursor [expr {$origin + (($left - $origin) / $site) * $site}]
         foreach cell $names {
             set master_name [dict get $masters $cell]
