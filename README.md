@@ -35,7 +35,10 @@ Figures below come from run 21 unless a row names another run. Its record
 is `runs/21_release_1_2.rst`, and run 19 (`runs/19_spare_floorplan.rst`)
 records how the spare floorplan and the mends were made. The commits after
 4128d23 add records and documents and the hand-off files written from run
-21's database, and change nothing that the build reads.
+21's database. One of them, 57c393d, also removes a procedure left without
+a caller in `flow/regions.tcl` and sets the spare step's per-group
+constants once; its placement step wrote the same spare list, scan chains
+and placement reports as run 21, and CI passed on it in 422 s.
 
 `make releases` clones the checkout into `build/releases/src`, checks out
 af77e1b, runs that commit's own `make signoff SIGNOFF_ARGS=--release`,
@@ -222,8 +225,13 @@ against release 1.1 (run 18).
   repeats the core's wiring of the tone unit, sequencer and lanes (the
   harness needs abstract memories), `grackler_core.sv` wires the two ADC
   paths as near copies (the RTL is frozen but for release 1.1's change),
-  and `scripts/spare_check.tcl` repeats one loop shape over the tie and
-  output pins.
+  `scripts/spare_check.tcl` repeats one loop shape over the tie and
+  output pins, and `flow/region_report.tcl` still derives its own regions
+  (the plan's ADC column, spine and one east region, and lane channels
+  between pin edges) beside `flow/regions.tcl`, whose regions the spare
+  step and check use. Moving the report onto `flow/regions.tcl` would
+  change what its densities are taken over, and was left for a run of its
+  own.
 
 Mended in release 1.2 (runs 19 and 21):
 
