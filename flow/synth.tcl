@@ -134,3 +134,37 @@ puts $file [format "%-24s %8d" "pads" $pads]
 close $file
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Canonical order
+# -----------------------------------------------------------------------------
+
+# splitnets keeps the wires it splits in a map keyed by their address, so the
+# single-bit wires enter the module in heap order, which changes from run to
+# run of equal inputs. The cells come out equal, but the assign statements of
+# aliased nets are written in a varying order, and the later stages read that
+# order. No option of the pass sorts its work list, so the netlist's assign
+# statements, which write_verilog puts in one block at the end of the module,
+# are sorted here.
+set file [open $build/1_synth.v]
+set lines [split [read $file] \n]
+close $file
+set first -1
+set last -1
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[string match "  assign *" [lindex $lines $index]]} {
+        if {$first < 0} {
+            set first $index
+        } elseif {$last != $index - 1} {
+            error "assign statements of 1_synth.v are not one block (line [expr {$index + 1}])"
+        }
+        set last $index
+    }
+}
+if {$first < 0} {
+    error "1_synth.v has no assign statements to sort"
+}
+set lines [lreplace $lines $first $last {*}[lsort [lrange $lines $first $last]]]
+set file [open $build/1_synth.v w]
+puts -nonewline $file [join $lines \n]
+close $file
