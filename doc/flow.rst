@@ -244,7 +244,12 @@ objective (run 14 record). The chains are then stitched and the cells legalized.
 stage, so the slack of the forwarded clocks, which leaves out the delay of
 their own pads, and the hold slack are not yet meaningful. Signals route on
 Metal2 to Metal5. ``reports/6_place_regions.txt`` gives the cell density of
-each region of the floorplan and of each lane channel.
+each floorplan region of ``flow/regions.tcl``, the regions of the spare step
+(section 6.1). A region's density is the area of the cells centred in it
+over its free area, which leaves out the macros and their halos. A lane
+channel's density is therefore higher than in the reports of earlier runs,
+which took the whole gap between the pin edges. The report also gives the
+share of each lane's cells that lie in the lane channel holding its macro.
 
 6.1 Spare cells
 ---------------

@@ -10,10 +10,9 @@ Run 21: release 1.2 from one clean checkout
 1. Run
 ======
 
-A fresh clone of commit 4128d23 in ``/work/release12``, beside the
-lock folder, with an empty build folder and an empty HOME, ran the command
-below on 15 cores, which it shared with a CI run and a coverage and mutant
-run. It exited 0
+A fresh clone of commit 4128d23 in a folder beside the lock folder, with
+an empty build folder and an empty HOME, ran the command below on 15 cores,
+which it shared with a CI run and a coverage and mutant run. It exited 0
 after 4,144 s (03:45 to 04:55).
 
 .. code-block:: text

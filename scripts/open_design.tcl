@@ -27,3 +27,19 @@ proc open_design {variable} {
     }
     return $design
 }
+
+# A file's path from the checkout's root, where the scripts run, for the
+# headers of hand-off files. build may be a link to another disk, and file
+# normalize resolves every part of a path but the last, so build is
+# resolved through a name inside it. A file outside the checkout is named
+# alone, as in its own build folder.
+proc checkout_path {path} {
+    set full [file normalize $path]
+    set build_folder [file dirname [file normalize build/name]]
+    foreach {folder prefix} [list $build_folder build/ [pwd] ""] {
+        if {[string first $folder/ $full] == 0} {
+            return $prefix[string range $full [string length $folder/] end]
+        }
+    }
+    return [file tail $path]
+}
