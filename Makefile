@@ -53,15 +53,44 @@ vectors:
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# Every GDS that the run builds, each checked by the stricter antenna deck
+# in the folder antenna_strict beside it
+ANTENNA_STRICT_GDS = $(BUILD_DIR)/grackler.gds
+
+# Sub-makes are called through SUBMAKE rather than $(MAKE), so that make -n
+# prints the recipe below instead of running sign-off and the decks
+SUBMAKE = $(MAKE) --no-print-directory
+
 # The whole chain from RTL to GDS and the hand-off views is rebuilt where
 # anything changed, then judged by sign-off and by the project's own
-# measurements, and the views are read back. Every part always runs, and
-# the target fails if any does.
-signoff: $(BUILD_DIR)/grackler.gds views
-	@status=0; \
+# measurements, and the views are read back. Meanwhile the stricter antenna
+# deck runs in the background on each GDS and on its bad input. Every part
+# always runs, and the target fails if any does.
+#
+# Each deck runs in a session of its own, so that the trap can stop it and
+# its klayout when the recipe is interrupted. A plain background job would
+# ignore the interrupt and run on for a quarter of an hour. The decks take
+# each GDS as it was built (--assume-old), so that a source edited meanwhile
+# can't start a rebuild under sign-off.
+signoff: $(BUILD_DIR)/grackler.gds $(ANTENNA_STRICT_GDS) views
+	@status=0; pids=(); logs=(); \
+	trap 'for pid in $${pids[@]}; do kill -- -$$pid 2>/dev/null; done' EXIT; \
+	for gds in $(ANTENNA_STRICT_GDS); do \
+	    folder=$$(dirname $$gds)/antenna_strict; \
+	    mkdir -p $$folder; \
+	    for target in antenna-strict antenna-strict-bad-input; do \
+	        setsid -w $(SUBMAKE) $$target ANTENNA_GDS=$$gds --assume-old=$$gds > $$folder/$$target.log 2>&1 & \
+	        pids+=($$!); logs+=($$folder/$$target.log); \
+	    done; \
+	done; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs || status=1; \
+	$(SUBMAKE) own-checks || status=1; \
+	$(SUBMAKE) views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs || status=1; \
+	for index in $${!pids[@]}; do \
+	    wait $${pids[$$index]} || status=1; \
+	    echo "--- $${logs[$$index]}"; \
+	    tail -n 2 $${logs[$$index]}; \
+	done; \
 	exit $$status
 
 own-checks:
@@ -122,18 +151,28 @@ clock-report-file:
 .PHONY: antenna-strict antenna-strict-bad-input
 
 # The kit's deck with a diode counted only where it is joined up to the
-# layer being checked. It runs on one core for about 14 minutes a GDS, so
-# make signoff leaves it out.
-antenna-strict: $(BUILD_DIR)/grackler.gds
-	scripts/antenna_strict.sh $< $(BUILD_DIR)/antenna_strict
+# layer being checked. It runs on one core for about 17 minutes a GDS, and
+# make signoff runs it on every GDS of ANTENNA_STRICT_GDS. These targets
+# check one GDS, the first unless ANTENNA_GDS names another.
+ANTENNA_STRICT   ?= scripts/antenna_strict.sh
+ANTENNA_GDS      ?= $(firstword $(ANTENNA_STRICT_GDS))
+ANTENNA_DIR       = $(dir $(ANTENNA_GDS))antenna_strict
+ANTENNA_BAD_DIR   = $(ANTENNA_DIR)/bad_input
+ANTENNA_BAD_GDS   = $(ANTENNA_BAD_DIR)/no_diodes.gds
 
-# The GDS without its antenna diodes must fail the deck
-antenna-strict-bad-input: $(BUILD_DIR)/grackler.gds
-	@mkdir -p $(OWN_BAD_DIR)/antenna_strict
-	$(KLAYOUT) -b -r tests/cases/antenna_strict_strip_diodes.py -rd source=$< \
-	    -rd target=$(OWN_BAD_DIR)/antenna_strict/no_diodes.gds
+antenna-strict: $(ANTENNA_GDS)
+	env KLAYOUT=$(KLAYOUT) $(ANTENNA_STRICT) $< $(ANTENNA_DIR)
+
+# The GDS without its antenna diodes must fail the deck. The log of the
+# expected failure stays in the GDS's own folder, since make signoff checks
+# several GDS at once.
+antenna-strict-bad-input: OWN_BAD_DIR = $(ANTENNA_BAD_DIR)
+antenna-strict-bad-input: $(ANTENNA_GDS)
+	@rm -f $(ANTENNA_BAD_GDS)
+	@mkdir -p $(ANTENNA_BAD_DIR)
+	$(KLAYOUT) -b -r tests/cases/antenna_strict_strip_diodes.py -rd source=$< -rd target=$(ANTENNA_BAD_GDS)
 	$(call expect_failure,antenna_strict, \
-	    scripts/antenna_strict.sh $(OWN_BAD_DIR)/antenna_strict/no_diodes.gds $(OWN_BAD_DIR)/antenna_strict, \
+	    env KLAYOUT=$(KLAYOUT) $(ANTENNA_STRICT) $(ANTENNA_BAD_GDS) $(ANTENNA_BAD_DIR), \
 	    markers in)
 
 # -----------------------------------------------------------------------------

@@ -243,13 +243,20 @@ releases-check-bad-input     release_digest/one_digest_changed     the rebuilt r
 ===========================  ====================================  ============================================
 
 ``scripts/antenna_strict.sh`` runs the kit's antenna deck in a stricter
-form on a GDS: a protection diode counts on a layer only where it is joined
-to the gate up to that layer. It runs for about 14 minutes on one core and
-fails on any marker, so it stands outside ``make signoff``, in the target
-``antenna-strict``. ``antenna-strict-bad-input``
-removes the 1,240 antenna diodes from release 1.0's GDS
-(``tests/cases/antenna_strict_strip_diodes.py``), and the deck must then
-fail. In run 17 it found 428 markers there, on Metal3 to TopMetal2.
+form on a GDS. A protection diode counts on a layer only where it is joined
+to the gate up to that layer, and the script fails on any marker. The deck
+runs for about 17 minutes on one core, so ``make signoff`` starts it in the
+background on every GDS that the run builds, listed in
+``ANTENNA_STRICT_GDS``, and on each GDS's bad input. It waits for them after
+sign-off, the own checks and the read-back, prints the last lines of their
+logs, and fails if any of them fails or can't run. The bad input is the GDS
+just built without its antenna diodes
+(``tests/cases/antenna_strict_strip_diodes.py``), and the deck must fail on
+it. In run 17 it found 428 markers on release 1.0's GDS without its 1,240
+diodes, on Metal3 to TopMetal2. The output of both runs stays in the folder
+``antenna_strict`` beside each GDS, with their logs
+``antenna-strict.log`` and ``antenna-strict-bad-input.log``. The targets
+``antenna-strict`` and ``antenna-strict-bad-input`` run them on their own.
 
 The pad-list comparison and the spare check need the final database, so
 their bad inputs run with ``make signoff`` and not with ``make

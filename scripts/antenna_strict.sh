@@ -9,7 +9,7 @@
 # passes at every lower metal. This copy of the deck counts a diode on a
 # layer only where it is joined up to that layer. The deck, its log and its
 # markers (antenna.lyrdb) are written to FOLDER, and the script fails on any
-# marker.
+# marker. KLAYOUT names the program, klayout by default.
 
 set -uo pipefail
 
@@ -19,8 +19,10 @@ if [ $# -ne 2 ]; then
 fi
 gds=$1
 folder=$2
+klayout=${KLAYOUT:-klayout}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
+echo "antenna_strict: checking $gds into $folder"
 if [ ! -f "$gds" ]; then
     echo "antenna_strict: FAIL, $gds can't be read"
     exit 1
@@ -51,10 +53,10 @@ fi
 
 report=$(realpath "$folder")/antenna.lyrdb
 rm -f "$report"
-if ! klayout -b -r "$folder/strict.drc" -rd input="$(realpath "$gds")" -rd topcell=grackler \
+if ! "$klayout" -b -r "$folder/strict.drc" -rd input="$(realpath "$gds")" -rd topcell=grackler \
         -rd report="$report" > "$folder/antenna.log" 2>&1; then
     tail -5 "$folder/antenna.log"
-    echo "antenna_strict: FAIL, the deck stopped, see $folder/antenna.log"
+    echo "antenna_strict: FAIL, the deck stopped on $gds, see $folder/antenna.log"
     exit 1
 fi
 if [ ! -f "$report" ]; then
@@ -62,19 +64,20 @@ if [ ! -f "$report" ]; then
     exit 1
 fi
 
-python3 - "$report" <<'PYTHON'
+python3 - "$report" "$gds" <<'PYTHON'
 import collections
 import sys
 import xml.etree.ElementTree as tree
 
-root = tree.parse(sys.argv[1]).getroot()
+report, gds = sys.argv[1:]
+root = tree.parse(report).getroot()
 if root.find("categories") is None:
-    sys.exit(f"antenna_strict: FAIL, {sys.argv[1]} holds no rule categories")
+    sys.exit(f"antenna_strict: FAIL, {report} holds no rule categories")
 markers = collections.Counter(item.findtext("category").strip("'") for item in root.iter("item"))
 for rule, count in sorted(markers.items()):
     print(f"antenna_strict: {rule:20s} {count:6d} markers")
 total = sum(markers.values())
 if total:
-    sys.exit(f"antenna_strict: FAIL, {total} markers in {sys.argv[1]}")
-print(f"antenna_strict: PASS, no marker in {sys.argv[1]}")
+    sys.exit(f"antenna_strict: FAIL, {total} markers in {gds}, see {report}")
+print(f"antenna_strict: PASS, no marker in {gds}")
 PYTHON

@@ -64,7 +64,8 @@ define expect_failure
 	@if $(2) > $(OWN_BAD_DIR)/$(1).log 2>&1; then \
 	    echo "$(1) accepted its bad input, see $(OWN_BAD_DIR)/$(1).log"; exit 1; \
 	fi
-	@grep -F -- "$(strip $(3))" $(OWN_BAD_DIR)/$(1).log
+	@grep -F -- "$(strip $(3))" $(OWN_BAD_DIR)/$(1).log || { \
+	    echo "$(1) failed on its bad input without the expected message, see $(OWN_BAD_DIR)/$(1).log"; exit 1; }
 	@echo "$(1) failed on its bad input, as expected"
 endef
 
