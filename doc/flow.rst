@@ -80,6 +80,19 @@ the speed script. It leaves about one buffer for each logic cell, and the
 floorplan stage removes them before the core is sized. The cell count in
 ``reports/synth_cells.txt`` therefore leaves buffers and ties out.
 
+The netlist is written with its assign statements sorted. Yosys's
+splitnets pass keeps the wires that it splits in a map ordered by their
+address in memory, so the single-bit wires join the module in an order
+that changes from run to run of equal inputs. The cells and their names
+came out equal, but the assign statements that join aliased nets were
+written in a different order in each of four runs of one commit, in one
+folder or two, with address randomization off and with one parser thread
+alike. RTLIL dumps after each step were equal up to splitnets and
+different after it, and splitnets run on a dump read into a new process
+gave equal results (run 22). No option of the pass orders its work, and
+the later stages read the netlist's order, so the flow sorts the block of
+assign statements that write_verilog puts at the end of the module.
+
 3. Floorplan
 ============
 
@@ -381,14 +394,37 @@ every clock driver within the kit's fanout limit of 8, and delays the whole
 level alike. The ADC and SPI clocks get trees of their own from their pads
 in the same run.
 
-Spare flops stand alone in their groups and are such registers too. The
-tree builder can leave a register that placement put far from the rest
+A clock gate of more than 300 flops is split before the trees are built,
+in halves and halves again until no gate drives more. Only the
+calibration gate, with 903 flops, is that large, and it becomes four gates
+of 225 and 226 flops. Its single tree was one level deeper and twice as
+wide as the others, and its far leaves were the latest clock pins of the
+chip in run 21 (2.868 ns at the slow corner, 0.32 ns after the mean). Each
+copy of the gate shares its inputs, the flops are divided at their median
+along the longer side of their box, and each gate stands at the middle of
+its own part and hangs on its tap like the other gates.
+
+The spare flops stay off the trees while they are built. Each stands alone
+in its group, and the tree builder hung such a flop on an upper level,
+where spare_35_flop was the earliest pin of the chip in run 21 (2.347 ns
+against a mean of 2.544 ns). Once the trees are built, each spare flop
+joins the nearest leaf of its own clock's ungated tree that drives fewer
+than 8 pins within 100 um. Every tap tree belongs to clk_core's ungated
+tree. A spare flop with no such leaf gets a copy of the nearest leaf's
+buffer (``u_clock_spare_leaf_<n>``), placed beside that buffer on the same
+parent net, so that it still hangs at leaf level and the parent net takes
+no long wire. A leaf of a shallow tap tree is still early, so after the
+balance below a clk_core spare flop that arrives more than half a chain
+stage before the median core flop gets a chain ahead of its own clock pin.
+
+The tree builder can leave a register that placement put far from the rest
 of its tree, such as a lane's readout register beside the frame builder, on
 a net of an upper level at the end of 500 um of wire; run 09 measured 226 ps
 of slew at such a clock pin at the typical corner, against 150 ps. Every
 register sink more than 300 um from its net's driver therefore gets an
 sg13g2_buf_4 of its own beside it (``u_clock_near_<n>``), before the
-balance below.
+balance below. The spare flops' own leaf buffers are left out of that
+step, because each drives a single pin.
 
 7.3 Balance
 -----------
@@ -397,16 +433,19 @@ The macros sample their inputs about 0.80 ns after their clock pin at the
 slow corner (specification, section 11), so the SRAM pins on the taps set
 the target. The balance is computed at the slow corner, with the
 platform's estimate for clock wires, which stands for the leaf nets. It
-proceeds in three steps.
+proceeds in four steps.
 
 1. Taps that arrive early by more than half a chain stage get a chain of
    sg13g2_buf_2 (about 0.14 ns each) ahead of their buffer.
 2. The latest SRAM arrival with its internal latency is the target. A tree
    whose flops arrive, at the middle of their spread, more than half a tap
    stage after the target is moved up to the row branch above its tap,
-   while that branch drives fewer than 8 pins.
+   while that branch drives fewer than 8 pins. The latest trees take the
+   free places first.
 3. Every tree whose middle is early by more than half a chain stage gets a
    chain in front of its root, in up to six passes.
+4. Every clk_core spare flop early by more than half a chain stage against
+   the median core flop gets a chain of its own.
 
 7.4 Repair after the tree
 -------------------------
@@ -469,8 +508,16 @@ themselves, so that the flow and sign-off time them alike:
 The SRAMs' abstracts carry antenna areas, but the router and the kit's
 antenna deck both credit a net that reaches a macro with a driver that only
 a higher metal joins. ``flow/grt.tcl`` therefore places an sg13g2_antennanp
-beside every SRAM input that is not tied, and beside every gate that an SRAM
-output drives, and legalizes them.
+beside every input pin of every net that touches an SRAM pin and is not
+tied, the SRAM's own inputs and every gate on the net alike, and legalizes
+them. Until release 1.2 only the SRAM input got a diode on a net into a
+macro, and the stricter antenna deck found a ratio of 200.7 against 200 at
+the scan input of a lane flop on such a net (run 21). The same pass runs
+again after the repair on global-route parasitics, and gives a diode to
+every pin that it has not seen before, such as a repair buffer that lands
+on such a net. Legalization moves many diodes some way from their pins, and
+every diode at a macro pin out of the halo, so a pin that had its diode is
+not given another.
 
 Global routing uses Metal2 to Metal5 for signals, with the capacity of
 Metal2 derated by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, as at
@@ -568,12 +615,15 @@ run records.
 ``make signoff`` builds whatever is out of date from the RTL to the GDS,
 runs ``signoff run signoff/grackler.toml`` into ``build/signoff/grackler``
 and then the project's own measurements through ``make own-checks``, which
-fails when ``scripts/own_checks.sh`` is missing. Both always run, and the
-target fails if either does. ``SIGNOFF_ARGS=--record`` makes sign-off
-write its main figures to ``runs/signoff.csv``. ``make picture`` draws the
-final layout into ``build/grackler/layout.png``, and ``make congestion``
-the global-route congestion map of ``8_grt.odb`` into
-``build/grackler/congestion.png``, with OpenROAD's viewer offscreen.
+fails when ``scripts/own_checks.sh`` is missing. Meanwhile the stricter
+antenna deck runs in the background on every GDS of the run and on its copy
+without antenna diodes, and its results are printed at the end (own checks,
+section 9). Every part always runs, and the target fails if any does.
+``SIGNOFF_ARGS=--record`` makes sign-off write its main figures to
+``runs/signoff.csv``. ``make picture`` draws the final layout into
+``build/grackler/layout.png``, and ``make congestion`` the global-route
+congestion map of ``8_grt.odb`` into ``build/grackler/congestion.png``, with
+OpenROAD's viewer offscreen.
 
 Run 16, a complete ``make signoff SIGNOFF_ARGS=--release`` from a clean
 checkout of commit a58d92e, took 48 minutes on 15 cores and ended SIGNOFF

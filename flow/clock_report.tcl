@@ -74,6 +74,22 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+proc load_count {net} {
+    return [llength [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]]
+}
+
 proc clock_report {file_name} {
     set block [ord::get_db_block]
     set sinks [clock_sinks [pad_core_net clk]]

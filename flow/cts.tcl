@@ -272,6 +272,63 @@ puts "clock gates cloned by channel: [llength $clones]"
 lappend sinks {*}$clones
 lappend hung {*}$clones
 
+# A gate of more than 300 flops, the calibration gate of some 900, built a
+# tree one level deeper and twice as wide as the others, whose far leaves
+# were the latest pins of the chip. Such a gate is cloned, and each gate
+# drives the flops on one side of their median along the longer side of
+# their box, from the middle of its own half, until no gate drives more.
+set split_count 0
+set work [lmap iterm $hung {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set iterm
+}]
+while {[llength $work] > 0} {
+    set work [lassign $work iterm]
+    set inst [$iterm getInst]
+    set net [output_of $inst]
+    set loads [lmap sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set sink
+    }]
+    if {[llength $loads] <= 300} continue
+    set points [lmap sink $loads { pin_point $sink }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -index 0 [lmap sink $loads point $points {
+        list [lindex $point $along] $sink
+    }]]
+    set output_pin [lindex [lmap pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} continue
+        [$pin getMTerm] getName
+    }] 0]
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part$split_count]
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$net getName]_part$split_count]
+    $clone_net setSigType CLOCK
+    [$clone findITerm $output_pin] connect $clone_net
+    incr split_count
+    foreach entry [lrange $order [expr {[llength $order] / 2}] end] {
+        set sink [lindex $entry 1]
+        $sink disconnect
+        $sink connect $clone_net
+    }
+    foreach gate [list $inst $clone] {
+        lassign [sink_centroid [output_of $gate]] x y
+        $gate setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + $y}]]
+        $gate setPlacementStatus PLACED
+    }
+    puts "clock gate [$inst getName] split, [llength $order] flops in two"
+    set clone_pin [$clone findITerm [[$iterm getMTerm] getName]]
+    lappend sinks $clone_pin
+    lappend hung $clone_pin
+    lappend work $iterm $clone_pin
+}
+
 # A tap drives its leaf tree's root and at most 7 hung pins, within the
 # library's fanout limit of 8. A pin whose tap is full takes the nearest
 # tap of the same row with room.
@@ -349,6 +406,17 @@ foreach port {adc0_clk adc1_clk spi_sclk} {
     lappend tree_nets [[pad_core_net $port] getName]
 }
 
+# Spare flops stay off the trees while they are built. The builder hangs a
+# lone flop far from the others on an upper level, where a spare flop was
+# the earliest pin of the chip, so each one joins a leaf afterwards.
+set spare_roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    dict set spare_roots $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -361,6 +429,86 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 foreach iterm $hung {
     $iterm disconnect
     $iterm connect [dict get $tap_nets $hung_tap($iterm)]
+}
+
+# Leaf nets below a root, through buffers only: loading flops and no buffer
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set below {}
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend below [output_of $inst]
+            } elseif {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$net ne $root && [llength $below] == 0 && $flops > 0} {
+            lappend leaves $net
+        }
+        lappend nets {*}$below
+    }
+    return $leaves
+}
+
+# Each spare flop joins the nearest leaf of its own clock's ungated tree
+# that drives fewer than 8 pins within 100 um, and every tap tree is
+# clk_core's ungated tree. A flop with no such leaf gets a twin of the
+# nearest leaf buffer, beside that buffer and on its parent net, so that it
+# hangs at leaf level and the parent net gains no long wire.
+set spare_leaf_count 0
+set tap_leaves {}
+foreach net [dict values $tap_nets] {
+    lappend tap_leaves {*}[tree_leaves $net]
+}
+dict for {iterm root} $spare_roots {
+    if {$root in [dict values $tap_nets]} {
+        set leaves $tap_leaves
+    } else {
+        set leaves [tree_leaves $root]
+    }
+    lassign [pin_point $iterm] x y
+    set by_distance [lsort -real -index 0 [lmap leaf $leaves {
+        lassign [pin_point [driver_of $leaf]] leaf_x leaf_y
+        list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
+    }]]
+    set nearest ""
+    foreach entry $by_distance {
+        lassign $entry distance leaf
+        if {$distance > 100.0} break
+        if {[load_count $leaf] < 8} {
+            set nearest $leaf
+            break
+        }
+    }
+    if {$nearest eq ""} {
+        foreach entry $by_distance {
+            lassign $entry distance leaf
+            set buffer [[driver_of $leaf] getInst]
+            set parent [[$buffer findITerm A] getNet]
+            if {[load_count $parent] >= 8} continue
+            set twin [odb::dbInst_create $block [$buffer getMaster] u_clock_spare_leaf_$spare_leaf_count]
+            $twin setLocation {*}[$buffer getLocation]
+            $twin setPlacementStatus PLACED
+            [$twin findITerm A] connect $parent
+            set nearest [odb::dbNet_create $block clock_spare_leaf_$spare_leaf_count]
+            $nearest setSigType CLOCK
+            [$twin findITerm X] connect $nearest
+            incr spare_leaf_count
+            break
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf below [$root getName] has room for [[$iterm getInst] getName]"
+    }
+    $iterm connect $nearest
+    puts [format "spare flop %-16s leaf %-40s %6.1f um" [[$iterm getInst] getName] \
+        [$nearest getName] $distance]
 }
 
 # The tree builder can leave a top-level buffer of a tree driving 16 buffers
@@ -529,21 +677,23 @@ dict for {tap arrival} $tap_arrival {
 }
 estimate_parasitics -placement
 
+# The latest roots take a branch's free places first
 set target [sram_target]
-foreach iterm $roots {
+set late [lsort -real -decreasing -index 0 [lmap iterm $roots {
+    list [root_middle $iterm] $iterm
+}]]
+foreach entry $late {
+    lassign $entry middle iterm
     set net [$iterm getNet]
     set branch [dict get $branch_nets $root_tap($iterm)]
-    set branch_loads [llength [lmap load [$branch getITerms] {
-        if {![$load isInputSignal]} continue
-        set load
-    }]]
-    if {[root_middle $iterm] > $target + $tap_stage / 2 && [llength [$net getITerms]] > 2 &&
-        $branch_loads < 8} {
+    if {$middle > $target + $tap_stage / 2 && [llength [$net getITerms]] > 2 &&
+        [load_count $branch] < 8} {
         $iterm disconnect
         $iterm connect $branch
     }
 }
 estimate_parasitics -placement
+
 
 for {set pass 0} {$pass < 6} {incr pass} {
     set target [sram_target]
@@ -557,6 +707,27 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {$added == 0} break
     estimate_parasitics -placement
 }
+
+# A spare flop on a shallow tree or on a leaf of its own came out up to
+# 0.2 ns before the median core flop, the earliest pin of the chip. A
+# clk_core spare flop early by more than half a chain stage gets a chain
+# ahead of its own clock pin.
+set core_arrivals [lsort -real [lmap sink [clock_sinks [pad_core_net clk]] {
+    if {[[[$sink getInst] getMaster] isBlock]} continue
+    clock_arrival $sink slow
+}]]
+set median [lindex $core_arrivals [expr {[llength $core_arrivals] / 2}]]
+set spare_chains 0
+dict for {iterm root} $spare_roots {
+    if {$root ni [dict values $tap_nets]} continue
+    set short [expr {$median - [clock_arrival $iterm slow]}]
+    if {$short < $chain_stage / 2} continue
+    add_chain $iterm [expr {max(1, round($short / $chain_stage))}]
+    incr spare_chains
+}
+puts [format "spare flops behind a chain: %d (median core flop %.3f ns)" $spare_chains $median]
+estimate_parasitics -placement
+
 
 detailed_placement
 estimate_parasitics -placement

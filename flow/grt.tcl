@@ -20,8 +20,8 @@ set_flow_dont_use
 # check_antennas and the kit's antenna deck both credit a net that reaches
 # an SRAM with a driver or diode that only a higher metal joins, so a long
 # wire into an SRAM input, or out of an SRAM to a gate, can break the rule
-# in the GDS unseen. Every such net gets a diode beside the gate that it
-# protects.
+# in the GDS unseen. Every input pin on a net that touches a macro pin, the
+# macro's own inputs and every gate beside them, gets a diode of its own.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 
@@ -42,22 +42,42 @@ proc tied {net} {
     return 0
 }
 
-foreach macro [insts_of_master RM_IHPSG13_*] {
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [tied $net]} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
+# Each pin gets its diode once, in the first pass or, for a repair buffer
+# that lands on such a net, in the second. Legalization can move a diode
+# some way from its pin, and from a macro pin out of the halo.
+set protected [dict create]
+
+proc protect_macro_nets {} {
+    set nets [dict create]
+    foreach macro [insts_of_master RM_IHPSG13_*] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [tied $net]} continue
+            dict set nets [$net getName] $net
         }
     }
+    set added 0
+    foreach net [dict values $nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getMaster] eq $::diode_master} continue
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $::protected $pin]} continue
+            dict set ::protected $pin 1
+            if {[[$inst getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                add_diode $net [$box xMin] [$box yMin]
+            } else {
+                add_diode $net {*}[$inst getLocation]
+            }
+            incr added
+        }
+    }
+    return $added
 }
+
+puts "antenna cells at macro nets: [protect_macro_nets]"
 
 global_connect
 set_placement_padding -global -left 1 -right 1
@@ -88,7 +108,10 @@ repair_timing -setup -setup_margin 0.4 -skip_last_gasp -sequence "unbuffer,sizeu
     -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 
+# Repair buffers on a macro net take their diodes too
 global_route -start_incremental
+puts "antenna cells at macro nets after repair: [protect_macro_nets]"
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
 
