@@ -74,8 +74,17 @@ Stage              Two builds
 7_cts.odb          equal, with 7_1_tree.odb
 8_grt.odb          equal
 9_route.odb        equal, SPEF equal but for the date
+10_eco.odb         equal, with 10_1_eco.odb; SPEF equal but for the date
+11_final.odb       equal, with its DEF and netlist; SPEF equal but for the date
+grackler.gds       equal digests, 3368cf6b...27aebf93
 =================  ============================================
 
-No stage after synthesis needed a change. Both builds were stopped once
+No stage after synthesis needed a change. The GDS digest of both builds,
+3368cf6baefc31ba56c3bc61f503ae2dea07b3c6e0297de785e50b1c27aebf93, is that
+of run 21's GDS. Commit ff5add6 changes nothing but the order of the
+assign statements, so run 21's synthesis happened to write the order that
+the layout takes from the sorted netlist, and ff5add6's flow rebuilds
+release 1.2's layout. Build C of run 19 took another order and another
+layout. Both builds were stopped once
 during the repair on the routed database, and make restarted them from
 that stage.
