@@ -530,6 +530,16 @@ times the capacity that the global route estimates for it, so slew and
 capacitance are repaired with margins of 40% and setup with a margin of
 0.4 ns. This is the last stage at which buffers are added for setup.
 
+The platform's layer estimate also falls short on long nets as a whole. On
+run 24's build, the 133 sampled nets of over 0.08 pF extracted with 25%
+more wire capacitance at the slow corner than this stage estimated for
+them, and detailed routing left paths of the register file's read
+multiplexer and of the frame builder 0.6 to 1.2 ns slower than global
+routing had seen them, more than the routed repair can win back by sizing.
+The design and setup repair of this stage therefore run with the
+capacitance of Metal2 to Metal5 raised by 25%, and hold repair and the
+stage's reports with the platform's estimate.
+
 8.2 Detailed route
 ------------------
 

@@ -1128,7 +1128,9 @@ library's fanout limit of 8, and the gates and tie cells are dont_touch. A
 cell is named ``spare_<group>_<cell>`` (for example ``spare_07_nand1``).
 The spare flop is clocked from the ungated tree of its region's clock:
 clk_spi for the group beside the SPI slave, clk_adc0 or clk_adc1 in the
-ADC column after the nearer receiver, and clk_core elsewhere.
+ADC column after the nearer receiver, and clk_core elsewhere. From release
+1.3 on, it hangs at the leaf level of that tree like every other flop, and
+no spare flop may be the earliest or the latest clk_core pin.
 
 Every standard cell of the core logic has a complete group within 200 um
 (Manhattan, cell centre to cell centre) in its own region, because a
@@ -1439,4 +1441,14 @@ Release  Change from the previous release
 1.2      the function of release 1.1 in a new implementation with spare
          cells for metal-only changes, and the pinout, outline, clocks and
          limits of release 1.0
+1.3      the function, pinout and spare plan of release 1.2, built by a flow
+         that rebuilds the same layout from the same commit, with a diode at
+         every pin of a net into a macro and the spare flops at leaf level of
+         their clock trees; the base for metal-only changes
 =======  ==================================================================
+
+A release is its commit and the GDS that ``make signoff`` builds from it.
+From release 1.3 on, the flow gives the same layout from the same commit in
+any folder, so the GDS digest with record timestamps zeroed identifies the
+masks. The digests of the releases are kept beside the run records, and a
+metal-only change is made on a rebuild whose digest equals its base's.

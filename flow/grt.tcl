@@ -102,10 +102,31 @@ report_slack_summary $reports/8_grt_before_repair.txt
 # that the global route estimates, so slew, capacitance and setup are
 # repaired here with margins. Buffers can still be added here, but not
 # safely on the routed database.
+# The routed extraction gave nets of over 0.08 pF a quarter more wire
+# capacitance at the slow corner than the platform's layer estimate (run
+# 24), and detailed routing left long-wire paths of the register file and
+# frame builder up to 1.2 ns slower than this stage saw them. The setup
+# repair therefore sees the signal layers' capacitance raised by that
+# quarter, and hold repair the platform's own estimate.
 source $::env(FLOW_DIR)/func_exceptions.tcl
+set file [open $::platform/setRC.tcl]
+set raised 0
+foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {1.25 * $farads}]
+        incr raised
+    }
+}
+close $file
+if {$raised != 4} {
+    error "setRC.tcl gave $raised of the 4 signal layers Metal2 to Metal5"
+}
+estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
     -repair_tns 100
+source $::platform/setRC.tcl
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 
 # Repair buffers on a macro net take their diodes too
