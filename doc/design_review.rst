@@ -229,3 +229,43 @@ R7   Every spare flop was on clk_core, also  Minor     Each spare flop takes the
      receivers.                                        chain.                                  simulation
 ===  ======================================  ========  ======================================  ================================
 
+
+7. Release 1.3
+==============
+
+Release 1.3 has release 1.2's RTL, function, pinout, clocks, modes, spare
+plan and targets. Its flow rebuilds the same layout from the same commit,
+and it carries the mends below. No unit, memory, pin or budget changes, so
+it is a change of the flow and not of the microarchitecture. Each finding
+that the release answers is listed with the test or run that covers it.
+Rows S1 to S4 of the plan's review concern release 1.4.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+E1   Equal sources gave netlists whose       Serious   Synthesis sorts the netlist's block of  run 22 (synthesis runs, RTLIL
+     assign statements came in a varying               assign statements. The cause is the     dumps, and every stage built
+     order, and layouts that differed from             address order of splitnets' work list   twice); runs 26 and 27 (two
+     global routing on, so a release could             (flow description, section 2). Every    clean-checkout builds of the
+     not be rebuilt from its commit.                   later stage was built twice and found   release commit, equal GDS
+                                                       equal.                                  digests)
+E2   The stricter antenna deck found a       Serious   Every input pin on a net that touches   stricter deck in ``make
+     ratio of 200.7 at a lane flop's scan              a macro pin gets its own diode before   signoff`` on the GDS, with its
+     input, on a net that also feeds a                 global routing, and a repair buffer     bad input (runs 23 to 27)
+     lane macro.                                       that lands on such a net after repair.
+E3   A spare flop hung on an upper level     Minor     Spare flops join a leaf of their        clock report (runs 23 to 27)
+     was the earliest clock pin, and the               clock's ungated tree after the trees
+     skew rose to 0.521 ns.                            are built, and an early one gets a
+                                                       chain of its own; the calibration gate
+                                                       of 903 flops is split into four.
+E4   The region report derived its own       Minor     It takes its regions from               placement report of every build
+     regions beside those of the spare                 ``flow/regions.tcl``.                   (CI and runs 23 to 27)
+     step.
+E5   Hand-off files and run records named    Minor     Generated headers name the database     clock report, spare list and
+     folders of the build machine.                     relative to the checkout.               pad list of run 26
+E6   Detailed routing left long-wire paths   Serious   The setup repair at global route, the   runs 24 and 25 (setup -0.179 ns
+     up to 1.2 ns slower than global                   last that adds buffers, sees the        before, +0.287 ns after);
+     routing saw them, and the routed                  signal layers' capacitance raised by    sign-off slack of runs 26
+     repair can only size.                             the 25% that long nets extract above    and 27
+                                                       the estimate.
+===  ======================================  ========  ======================================  ================================
