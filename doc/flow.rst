@@ -309,7 +309,7 @@ total                                                     86
 
 The narrow ADC column and spine and the rule that counts only a cell's own
 region set the count, which is above the plan's estimate of 55 to 65. The
-86 groups take 17,008 um2, 1.96% of the final standard-cell area in run 21.
+86 groups take 17,008 um2, 1.94% of the final standard-cell area in run 26.
 ``build/grackler/spare_cells.txt`` lists every spare cell with its group,
 master, region and clock, and the spare check holds the final database to
 it (own checks, section 10).
@@ -657,34 +657,43 @@ written by run 19 from build C, whose flow the release commit holds. The
 make target ``releases`` rebuilds releases 1.0 and 1.1 from af77e1b (run
 20).
 
+Runs 26 and 27, two complete ``make signoff SIGNOFF_ARGS=--release`` runs
+from clean checkouts of commit 14476e0 in folders of different names, built
+and signed off release 1.3 side by side in 130 minutes on 15 cores. Both
+ended SIGNOFF PASS with nothing open, and their GDS files have equal
+digests (``runs/26_release_1_3.rst``). The figures in ``runs/signoff.csv``
+were written by run 25 from the same flow.
+
 12. Results
 ===========
 
-Run 21 (release 1.2, commit 4128d23) gave the results below, beside
-run 16 (release 1.0, commit a58d92e). Clock figures are those of the
-project's own clock report on the final database, and slack is
-sign-off's, one mode and corner at a time with the scaled extraction.
+Run 26 (release 1.3, commit 14476e0) gave the results below, beside run 16
+(release 1.0, commit a58d92e) and run 21 (release 1.2, commit 4128d23).
+Clock figures are those of the project's own clock report on the final
+database, and slack is sign-off's, one mode and corner at a time with the
+scaled extraction.
 
-===============================  =========  =========  =====================
-Figure                           Run 16     Run 21     Specification
-===============================  =========  =========  =====================
-setup WNS, worst mode and        +0.093     +0.182     at least 0
+===============================  =========  =========  =========  =====================
+Figure                           Run 16     Run 21     Run 26     Specification
+===============================  =========  =========  =========  =====================
+setup WNS, worst mode and        +0.093     +0.182     +0.287     at least 0
 corner (ns)
-hold WNS, worst mode and corner  +0.092     +0.070     at least 0
+hold WNS, worst mode and corner  +0.092     +0.070     +0.083     at least 0
 (ns)
-reset recovery WNS, slow (ns)    +1.916     +1.953     at least 0
-insertion delay, slow (ns)       2.819      2.868      at most 3.5
-skew with SRAM latency, slow     0.410      0.521      at most 0.6, plan 0.3
+reset recovery WNS, slow (ns)    +1.916     +1.953     +1.941     at least 0
+insertion delay, slow (ns)       2.819      2.868      2.719      at most 3.5
+skew with SRAM latency, slow     0.410      0.521      0.396      at most 0.6, plan 0.3
 (ns)
-skew with SRAM latency, fast     0.329      0.349      at most 0.6
+skew with SRAM latency, fast     0.329      0.349      0.242      at most 0.6
 (ns)
-global route overflow            0          0          none
-router violations                0          0          none
-antenna nets                     0          0          none
-hold buffers (% of cell area)    4.64       1.34       under 10
-cell area (um2)                  875,352    868,350
-spare groups                     none       86         coverage bar 200 um
-===============================  =========  =========  =====================
+global route overflow            0          0          0          none
+router violations                0          0          0          none
+antenna nets                     0          0          0          none
+strict antenna deck markers      0          8          0          none
+hold buffers (% of cell area)    4.64       1.34       0.77       under 10
+cell area (um2)                  875,352    868,350    874,534
+spare groups                     none       86         86         coverage bar 200 um
+===============================  =========  =========  =========  =====================
 
 Runs 07 to 09 missed on two groups of paths, because the shift mode's hold
 and the functional mode's setup asked opposite things of the same pins:

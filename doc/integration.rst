@@ -249,14 +249,14 @@ read into OpenROAD with the PDK's LEFs and Liberty, and the models, netlist,
 SPEF and constraints are read into OpenSTA. Each worst slack must equal the
 flow's own report of the final stage, and every sampled clock-to-output
 delay of the fast model must be shorter than that of the slow one. The
-tables below give the results for run 21 (release 1.2, commit 4128d23),
+tables below give the results for run 26 (release 1.3, commit 14476e0),
 first the timing of the chip from its netlist, SPEF and constraints.
 
 ==========  ======  ======================  =====================
 Mode        Corner  Worst setup slack (ns)  Worst hold slack (ns)
 ==========  ======  ======================  =====================
-Functional  Slow    0.182                   0.189
-Scan shift  Fast    2.935                   0.070
+Functional  Slow    0.287                   0.189
+Scan shift  Fast    3.055                   0.083
 ==========  ======  ======================  =====================
 
 The models give the following delays from clk, or from spi_sclk for
@@ -266,17 +266,18 @@ and the pads.
 ============  =========  =========
 Pin           Slow (ns)  Fast (ns)
 ============  =========  =========
-dac_clk       7.361      3.163
-dac_data[0]   8.342      3.531
-host_clk      7.280      3.154
-host_data[0]  7.195      3.152
-spi_miso      6.537      2.843
+dac_clk       7.293      3.127
+dac_data[0]   7.570      3.229
+host_clk      7.336      3.186
+host_data[0]  7.208      3.157
+spi_miso      6.580      2.856
 ============  =========  =========
 
 Releases 1.0 and 1.1 keep the views of their own databases, which ``make
-releases`` builds from commit af77e1b. Release 1.2 has release 1.0's pins,
-so its LEF, the pins of its models and its constraints' ports are those of
-release 1.0. Its netlist also holds the spare cells (section 6).
+releases`` builds from commit af77e1b. Releases 1.2 and 1.3 have release
+1.0's pins, so their LEF, the pins of their models and their constraints'
+ports are those of release 1.0. Their netlists also hold the spare cells
+(section 6). Release 1.2's views are those of run 21's database.
 
 5. Clock report
 ===============

@@ -65,5 +65,6 @@ failed as they should. The stricter antenna deck found no marker on the
 GDS, and 480 on the GDS without its diodes. ``make signoff`` itself ended
 with status 1, because of the refused sign-off run.
 
-Runs 26 and 27 reached databases equal to this build's at placement, the
-clock tree and global routing.
+Runs 26 and 27, two builds of the release commit from clean checkouts,
+gave every figure of ``runs/signoff.csv`` exactly as this build did
+(``runs/26_release_1_3.rst``).

@@ -21,3 +21,9 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 19_spare_floorplan,2026-12-26,432702f and 07ca821,signoff,0.029,0.000,0.070,0,0,867788,"86 spare groups after global placement (1.95% of cell area, coverage met); SPI clear tree; shift repair 46 delay cells against 2176; build B's calibration gate moved 160 um by legalization (insertion 4.244 ns) and tap2_2 at fanout 9, mended by fixed gates and 7 hung pins a tap; sign-off --record on build C: exceptions failed on two shift hold cuts that match no path (removed in 07ca821), every other check passed; strict antenna deck 8 markers on one net (ratio 200.7)"
 20_releases,2026-12-26,af77e1b (make releases from b5e5bbf),signoff,0.093,0.000,0.051,0,0,876831,"releases 1.0 and 1.1 rebuilt by their own make signoff --release in 6200 s: SIGNOFF PASS (29 and 30 passed, lock not applicable); both GDS equal to run 18's digests; the digest comparison fails on its bad input"
 21_release_1_2,2026-12-26,4128d23,signoff,0.182,0.000,0.070,0,0,868350,"release 1.2: make signoff --release from a clean checkout in 4144 s; SIGNOFF PASS (30 passed, lock compared, record 19 of 19); own checks with the spare check pass (86 groups, 1.96%, farthest 189.7 um); hold buffers 1.34%; skew 0.521 ns slow; every bad input fails as expected; strict antenna deck 8 markers (ratio 200.7)"
+22_exact_rebuild,2026-12-26,ff5add6,gds,0.182,0.000,0.070,0,0,868350,"four syntheses of release 1.2's sources gave four assign orders (splitnets adds wires in heap-address order); ff5add6 sorts the block; two builds of ff5add6 in folders of different names equal at every stage, GDS digest equal to run 21's"
+23_mends_first_build,2026-12-26,5f9fc54 and working tree,gds,-0.161,,0.083,0,0,,"diode at every pin of a macro net (1467 and 46); strict antenna deck 0 markers; skew 0.458 ns slow with spare_17_flop earliest; setup -0.161 ns at the frame buffer write data after the routed repair; two leaf trims made the skew worse and were dropped"
+24_setup_after_route,2026-12-26,7ce73d9 and working tree,signoff,-0.179,,,0,,,"make signoff --record stopped after slack failed (read_seen to read_data[14], -0.179 ns; +0.459 ns at global route); all other checks that ran passed with LVS 27 of 27; skew 0.381 ns slow; strict deck 0 markers; nets over 0.08 pF extract 1.25 times their estimate"
+25_release_candidate,2026-12-26,b5042e2,signoff,0.287,0.000,0.083,0,0,874534,"setup repair at global route on Metal2 to Metal5 capacitance raised 25%: 829 buffers; skew 0.396 ns slow; every check passed in two signoff run --record --only runs (without the extra DRC rules), which wrote runs/signoff.csv; own checks and strict deck pass"
+26_release_1_3,2026-12-26,14476e0,signoff,0.287,0.000,0.083,0,0,874534,"release 1.3: make signoff --release from a clean checkout in 7761 s beside run 27; SIGNOFF PASS (30 passed, lock compared, record 19 of 19); every own check passes with the spare check (1.94%, farthest 189.7 um); skew 0.396 ns slow; strict antenna deck 0 markers (bad input 480); GDS digest b61b9753"
+27_release_1_3_second,2026-12-26,14476e0,signoff,0.287,0.000,0.083,0,0,874534,"release 1.3 again from a clean checkout in a folder of another name in 7741 s beside run 26: SIGNOFF PASS (30 passed), sign-off figures equal to run 26's but for the bench's wall time, every own check passes, strict deck 0 markers, GDS digest equal to run 26's"

@@ -8,56 +8,71 @@ every tone in eight multiply-accumulate lanes, fits and applies a per-coil
 calibration, and sends one 160-word frame per window to a host over an 8-bit
 port. The core runs at 104 MHz (9.615 ns) at the slow corner.
 
-![Layout of run 21: pad ring, seal ring, the lane column of eight SRAMs in the west, tables, calibration and frame buffer macros in the east, and the 86 spare cell groups marked in magenta](runs/layout.png)
+![Layout of release 1.3 (run 26): pad ring, seal ring, the lane column of eight SRAMs in the west, tables, calibration and frame buffer macros in the east, and the 86 spare cell groups marked in magenta](runs/layout.png)
 
 ## Releases
 
-Three releases are signed off. Release 1.2 is the one that main builds.
+Four releases are signed off. Release 1.3 is the one that main builds, and
+it is the base for metal-only changes.
 
 | Release | Commit | Change | Sign-off | How to build it |
 |---|---|---|---|---|
 | 1.0 | a58d92e | first release | run 16; rebuilt in run 20 with equal GDS | `make releases` (from af77e1b), or `make signoff` in a checkout of a58d92e |
 | 1.1 | af77e1b | a register write of any value to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that counter, added by an ECO on release 1.0's layout | run 18; rebuilt in run 20 with equal GDS | `make releases`, or `make signoff` in a checkout of af77e1b |
-| 1.2 | 4128d23 | release 1.1's function, implemented again from synthesis with 86 spare cell groups for metal-only changes, and the weaknesses listed against release 1.0 mended | run 21 | `make signoff` in a checkout of 4128d23 or later |
+| 1.2 | 4128d23 | release 1.1's function, implemented again from synthesis with 86 spare cell groups for metal-only changes, and the weaknesses listed against release 1.0 mended | run 21, as that run built it | not exactly from 4128d23 (below); ff5add6's flow rebuilt run 21's GDS (run 22) |
+| 1.3 | 14476e0 | release 1.2's function, sources, pinout, outline and spare plan, built by a flow that repeats its layout exactly, with a diode at every gate of a net into a macro, the spare flops at the leaf level of the clock tree, and setup repair at global route on raised capacitance | runs 26 and 27, equal GDS | `make signoff` in a checkout of 14476e0 or later |
 
-**Release 1.2 = commit 4128d23.** Run 21 is a complete `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone of 4128d23 beside the lock
-folder, with an empty build folder and an empty HOME. It built release 1.2
-from its RTL to the GDS with seal ring and fill and its views, ran
+**Release 1.3 = commit 14476e0.** Runs 26 and 27 are two complete `make
+signoff SIGNOFF_ARGS=--release` runs of 14476e0, each from a fresh clone in a
+folder of its own with a different name, an empty build folder and an empty
+HOME, side by side at the flow's pinned thread counts. Each built release
+1.3 from its RTL to the GDS with seal ring and fill and its views, ran
 `signoff run signoff/grackler.toml --release`, the own checks with the
-spare check, the read-back of the views, and the bad inputs of the
-read-back, the pad-list comparison and the spare check, and exited 0 after
-4,144 s. Sign-off gave **SIGNOFF PASS** with 30 checks passed and nothing
-open, the lock compared and the record 19 of 19 within 2% of
-`runs/signoff.csv`. Every own check passed, the spare check among them,
-and each bad input failed as it should. `signoff/pending` does not exist.
-Figures below come from run 21 unless a row names another run. Its record
-is `runs/21_release_1_2.rst`, and run 19 (`runs/19_spare_floorplan.rst`)
-records how the spare floorplan and the mends were made. The commits after
-4128d23 add records and documents and the hand-off files written from run
-21's database. One of them, 57c393d, also removes a procedure left without
-a caller in `flow/regions.tcl` and sets the spare step's per-group
-constants once; its placement step wrote the same spare list, scan chains
-and placement reports as run 21, and CI passed on it in 422 s.
+spare check, the read-back of the views, the bad inputs of the read-back,
+the pad-list comparison and the spare check, and the stricter antenna deck
+on the GDS and on its bad input. Both gave **SIGNOFF PASS** with
+30 checks passed and nothing open, the lock compared and the record
+19 of 19 within 2% of `runs/signoff.csv`, and exited 0 (7,761 s and
+7,741 s). Every own check passed, and each bad input failed as it should.
+The stricter antenna deck found no marker on either GDS, and 480 on
+the GDS without its diodes. Both GDS files have the digest b61b9753...a922703a
+(timestamps zeroed), which `runs/release_gds.sha256` holds as release
+1.3's, and the sign-off figures of the two runs are equal but for the
+bench's wall time. Figures below
+come from run 26. `signoff/pending` does not exist. The records are
+`runs/26_release_1_3.rst`, and runs 22 to 25 for the exact rebuild and the
+mends.
+
+**Release 1.2's layout can't be rebuilt from its commit.** Run 21 and
+build C of run 19 built release 1.2 from equal sources, and their
+synthesized netlists differ in the order of about 280 assign statements of
+aliased adder nets and in nothing else. From global routing on their
+layouts differ, with a setup slack of +0.182 ns in run 21 against +0.029 ns
+in build C. Four synthesis runs of release 1.2's sources gave four
+different orders (run 22). Yosys's splitnets pass adds the wires that it
+splits in the order of their heap addresses, which varies from run to run
+even with address randomization off. A checkout of 4128d23 therefore
+rebuilds run 21's layout only when its synthesis happens to write run 21's
+order. Release 1.2 stays signed off as run 21 built it. Commit ff5add6
+makes synthesis sort that block of assign statements, and two builds of
+ff5add6 in folders of different names gave equal databases at every stage
+and run 21's GDS digest (3368cf6b...27aebf93), so run 21's order led to
+the same layout as the sorted one. Release 1.3 carries that flow, and its digest is the one that
+later metal-only changes are checked against.
 
 `make releases` clones the checkout into `build/releases/src`, checks out
 af77e1b, runs that commit's own `make signoff SIGNOFF_ARGS=--release`,
 which builds and signs off release 1.0 and then release 1.1's ECO on it,
 and compares both GDS files with run 18's digests in
-`runs/release_gds.sha256` (timestamps zeroed). Run 20 did so once in
-6,200 s: SIGNOFF PASS for both configurations (29 and 30 passed), both GDS
-equal to run 18's, and the comparison failed on its bad input as it should.
-The lock was not compared there, since that folder has no lock beside it,
-and sign-off reported the lock check as not applicable
-(`runs/20_releases.rst`).
+`runs/release_gds.sha256`. Run 20 did so once in 6,200 s: SIGNOFF PASS for
+both configurations (29 and 30 passed), both GDS equal to run 18's, and the
+comparison failed on its bad input as it should. The lock was not compared
+there, since that folder has no lock beside it, and sign-off reported the
+lock check as not applicable (`runs/20_releases.rst`).
 
-Release 1.2's sources equal release 1.1's patched copy: commit 2a1626d
-applied release 1.1's four patches, and against the copy that run 20's
-`make eco1-src` wrote from af77e1b only the copy's folder in the paths of
-`design.json` and the bench, and the bench notes' wording, differ. This was
-the only RTL change. The specification and the interface notes describe
-the clear as the chip's behaviour, with one note that release 1.0's
-counters are read-only. The ID register is the same in every release, so
+Releases 1.2 and 1.3 have the sources of release 1.1's patched copy: commit
+2a1626d applied release 1.1's four patches, and this was the only RTL
+change since the freeze. The ID register is the same in every release, so
 software tells 1.0 from later releases by writing a counter and reading it
 back. Release 1.1's ECO script, patches and sign-off configuration are in
 af77e1b, and the flow description (section 14) records how it was built.
@@ -69,73 +84,75 @@ XOR2, a MUX2, a drive-4 buffer and a scan flop, with 3 tie-low and 1
 tie-high cells (specification, section 12.6). Every gate input is tied,
 no tie drives more than 7 inputs, every gate output is open, and gates and
 ties are dont_touch. The spare flop has D tied low and reset tied high, is
-clocked from the ungated tree of its region's clock (77 on clk_core, 3 on
-clk_adc0, 5 on clk_adc1, 1 on clk_spi) and is chained by location in its
-domain's scan chain. The groups are placed right after global placement on
-tiles of each floorplan region's free area (flow description, section
-6.1), with one group more for the register file and SPI slave, the frame
-builder and host port, and the sample capture. Every logic cell has a
-complete group within 189.7 um of it in its own region (bar 200 um),
-and the spares take 1.96% of the standard-cell area (bar 1% to 2%).
-The spare check (own checks, section 10) holds the final database to the
-list that placement writes and fails on a database with the last group
-removed and on one with an input left open. `doc/spare_cells.rst` lists
-every spare cell for hand-off, and the integration notes (section 6) say
-how a metal-only change uses it.
+clocked from a leaf of the ungated tree of its region's clock like the
+design's flops (77 on clk_core, 3 on clk_adc0, 5 on clk_adc1, 1 on
+clk_spi), and is chained by location in its domain's scan chain. The
+groups are placed right after global placement on tiles of each floorplan
+region's free area (flow description, section 6.1), with one group more
+for the register file and SPI slave, the frame builder and host port, and
+the sample capture. Every logic cell has a complete group within 189.7 um
+of it in its own region (bar 200 um), and the spares take 1.94% of the
+standard-cell area (bar 1% to 2%) in run 26. The spare check (own checks,
+section 10) holds the final database to the list that placement writes and
+fails on a database with the last group removed and on one with an input
+left open. `doc/spare_cells.rst` lists every spare cell for hand-off, and
+the integration notes (section 6) say how a metal-only change uses it.
 
-Sign-off says the following of the spares (run 19, build C, repeated by
-run 21). Equivalence and the RTL match pass (6 of 6 each) with the spares
-in the final netlist and not in the synthesized one, and no note names
-them. Structure, crossings, electrical and antennas pass with no note on
-them, so no tie net is over the fanout limit. LVS matches 27 of 27 with
-the spares in both the layout and the netlist, and DRC finds nothing at
-them. Power counts all 1,376 spare cells, at 0.386 mW, nearly all of it in
-the 86 spare flops' clock pins.
+Equivalence and the RTL match pass (6 of 6 each) with the spares in the
+final netlist and not in the synthesized one. Structure, crossings,
+electrical and antennas pass, so no tie net is over the fanout limit. LVS
+matches 27 of 27 with the spares in both the layout and the netlist, and
+DRC finds nothing at them (runs 21 and 26). In run 21, power counted the
+1,376 spare cells at 0.39 mW, nearly all of it in the 86 spare flops'
+clock pins. In release 1.3 the clk_core spare flops arrive between 2.374
+and 2.626 ns at the slow corner, inside the spread of the design's flops.
 
 ## Targets and results
 
 Every release is held to the same targets of the specification, listed
-below with the measured values of release 1.1 (run 18, af77e1b) and
-release 1.2 (run 21, 4128d23). A run number refers to
-`runs/runs.csv` and its record in `runs/`.
+below with the measured values of release 1.2 (run 21, 4128d23) and
+release 1.3 (run 26, 14476e0). Run 27 gave release 1.3's sign-off figures
+again. A run number refers to `runs/runs.csv` and its record in `runs/`.
 
-| Target | Limit | Release 1.1 (run 18) | Release 1.2 (run 21) | Source | State |
+| Target | Limit | Release 1.2 (run 21) | Release 1.3 (run 26) | Source | State in 1.3 |
 |---|---|---|---|---|---|
-| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.093 ns (functional, slow) | +0.182 ns (functional, slow) | sign-off slack | met |
-| Hold, every mode and corner | WNS >= 0 | +0.051 ns (shift, fast) | +0.070 ns (functional and shift, fast) | sign-off slack | met |
-| Reset recovery and removal | slack >= 0 | recovery +1.916 ns slow, removal +0.376 ns fast (functional) | recovery +1.953 ns slow, removal +0.124 ns fast (functional, spi_cs_n through the SPI clear tree); rst_n in shift mode bounded by 40 ns with +20.22 ns to spare | sign-off timing reports | met |
+| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.182 ns (functional, slow) | +0.287 ns (functional, slow) | sign-off slack | met |
+| Hold, every mode and corner | WNS >= 0 | +0.070 ns (functional and shift, fast) | +0.083 ns (functional and shift, fast) | sign-off slack | met |
+| Reset recovery and removal | slack >= 0 | recovery +1.953 ns slow, removal +0.124 ns fast (functional); rst_n in shift mode +20.22 ns | recovery +1.941 ns slow, removal +0.195 ns fast (functional, spi_cs_n through the SPI clear tree); rst_n in shift mode bounded by 40 ns with +20.35 ns to spare | sign-off timing reports | met |
 | Setup and hold uncertainty | 3% of period, 50 ps | in both mode SDCs | the same | sign-off sdc | met |
 | Port budgets (ADC 40%, DAC 45%, host 50%, SPI 40%) | as the specification | met at every corner | met at every corner | sign-off sdc, constrained and slack | met |
-| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 2.819 ns slow, 1.378 ns fast | 2.868 ns slow, 1.370 ns fast | project's clock report | met |
-| Skew with SRAM internal latency | 0.6 ns | 0.410 ns slow, 0.329 ns fast | 0.521 ns slow, 0.349 ns fast | project's clock report | met (plan target 0.3 ns not reached) |
-| Clock slew at register clock pins, typical corner | 150 ps | at most 60 ps | within 150 ps (28 of 28 items) | sign-off clocks | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no core pin over; pads' board-facing pins held to their delay tables | the same | sign-off electrical | met |
-| Hold buffers | under 10% of cell area | 4.63% | 1.34% | project's hold-buffer report | met |
-| Static IR drop | 3% per rail | 0.565% (6.78 mV) | 0.57% (6.88 mV) on VDD, 0.52% on VSS | sign-off ir, fed at the supply pads | met |
-| Power at 104 MHz, bench workload | none set | 102.51 mW | 103.78 mW, of which 0.39 mW in the spare cells | sign-off power | recorded |
-| Fixed reference latency | all lanes, at most 4 cycles | 4 edges, every lane on one edge | unchanged RTL of the reference path | SymbiYosys proof (abc pdr), commit 9e8bd59; bit-exact bench | met |
+| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 2.868 ns slow, 1.370 ns fast | 2.719 ns slow, 1.262 ns fast | project's clock report | met |
+| Skew with SRAM internal latency | 0.6 ns | 0.521 ns slow (earliest pin a spare flop), 0.349 ns fast | 0.396 ns slow, 0.242 ns fast; no spare flop at either end | project's clock report | met (release 1.1's 0.410 ns met; plan target 0.3 ns not reached) |
+| Clock slew at register clock pins, typical corner | 150 ps | within 150 ps (28 of 28 items) | 137 ps (worst at spare_31_flop), 28 of 28 items | sign-off clocks | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no core pin over; pads' board-facing pins held to their delay tables | the same (19 of 19) | sign-off electrical | met |
+| Hold buffers | under 10% of cell area | 1.34% | 0.77% | project's hold-buffer report | met |
+| Static IR drop | 3% per rail | 0.57% (6.88 mV) on VDD, 0.52% on VSS | 0.58% (6.92 mV) on VDD, 0.53% on VSS | sign-off ir, fed at the supply pads | met |
+| Power at 104 MHz, bench workload | none set | 103.78 mW | 104.15 mW | sign-off power | recorded |
+| Fixed reference latency | all lanes, at most 4 cycles | unchanged RTL of the reference path | the same | SymbiYosys proof (abc pdr), commit 9e8bd59; bit-exact bench | met |
 | Throughput | at least 25.0 frame bytes per us | 25.60 | 25.60 | sign-off goals (bench workload) | met |
 | Die area | at most 7,243,419 um2 | 7,243,418.6 um2 | the same outline | sign-off goals | met |
-| Starting utilization | 52% | 52.3% | 52.7% (with the spare cells) | floorplan check, and CI | met |
-| Size | about 32,000 cells | 37,189 logic cells (47,745 with buffers) in synthesis, and 161 ECO cells | 37,189 logic cells in synthesis (47,745 with buffers), the same netlist as release 1.1, and 1,376 spare cells in the layout | sign-off size | estimate exceeded by 16%; LANES kept at 8 (run 01) |
-| Spare cells | a complete group within 200 um in every cell's region, 1% to 2% of cell area | none | 86 groups, 1,376 cells, 17,008 um2, 1.96% of 868,350 um2; every logic cell within 189.7 um of a complete group of its region | spare check | met |
-| Global route overflow, router violations, antennas | 0 | router violations 0, antennas 0 | 0, 0, 0 | flow reports and sign-off antenna | met |
-| DRC and LVS | clean | DRC 0 with the main rules, and 0 with the extra rules (run 17); LVS 27 of 27 | DRC 0 with the main rules; 0 with the main and extra rules on the same GDS in a run of its own (3,170 s); LVS 27 of 27 | sign-off drc and lvs; 1,125 Pad.fR markers inside the kit's bond pads and I/O cells not counted | met |
-| Antennas, strict deck | none over 200 | 0 markers (run 17) | 8 markers at two gate polygons of one flop, cumulative ratio 200.7 (run 21 GDS, and build C of run 19) | `make antenna-strict` | missed (open items) |
-| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5; the 55 bond-pad pins on TopMetal2 left out | the same | project's signal-layer check | met |
-| Equivalence and RTL match | proved | final netlist equal to the patched synthesis and RTL | final netlist equal to the synthesized one and to the RTL, with scan_enable and test_mode held low | sign-off equiv and rtl | met |
+| Starting utilization | 52% | 52.7% (with the spare cells) | 52.7% | floorplan check, and CI | met |
+| Size | about 32,000 cells | 37,189 logic cells in synthesis (47,745 with buffers), and 1,376 spare cells in the layout | the same netlist from synthesis | sign-off size | estimate exceeded by 16%; LANES kept at 8 (run 01) |
+| Spare cells | a complete group within 200 um in every cell's region, 1% to 2% of cell area | 86 groups, 1,376 cells, 17,008 um2, 1.96%; farthest 189.7 um | 86 groups in the same places, 1.94% of 874,534 um2; farthest 189.7 um | spare check | met |
+| Global route overflow, router violations, antennas | 0 | 0, 0, 0 | 0, 0, 0 | flow reports and sign-off antenna | met |
+| DRC and LVS | clean | DRC 0 with the main rules, and 0 with the extra rules in a run of its own; LVS 27 of 27 | DRC 0 with the main rules; LVS 27 of 27; extra rules: see open items | sign-off drc and lvs; Pad.fR markers inside the kit's bond pads and I/O cells not counted | met with the main rules |
+| Antennas, strict deck | none over 200 | 8 markers at two gate polygons of one flop, cumulative ratio 200.7 | 0 markers; 480 on the GDS without its diodes | stricter antenna deck in `make signoff` | met |
+| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5; the 55 bond-pad pins on TopMetal2 left out | the same (52,147 nets) | project's signal-layer check | met |
+| Equivalence and RTL match | proved | final netlist equal to the synthesized one and to the RTL, with scan_enable and test_mode held low | the same | sign-off equiv and rtl | met |
 | Gate-level simulation | every run, both netlists | 24 of 24 | 24 of 24 | sign-off gatesim | met |
-| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.0% and 97.8%, 30 of 30 and 18 of 20 | 12 of 12 runs, 99.0% and 97.8%, 29 of 30 (survivor 29 in mac_lane, which a second run proved equivalent) and 18 of 20 | sign-off bench, coverage and mutants, and CI | met |
-| Scan shift through every chain | every chain | 11 of 11 chains over 1,420 cycles | 11 of 11 chains over 1,438 cycles, spare flops included | scan shift simulation | met |
+| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs, 99.0% and 97.8%, 29 of 30 and 18 of 20 | the same | sign-off bench, coverage and mutants, and CI | met |
+| Scan shift through every chain | every chain | 11 of 11 chains over 1,438 cycles, spare flops included | the same | scan shift simulation | met |
 | Four-state reset | no unknown control output | every output known | every output known | Icarus reset run | met |
+| Exact rebuild | equal GDS from two clean checkouts | not met (run 21 against build C of run 19) | equal digests in runs 26 and 27 | `scripts/gds_digest.py` | met |
 
 ## Hand-off
 
-Chip integration receives the items below, each built from release 1.2's
+Chip integration receives the items below, each built from release 1.3's
 final database in `build/grackler` by `make signoff` or by its own target.
 Generated views stay in the build folder. The pad list, the spare cell list
-and the clock report are committed in `doc/`. Release 1.0's and 1.1's
-items are built from af77e1b (`make releases` puts them in
+and the clock report are committed in `doc/`, and the last two were written
+from run 26's database, whose run their headers name. Release 1.0's and
+1.1's items are built from af77e1b (`make releases` puts them in
 `build/releases/src/build/grackler` and `build/releases/src/build/eco1/grackler`).
 
 | Item | Target | Where |
@@ -150,10 +167,10 @@ items are built from af77e1b (`make releases` puts them in
 | Spare cell list: group, cell, master, region, location, flop clock | `make spare-list` | `doc/spare_cells.rst` |
 | Clock report: SRAM pins, lane groups and spare flops | `make clock-report-file` | `doc/clock_report.txt` |
 
-The pad list generated from release 1.2's database equals release 1.0's
+The pad list generated from release 1.3's database equals release 1.0's
 `doc/pad_list.rst` lead for lead and bond pad for bond pad, which the own
-checks compare on every `make signoff`. The clock report and the spare
-list were written from run 21's database, and their headers name it.
+checks compare on every `make signoff`. The spare cells stand where they
+stood in release 1.2, so the spare list changed only in its header.
 `make views-readback` reads the LEF and netlist into OpenROAD and the
 models, netlist, SPEF and constraints into OpenSTA. The Grackler-ECD chip
 integration notes describe each view (section 4), the pads (section 1),
@@ -161,40 +178,35 @@ the clock report (section 5) and the use of the spare cells (section 6).
 
 ## Open items and known weaknesses
 
-Every check of `make signoff` passes, so `signoff/pending` does not exist.
-One check of the project that stands outside `make signoff` fails, and is
-the first item below. The other items are weaknesses or figures that moved
-against release 1.1 (run 18).
+Every check of `make signoff` passes for release 1.3, the stricter antenna
+deck among them, so `signoff/pending` does not exist. The items below are
+weaknesses, figures that moved against release 1.2, and checks that were
+not run.
 
-- **The stricter antenna deck fails** (`make antenna-strict`, not part of
-  `make signoff`): 8 markers (Ant.b on Metal4 to TopMetal2) at one gate
-  pair of `u_core.lanes[7].u_lane.factor_operand_q[0]`, on run 21's GDS
-  and on build C's of run 19. That flop's scan input is the next chain link
-  after a lane 6 flop whose output also feeds the lane 6 macro's write data
-  (`b_wdata[30]`), and the cumulative ratio is 200.7 against 200. Sign-off's
-  antenna check and the kit's own deck pass. The flow puts a diode beside
-  each macro input pin, but not beside the other gates on such a net; a
-  diode beside every gate of a net into a macro would mend it, and was not
-  built into release 1.2. Releases 1.0 and 1.1 had no marker (run 17).
-- The skew is 0.521 ns at the slow corner, against 0.410 ns in release
-  1.1 and the plan's target of 0.3 ns (limit 0.6 ns). Its earliest pin is
-  a spare flop (spare_35_flop at 2.347 ns) and its latest the calibration
-  multiplier's product register (2.868 ns). The spare flops stand alone in
-  their groups, so many hang on an upper level of a leaf tree with a buffer
-  of their own beside them (78 such buffers, against 22), and arrive early.
-  No balance step acts on single sinks (run 19).
-- Synthesis writes the assign statements of dangling adder nets in an
-  order that varies between runs: run 21's netlist and that of run 19's
-  build C differ in 280 such lines and in nothing else. The cell netlist,
-  placement, chains and tree were equal, but from global routing on the
-  two builds differ (setup +0.029 ns in build C, +0.182 ns in run 21).
-  `runs/signoff.csv` comes from build C, and run 21 met it within the
-  record's 2%. A rebuild repeats a release's GDS only when synthesis
-  repeats its order, as it did for releases 1.0 and 1.1 in run 20.
+- The kit's extra DRC rules, which a `--release` run leaves out for a
+  design of over 10,000 cells, have not been run on release 1.3's GDS.
+  They passed on release 1.2's GDS in a run of their own (3,170 s).
+- The databases from the routed repair on (`10_1_eco.odb`, `10_eco.odb`,
+  `11_final.odb`) were not byte-equal in runs 26 and 27: nine nets made by
+  the repair's detailed routing hold the same wires, stored in another
+  order. Their DEF, netlist, SPEF and GDS are equal, so the masks are the
+  same, but a byte comparison of these databases is no test of a rebuild,
+  and the flow does not renumber the wires. Run 22's builds were equal
+  there. The GDS digest is the test.
+- The cell area is 874,534 um2 against release 1.2's 868,350 um2, and the
+  power 104.15 mW against 103.78 mW. The 1,513 diodes of the antenna mend
+  take about 8,200 um2, the hold buffers about 4,900 um2 less, and the
+  setup repair at global route added 829 buffers (run 26 record, section 5).
+- The skew of 0.396 ns meets release 1.1's 0.410 ns and the limit of
+  0.6 ns, but not the plan's target of 0.3 ns. Its ends are a sample
+  capture flop (2.323 ns) and a lane's sum read register (2.719 ns).
+- The worst clock slew at the typical corner, 137 ps against 150 ps, is at
+  a spare flop (spare_31_flop), which hangs on the nearest leaf with room
+  within 100 um.
 - There are 86 spare groups, above the plan's estimate of 55 to 65, and they
-  take 1.96% of the standard-cell area, near the bound of 2%. The
+  take 1.94% of the standard-cell area, near the bound of 2%. The
   narrow ADC column and spine and the rule that counts only a cell's own
-  region set the count. A drop of the cell area by 2.5% would put the share
+  region set the count. A drop of the cell area by 2.8% would put the share
   over the bound.
 - The SPI slave's extra group stands in the tables region, where the middle
   of the SPI slave's and the register file's cells falls; it is the group
@@ -204,13 +216,14 @@ against release 1.1 (run 18).
   reads at the earliest SPI read instead. A slip at the tick just before an
   ADC hold, cleared in the cycle after that tick, cannot be made either,
   since the hold needs a CONTROL write of its own.
+- The bench notes (`tb/README.rst`) say that every run also passes with
+  `+verilator+rand+reset+2`, which sets unreset state at random. It does
+  not: 11 of the 12 runs then fail at 371 ns on `spi_miso high before edge
+  1`. The runs that sign-off makes use the default initial values and pass.
 - Sign-off takes rst_n into the SPI shift logic (scheme `other`) on its
   stated reason, and its DRC and LVS treat the SRAMs, pads and bond pads as
   black boxes; antennas on the pads' inputs are not checked, for want of
-  antenna areas in their LEF. A `--release` run leaves out the kit's extra
-  DRC rules for a design of over 10,000 cells. On run 21's GDS they passed
-  with 0 violations in a `signoff run --only drc` of their own (3,170 s),
-  as on build C's GDS in run 19.
+  antenna areas in their LEF.
 - The size is 16% above the plan's estimate of 32,000 cells, because LANES
   stays at 8 to keep the 12 SRAMs that the requirements name.
 - Global placement is wirelength-driven. Timing-driven placement stopped on
@@ -225,31 +238,24 @@ against release 1.1 (run 18).
   repeats the core's wiring of the tone unit, sequencer and lanes (the
   harness needs abstract memories), `grackler_core.sv` wires the two ADC
   paths as near copies (the RTL is frozen but for release 1.1's change),
-  `scripts/spare_check.tcl` repeats one loop shape over the tie and
-  output pins, and `flow/region_report.tcl` still derives its own regions
-  (the plan's ADC column, spine and one east region, and lane channels
-  between pin edges) beside `flow/regions.tcl`, whose regions the spare
-  step and check use. Moving the report onto `flow/regions.tcl` would
-  change what its densities are taken over, and was left for a run of its
-  own.
+  and `scripts/spare_check.tcl` repeats one loop shape over the tie and
+  output pins.
 
-Mended in release 1.2 (runs 19 and 21):
+Mended in release 1.3 (runs 22 to 27):
 
-- The shift repair's hold buffers: 2,176 delay cells against 46 now. Half
-  held crossing D paths that no flop captures in shift mode, and half
-  repeated the functional repair at a margin of 0.15 ns. Run 12's 589 was
-  the tool's miscount (it resets its count when it backs an insert out),
-  not a smaller repair.
-- The SPI clear is a placed buffer tree of 85 loads, as the reset trees
-  are, and no chain of sg13g2_buf_1.
-- The routed repair checks dont_touch on the cell and its net before it
-  resizes, and the gate clone takes the clock pin of the original's
-  master.
-- The flow's duplicated procedures (`driven_net`, `inst_centre`, `centre`)
-  are one set in `flow/query.tcl`, which the flow and the own checks source.
-- Release 1.1's own items (the ECO's neighbour rip-ups, its shift hold of
-  0.051 ns, its generator's stricter overlap check) belong to af77e1b and
-  are not part of release 1.2, whose shift hold is +0.070 ns.
+- Synthesis writes its netlist in one order (the assign block is sorted),
+  and two clean builds gave equal GDS digests.
+- The stricter antenna deck finds nothing: every input pin on a net that
+  touches a macro pin has its own diode, placed before global routing.
+- No spare flop is the earliest or the latest clock pin, and the skew fell
+  from 0.521 ns to 0.396 ns at the slow corner. The calibration clock gate
+  is split into four gates of at most 300 flops.
+- `flow/region_report.tcl` takes its regions from `flow/regions.tcl`.
+- Generated files and run records name paths relative to the checkout or
+  the build folder.
+- The setup repair at global route sees the 25% more capacitance that long
+  nets extract to, so detailed routing no longer leaves setup misses that
+  the routed repair can't mend (runs 24 and 25).
 
 ## RTL freeze
 
@@ -291,9 +297,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in
 | `make place` | synthesis to scan-stitched placement with the spare groups |
 | `make gds` | the routed, filled GDS with seal ring |
 | `make views`, `make views-readback` | the hand-off views, and their read-back |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole `signoff run`, the project's own checks with the spare check, the read-back of the views, and the bad inputs of the read-back, the pad-list comparison and the spare check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` applies the release bars); 69 minutes (4,144 s) on 15 cores in run 21 |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole `signoff run`, the project's own checks with the spare check, the read-back of the views, and the bad inputs of the read-back, the pad-list comparison and the spare check, with the stricter antenna deck on every GDS of the run and on its copy without diodes in the background (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` applies the release bars); 130 minutes (7,761 s) on 15 cores in run 26, beside run 27 |
 | `make releases` | releases 1.0 and 1.1 rebuilt and signed off with `--release` from af77e1b in `build/releases`, and their GDS compared with run 18's digests; 103 minutes (6,200 s) in run 20 |
-| `make antenna-strict`, `make antenna-strict-bad-input` | the kit's antenna deck in its stricter form on the GDS (about 14 minutes on one core), and its expected failure on the GDS without antenna diodes |
+| `make antenna-strict`, `make antenna-strict-bad-input` | the stricter antenna deck on one GDS (about 17 minutes on one core), and its expected failure on the GDS without antenna diodes; `make signoff` runs both |
 | `make pad-list`, `make spare-list`, `make clock-report-file` | the pad list, the spare cell list and the clock report for hand-off (`PAD_LIST=`, `SPARE_LIST_OUT=`, `CLOCK_REPORT_FILE=` and `HANDOFF_RUN=` name the output and its run) |
 | `make picture`, `make congestion` | the layout picture from the GDS with the spare groups marked, and the global-route congestion map |
 | `make formal` | the reference-latency proof |
