@@ -12,6 +12,7 @@ CORES   ?= 8
 include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
+include eco/eco2.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
 
@@ -32,7 +33,7 @@ early: $(BUILD_DIR)/6_place.odb
 floorplan-check: $(BUILD_DIR)/6_place.odb
 	openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-test: front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
+test: front eco2-front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
 
 # -----------------------------------------------------------------------------
 # Reference latency proof
