@@ -50,6 +50,10 @@ frame built from unloaded tables.
 TICK_OFFSET is chosen so that SLIP_COUNT0 and SLIP_COUNT1 stay constant. A
 later change repeats steps 2 to 5 (section 5.4).
 
+A board with the offset-binary DAC sets CONTROL bit 5 in every CONTROL
+write of this order, writing 0x0000_0030 in step 2 and 0x0000_0020 in step
+5, because each CONTROL write also writes bit 5 (section 5.13).
+
 2.2 Frames
 ----------
 
@@ -146,7 +150,8 @@ are given in the specification, section 6.2 (Excitation and DAC).
 Pin             Dir  Function
 ==============  ===  ==============================================================
 dac_clk         out  clk / 8, high while the DAC divider is 0 to 3.
-dac_data[13:0]  out  Excitation sample, two's complement. It changes only in the
+dac_data[13:0]  out  Excitation sample, two's complement, or offset binary while
+                     CONTROL bit 5 is set (section 5.13). It changes only in the
                      core cycle after a rising dac_clk edge, and the DAC takes it
                      at the next rising edge.
 ==============  ===  ==============================================================
@@ -223,7 +228,8 @@ below gives.
 Address        Name            Write                                     Also cleared by
 =============  ==============  ========================================  ========================
 0x0000         ID              ignored
-0x0001         CONTROL         in the next cycle (section 5.9)
+0x0001         CONTROL         in the next cycle (section 5.9), bit 5
+                               at the next DAC load (section 5.13)
 0x0002         WINDOW          at the first tick of the next window
                                (section 5.3)
 0x0003         TICK_OFFSET     in the next cycle (section 5.4)
@@ -251,6 +257,10 @@ In release 1.0 the four counters are read-only and a write to them is
 ignored. ID is the same in every release, so software tells release 1.0
 apart by writing a counter and reading it back (specification, section 4.2,
 Register map).
+
+CONTROL bit 5 exists from release 1.4 on. In releases 1.0 to 1.3 it is
+unused and reads 0, so software tells release 1.4 from 1.3 by writing
+CONTROL with bit 5 set and reading it back. Release 1.4 returns it set.
 
 4.3 Field rules
 ---------------
@@ -298,7 +308,8 @@ outcome while the unit runs is as the table below gives.
 Register                    Outcome of a write while the unit runs
 ==========================  ======================================================================
 CONTROL                     Each bit set holds its group from the next cycle, with the outcomes of
-                            section 5.9. Bits set in one write act in the same cycle.
+                            section 5.9. Bits set in one write act in the same cycle. Bit 5
+                            changes the DAC code at the next load, as section 5.13 gives.
 TONE_INCn                   The excitation takes the new increment at the next DAC step and the
                             reference at the next tick. The two then keep a fixed phase offset
                             from each other until the next sync, so software issues sync after it
@@ -534,4 +545,43 @@ map). The clear meets events, resets and reads with the outcomes below.
 |                             | less than the distance between two writes.                     |
 +-----------------------------+----------------------------------------------------------------+
 | Read performed in cycle t+1 | Returns 0, whatever events fall in cycles t-1 to t+1.          |
++-----------------------------+----------------------------------------------------------------+
+
+5.13 DAC code change against the DAC steps
+------------------------------------------
+
+CONTROL bit 5 selects the code on dac_data, two's complement while it is 0
+and offset binary while it is 1. Offset binary inverts bit 13 of every
+value, so zero is 0x2000, and so is the zero that dac_data holds after a
+restart while the bit is set. The DAC output register applies the bit as it
+loads, at the edge that ends the first cycle of a step, one core cycle after
+dac_clk rises (specification, section 6.2, Excitation and DAC). dac_data
+therefore changes at no other edge when the bit changes.
+
+CONTROL reads the new bit from the cycle after the core performs the write.
+Cycles of a step are counted from 0, the cycle in which the DAC divider is
+0, and step ``n + 1`` loads sample ``n``. The outcomes of a write are as the
+table below gives.
+
++-----------------------------+----------------------------------------------------------------+
+| Write performed in          | Outcome                                                        |
++=============================+================================================================+
+| Cycle 0 of step n           | The load of step n, at the end of the same cycle, keeps the    |
+|                             | old code. Sample n, loaded at step n+1, is the first in the    |
+|                             | new code and is taken by the DAC at step n+2.                  |
++-----------------------------+----------------------------------------------------------------+
+| Cycles 1 to 7 of step n     | As for cycle 0. Sample n is the first in the new code.         |
++-----------------------------+----------------------------------------------------------------+
+| The restart cycle of a sync | The zero loaded at step 0 is already in the new code, so the   |
+|                             | DAC takes 0x2000 or 0 at the rising edge of step 1.            |
++-----------------------------+----------------------------------------------------------------+
+| Cycle 0 of step 0 after a   | The zero keeps the old code, and sample 0 is the first in the  |
+| restart                     | new code.                                                      |
++-----------------------------+----------------------------------------------------------------+
+| Any cycle, with a unit bit  | The unit reset does not act on bit 5 or on the DAC port. Bit 5 |
+| set or cleared in the same  | takes the written value, with the outcomes above.              |
+| write                       |                                                                |
++-----------------------------+----------------------------------------------------------------+
+| rst_n low                   | Bit 5 and dac_data are cleared at once, and a write cut by     |
+|                             | rst_n is not performed.                                        |
 +-----------------------------+----------------------------------------------------------------+

@@ -77,7 +77,8 @@ spi_cs_n         in    clk_spi      SPI select, active low
 spi_mosi         in    clk_spi      SPI data in
 spi_miso         out   clk_spi      SPI data out
 dac_clk          out   clk_core/8   forwarded DAC clock, 13 MHz
-dac_data[13:0]   out   clk_dac      excitation sample, two's complement
+dac_data[13:0]   out   clk_dac      excitation sample, two's complement or
+                                    offset binary (section 6.2)
 host_clk         out   clk_core/2   forwarded host clock, 52 MHz
 host_data[7:0]   out   clk_host     frame byte
 host_valid       out   clk_host     host_data holds a byte
@@ -236,7 +237,8 @@ Address  Name            Access  Reset        Fields
 0x0000   ID              RO      0x4752_4B31  chip identifier
 0x0001   CONTROL         RW      0x0000_0000  [0] adc0_reset, [1] adc1_reset,
                                               [2] demod_reset, [3] cal_reset,
-                                              [4] frame_reset
+                                              [4] frame_reset,
+                                              [5] dac_offset_binary
 0x0002   WINDOW          RW      100          [12:0] samples per window, 100 to 4096;
                                               a write outside the range stores the nearer
                                               end
@@ -309,11 +311,20 @@ SLIP_COUNTn with ADC n held suits best, because it counts nothing during the
 hold. Release 1.0 returns the value before the write, and later releases
 return 0.
 
+CONTROL bit 5, dac_offset_binary, selects the DAC code of section 6.2. Only
+rst_n clears it. The unit resets do not act on it, but every CONTROL write
+writes it along with the unit bits, so software that uses offset binary sets
+bit 5 in each CONTROL write. In releases 1.0 to 1.3 bit 5 is unused and
+reads 0, and dac_data is always in two's complement. Software tells release 1.4 from
+earlier releases by writing CONTROL with bit 5 set and reading it back.
+Release 1.4 returns bit 5 set, and earlier releases return it clear.
+
 Register writes take effect in the cycle after the core performs them, with
 these exceptions. WINDOW is taken at the start of the next window. A
 TONE_INC write reaches the excitation at the next DAC step and the
-reference at the next tick. The scale shift and tone selection of
-CAL_CONTROL are taken when a start is taken.
+reference at the next tick. CONTROL bit 5 reaches dac_data at the next load
+of the DAC output register (section 6.2). The scale shift and tone
+selection of CAL_CONTROL are taken when a start is taken.
 
 5. Sample path
 ==============
@@ -394,6 +405,35 @@ at the next dac_clk rising edge. dac_data is 0 from rst_n until sample 0
 appears. After a restart it is 0 from the second cycle of step 0 until
 sample 0 appears, so the DAC takes 0 at the rising edge of step 1 and
 sample 0 at the rising edge of step 2.
+
+The DAC output register loads at the edge that ends the first cycle of
+every step, one core cycle after dac_clk rises, so step ``n + 1`` loads
+sample ``n`` and step 0 after a restart loads 0. dac_data is in two's
+complement while CONTROL bit 5 (dac_offset_binary) is 0. While it is 1,
+dac_data is in offset binary for the board's second DAC variant, and every
+value that this section gives for dac_data has bit 13 inverted, the zero
+values included. Zero is then 0x2000, -8192 is 0x0000 and 8191 is 0x3FFF.
+
+The code select is applied to the value as it loads, so dac_data still
+changes only at the load, also when bit 5 changes. CONTROL reads the new bit
+from the cycle after the core performs the write, and the first load in or
+after that cycle uses it. A write performed during step ``n`` therefore
+shows on dac_data from the second cycle of step ``n + 1``, with sample
+``n`` as the first sample in the new code, whichever cycle of the step the
+write falls in. The table below gives the cases, with the cycles of a step
+counted from 0, the cycle in which the divider is 0.
+
+==============================  ===================================================
+Write performed in              First load in the new code
+==============================  ===================================================
+cycle 0 of step ``n``           step ``n + 1``. The load of step ``n``, at the end
+                                of the write's own cycle, keeps the old code.
+cycles 1 to 7 of step ``n``     step ``n + 1``
+the restart cycle               step 0 after the restart, so the DAC takes the zero
+                                at the rising edge of step 1 in the new code
+cycle 0 of step 0 after a       step 1, so the DAC takes the zero in the old code
+restart                         and sample 0 in the new code
+==============================  ===================================================
 
 6.3 Reference
 -------------
@@ -1445,6 +1485,9 @@ Release  Change from the previous release
          that rebuilds the same layout from the same commit, with a diode at
          every pin of a net into a macro and the spare flops at leaf level of
          their clock trees; the base for metal-only changes
+1.4      CONTROL bit 5 selects an offset-binary DAC code (sections 4.2 and
+         6.2), added by a metal-only ECO on the release 1.3 layout that
+         connects spare cells and changes no cell and no top metal
 =======  ==================================================================
 
 A release is its commit and the GDS that ``make signoff`` builds from it.
