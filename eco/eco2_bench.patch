@@ -29,50 +29,104 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  2. Stimulus
  ===========
-@@ -93,9 +97,11 @@
+@@ -78,66 +82,74 @@
+ 
+ The table below lists the runs with what each covers and its length at
+ 9.615 ns. Wall times are those of Verilator 5.046 on one thread, measured one
+-run at a time on the sign-off machine, about 16 s for all twelve.
++run at a time on a shared development machine, about 29 s for all twelve.
++The release 1.3 runs took about 28 s there.
+ 
+-=================  ==========================================================  =========  =====
++=================  ==========================================================  =========  ======
+ Run                Covers                                                      Simulated  Wall
+-=================  ==========================================================  =========  =====
+-workload           16 coils at 4 MSPS, 100-sample windows, a calibration over  0.86 ms    0.6 s
++=================  ==========================================================  =========  ======
++workload           16 coils at 4 MSPS, 100-sample windows, a calibration over  0.86 ms    1.4 s
+                    windows 2 to 7 with new weights from window 9, the host
+                    stalling 25% at random, DAC samples, and FIGURE
+                    frame_bytes_per_us
+-stall_positions    host_stall raised after every byte position of a word and   0.69 ms    0.5 s
++stall_positions    host_stall raised after every byte position of a word and   0.69 ms    1.0 s
+                    of a frame (period 7, one to three cycles, 8 frames),
+                    exact byte counts, no byte lost or repeated, and a WINDOW
                     write of 151 taken at the start of the next window
- adc_lag            ADC 1 lagging ADC 0 by each of 0 to 25 core cycles, one     2.2 ms     1.5 s
+-adc_lag            ADC 1 lagging ADC 0 by each of 0 to 25 core cycles, one     2.2 ms     1.5 s
++adc_lag            ADC 1 lagging ADC 0 by each of 0 to 25 core cycles, one     2.2 ms     2.5 s
                     window each, bit-exact
 -sync_offsets       sync at each of the 26 offsets of the old sample period,    2.3 ms     1.5 s
-+sync_offsets       sync at each of the 26 offsets of the old sample period,    2.6 ms     1.5 s
++sync_offsets       sync at each of the 26 offsets of the old sample period,    2.5 ms     2.9 s
                     with the restart cycle, saturating DAC samples and window
 -                   0 equal each time
+-adc_reset          ADC 1 missing one word, ADC 0 and ADC 1 reset alone mid-    1.5 ms     1.2 s
 +                   0 equal each time, then CONTROL bit 5 written beside a
 +                   restart and in each cycle of a DAC step, with the codes
 +                   of section 6
- adc_reset          ADC 1 missing one word, ADC 0 and ADC 1 reset alone mid-    1.5 ms     1.2 s
++adc_reset          ADC 1 missing one word, ADC 0 and ADC 1 reset alone mid-    1.5 ms     1.9 s
                     traffic after an odd number of words, slip counts, then a
                     set in each core cycle between ticks and a release with
-@@ -124,8 +130,10 @@
+                    the first word in each core cycle after it, and for each
+                    ADC the clears of its slip count of section 5
+-phase_500k         a 500 kHz tone and three odd increments over two            7.1 ms     5.5 s
++phase_500k         a 500 kHz tone and three odd increments over two            7.1 ms     10.3 s
+                    4096-sample windows, the full table and 200 DAC samples
+-unit_resets        residuals equal p before any solve and after cal_reset      2.7 ms     1.7 s
++unit_resets        residuals equal p before any solve and after cal_reset      2.7 ms     3.3 s
+                    alone, demod_reset and cal_reset in the readout and in the
+                    residuals of a frame build (one frame dropped and counted
+                    each time), the FRAME_COUNT and DROP_COUNT clears of
+                    section 5, frame_reset on a frame in flight and held
+                    over two window ends with both counters cleared while it
+                    is set, rst_n mid-frame and the tables loaded again
+-cal_partial        coil 5 disconnected for an accumulation, so 15 coils take   1.2 ms     0.8 s
++cal_partial        coil 5 disconnected for an accumulation, so 15 coils take   1.2 ms     1.5 s
+                    new weights while coil 5 keeps its set and shows CAL_FAIL
+                    bit 5 and its count, coil 5 reconnected on its old
+                    weights, CAL_FAIL cleared, a stop inside a window's coil
+                    transfers, and an ignored start while solving
+-cal_degenerate     accumulation over one window (condition check), no          1.3 ms     1.0 s
++cal_degenerate     accumulation over one window (condition check), no          1.3 ms     1.6 s
+                    secondary tone (level check), S = 1 then S = j with P =
+                    2^22 at scale shift 0 (range check), old weights kept each
+                    time, then S = 1 and S = j with p = 5 and p = 3 at scale
+                    shift 8, a solve that passes with a det of 4, frames on
+                    the new weights, and a write to CAL_FAIL_COUNT and a
                     clear of SLIP_COUNT0, neither of which changes it
- spi_cs_release     spi_cs_n raised 0, 10, 20, 30 and 40 ns after edge 48,      0.51 ms    0.3 s
+-spi_cs_release     spi_cs_n raised 0, 10, 20, 30 and 40 ns after edge 48,      0.51 ms    0.3 s
++spi_cs_release     spi_cs_n raised 0, 10, 20, 30 and 40 ns after edge 48,      0.56 ms    0.6 s
                     edges past 48, cut transfers, reset values, field limits,
 -                   read-only and unmapped addresses, and slip counts left by
 -                   a write cut after edge 47 and cleared by a whole one
+-spi_read           reads at 10 MHz starting in every eighth of a core cycle,   0.23 ms    0.1 s
 +                   read-only and unmapped addresses, slip counts left by a
 +                   write cut after edge 47 and cleared by a whole one, and
 +                   CONTROL bit 5 written, read and cut, with the code of 0
 +                   on dac_data
- spi_read           reads at 10 MHz starting in every eighth of a core cycle,   0.23 ms    0.1 s
++spi_read           reads at 10 MHz starting in every eighth of a core cycle,   0.23 ms    0.3 s
                     every data bit in both states, a counter read while it
                     moves
-@@ -134,9 +142,12 @@
+-chip_reset         rst_n of 100 ns from a random start, an access in the       0.98 ms    0.8 s
++chip_reset         rst_n of 100 ns from a random start, an access in the       1.2 ms     1.5 s
+                    first sclk cycle after it, both ADCs alike with a frame
                     pulse on the second edge after rst_n, rst_n in each core
                     cycle of a write hand-off, of a read hand-off and after an
                     ADC word, every unit reset together, rst_n while they are
 -                   set, a counter clear as the first transfer after rst_n
 -                   for each counter, with all four read after it, and frames
 -                   after the tables are loaded again
+-=================  ==========================================================  =========  =====
 +                   set, CONTROL bit 5 kept over each unit reset and cleared
 +                   by rst_n, rst_n in each core cycle of a write that sets
 +                   it, bit 5 set as the first transfer after rst_n, a
 +                   counter clear as the first transfer after rst_n for each
 +                   counter, with all four read after it, and frames after
 +                   the tables are loaded again
- =================  ==========================================================  =========  =====
++=================  ==========================================================  =========  ======
  
  ``chip_reset`` starts from a random state when given
-@@ -224,20 +235,58 @@
+ ``+verilator+rand+reset+2 +verilator+seed+N``. Every run also passes with
+@@ -224,20 +236,58 @@
  the hold is set by a CONTROL write and two writes are always more than 400
  core cycles apart.
  
@@ -138,7 +192,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==========================================
  
  The 4-edge reference latency, with every lane loading the same word on the
-@@ -245,7 +294,7 @@
+@@ -245,7 +295,7 @@
  what the proof covers, how to run it (``make formal``) and what it leaves
  out.
  
