@@ -50,9 +50,10 @@ frame built from unloaded tables.
 TICK_OFFSET is chosen so that SLIP_COUNT0 and SLIP_COUNT1 stay constant. A
 later change repeats steps 2 to 5 (section 5.4).
 
-A board with the offset-binary DAC sets CONTROL bit 5 in every CONTROL
-write of this order, writing 0x0000_0030 in step 2 and 0x0000_0020 in step
-5, because each CONTROL write also writes bit 5 (section 5.13).
+For a board with the offset-binary DAC, software sets CONTROL bit 5 in
+every CONTROL write of this order, writing 0x0000_0030 in step 2 and
+0x0000_0020 in step 5, because each CONTROL write also writes bit 5
+(section 5.13).
 
 2.2 Frames
 ----------

@@ -315,9 +315,9 @@ CONTROL bit 5, dac_offset_binary, selects the DAC code of section 6.2. Only
 rst_n clears it. The unit resets do not act on it, but every CONTROL write
 writes it along with the unit bits, so software that uses offset binary sets
 bit 5 in each CONTROL write. In releases 1.0 to 1.3 bit 5 is unused and
-reads 0, and dac_data is always in two's complement. Software tells release 1.4 from
-earlier releases by writing CONTROL with bit 5 set and reading it back.
-Release 1.4 returns bit 5 set, and earlier releases return it clear.
+reads 0, and dac_data is always in two's complement. Software tells release
+1.4 from earlier releases by writing CONTROL with bit 5 set and reading it
+back. Release 1.4 returns bit 5 set, and earlier releases return it clear.
 
 Register writes take effect in the cycle after the core performs them, with
 these exceptions. WINDOW is taken at the start of the next window. A
