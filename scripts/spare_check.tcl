@@ -4,7 +4,10 @@
 
 # Run in openroad from the project's root. SPARE_CHECK_DB names the database
 # (build/grackler/11_final.odb by default) and SPARE_CHECK_LIST the list that
-# placement wrote (build/grackler/spare_cells.txt by default).
+# placement wrote (build/grackler/spare_cells.txt by default). After a
+# metal-only change, SPARE_CHECK_USED names a file of the spare cells that
+# the change uses, one a line. Those cells are exempt from the tie and
+# open-output rules and must be in use instead.
 
 if {![info exists ::env(FLOW_DIR)]} {
     set ::env(FLOW_DIR) flow
@@ -164,6 +167,21 @@ between $list_file and the database"
 }
 foreach text [concat $unparsed $differences] {
     detail $text
+}
+
+set used [dict create]
+set used_file ""
+if {[info exists ::env(SPARE_CHECK_USED)]} {
+    set used_file $::env(SPARE_CHECK_USED)
+    if {[catch {open $used_file} channel]} {
+        fail "$used_file can't be read: $channel"
+    }
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        dict set used $line 1
+    }
+    close $channel
 }
 
 # -----------------------------------------------------------------------------
@@ -375,6 +393,7 @@ dict for {group cells} $complete {
     set own_ties [lmap cell $tie_cells { dict get $cells $cell }]
     set wanted {}
     foreach cell $gate_cells {
+        if {[dict exists $used ${group}_$cell]} continue
         foreach iterm [[dict get $cells $cell] getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend wanted $iterm {sg13g2_tielo sg13g2_tiehi}
@@ -382,7 +401,9 @@ dict for {group cells} $complete {
         }
     }
     set flop [dict get $cells flop]
-    lappend wanted [$flop findITerm D] sg13g2_tielo [$flop findITerm RESET_B] sg13g2_tiehi
+    if {![dict exists $used ${group}_flop]} {
+        lappend wanted [$flop findITerm D] sg13g2_tielo [$flop findITerm RESET_B] sg13g2_tiehi
+    }
     foreach {iterm masters} $wanted {
         set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         lassign [tie_driver [$iterm getNet]] tie reason
@@ -427,6 +448,7 @@ set output_problems {}
 set open_count 0
 dict for {group cells} $complete {
     foreach cell $gate_cells {
+        if {[dict exists $used ${group}_$cell]} continue
         set inst [dict get $cells $cell]
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -447,6 +469,50 @@ if {[dict size $complete] > 0 && [llength $output_problems] == 0} {
 }
 foreach text $output_problems {
     detail $text
+}
+
+# -----------------------------------------------------------------------------
+# Used cells
+# -----------------------------------------------------------------------------
+
+# A used gate drives at least one pin and has every input joined, and a
+# used flop takes its D from logic rather than from a tie
+set used_problems {}
+dict for {name flag} $used {
+    if {![dict exists $listed $name] || ![dict exists $spares $name]} {
+        lappend used_problems "$name is listed as used but is no spare cell of the list"
+        continue
+    }
+    set inst [dict get $spares $name]
+    if {[string match *_flop $name]} {
+        set net [[$inst findITerm D] getNet]
+        if {$net eq "NULL"} {
+            lappend used_problems "$name/D has no net"
+        } elseif {[lindex [tie_driver $net] 0] ne ""} {
+            lappend used_problems "$name is listed as used but its D is still tied"
+        }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin $name/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+            lappend used_problems "$pin has no net"
+        } elseif {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+            lappend used_problems "$name is listed as used but its output is open"
+        }
+    }
+}
+
+if {$used_file ne ""} {
+    if {[llength $used_problems] == 0} {
+        result 1 used "[count [dict size $used] {used cell}] of $used_file in use"
+    } else {
+        result 0 used "[count [llength $used_problems] fault] in the [count [dict size $used] {used cell}] of $used_file"
+    }
+    foreach text $used_problems {
+        detail $text
+    }
 }
 
 # -----------------------------------------------------------------------------
