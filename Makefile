@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
 include eco/eco2.mk
+include eco/eco2_layout.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
 

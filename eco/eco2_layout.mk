@@ -1,0 +1,181 @@
+# =============================================================================
+# eco2_layout.mk             Release 1.4 metal-only ECO on release 1.3
+# =============================================================================
+
+ECO2_DIR    ?= build/eco2
+ECO2_BUILD  ?= $(ECO2_DIR)/grackler
+ECO2_CONFIG ?= signoff/grackler_eco2.toml
+ECO2_START  := $(BUILD_DIR)/11_final
+ECO2_SPARES := $(BUILD_DIR)/spare_cells.txt
+ECO2_USED    = $(ECO2_BUILD)/spare_used.txt
+
+ECO2_SCRIPTS = eco/eco2.tcl eco/eco2_route.tcl eco/eco2_splice.tcl eco/eco2_wires.tcl \
+               $(FLOW_DIR)/common.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/trace.tcl $(FLOW_DIR)/kit.tcl
+
+.PHONY: eco2 eco2-gds eco2-slack eco2-views eco2-views-readback eco2-own-checks \
+        eco2-spare-check-bad-inputs eco2-antenna-strict eco2-equiv-bad-input eco2-signoff
+
+# -----------------------------------------------------------------------------
+# ECO on the release 1.3 database
+# -----------------------------------------------------------------------------
+
+eco2: $(ECO2_BUILD)/11_final.odb
+
+# Edit, route in a scratch session, splice. Every other wire of release 1.3
+# stays as it was. A routing round that leaves a violation adds the nets
+# and spare cells in it to 10_eco_avoid.txt, and the edit of the next round
+# chooses around them.
+ECO2_ROUNDS = 3
+
+$(ECO2_BUILD)/10_eco.odb: private BUILD_DIR := $(ECO2_BUILD)
+$(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS)
+	@mkdir -p $(ECO2_BUILD)/logs
+	@rm -f $(ECO2_BUILD)/10_eco_avoid.txt
+	@for round in $$(seq $(ECO2_ROUNDS)); do \
+	    echo "eco2: round $$round"; \
+	    /usr/bin/time -f "10_1_edit %e s %M kB" -o $(ECO2_BUILD)/logs/10_1_edit_$$round.time \
+	        env ECO_START=$(ECO2_START) ECO_SPARE_LIST=$(ECO2_SPARES) $(OPENROAD_RUN) eco/eco2.tcl \
+	        > $(ECO2_BUILD)/logs/10_1_edit_$$round.log 2>&1 || \
+	        { tail -20 $(ECO2_BUILD)/logs/10_1_edit_$$round.log; exit 1; }; \
+	    cat $(ECO2_BUILD)/logs/10_1_edit_$$round.time; \
+	    if /usr/bin/time -f "10_2_route %e s %M kB" -o $(ECO2_BUILD)/logs/10_2_route_$$round.time \
+	        $(OPENROAD_RUN) eco/eco2_route.tcl > $(ECO2_BUILD)/logs/10_2_route_$$round.log 2>&1; then \
+	        cat $(ECO2_BUILD)/logs/10_2_route_$$round.time; break; \
+	    fi; \
+	    tail -3 $(ECO2_BUILD)/logs/10_2_route_$$round.log; \
+	    [ $$round -lt $(ECO2_ROUNDS) ] || exit 1; \
+	done
+	$(call run_stage,10_3_splice,env ECO_START=$(ECO2_START) $(OPENROAD_RUN) eco/eco2_splice.tcl)
+	$(call corner_reports,10_eco)
+
+# The release 1.3 final stage adds and moves no cell
+$(ECO2_BUILD)/11_final.odb: private BUILD_DIR := $(ECO2_BUILD)
+$(ECO2_BUILD)/11_final.odb: $(ECO2_BUILD)/10_eco.odb $(FLOW_DIR)/final.tcl
+	$(call run_stage,11_final,$(OPENROAD_RUN) $(FLOW_DIR)/final.tcl)
+	$(call corner_reports,11_final)
+
+eco2-gds: $(ECO2_BUILD)/grackler.gds
+
+# The GDS script draws the metal fill afresh, which changes it only beside
+# the new wires, and its Activ and GatPoly fill follows the cells alone
+$(ECO2_BUILD)/grackler.gds: private BUILD_DIR := $(ECO2_BUILD)
+$(ECO2_BUILD)/grackler.gds: $(ECO2_BUILD)/11_final.odb $(FLOW_DIR)/gds.py
+	$(call run_stage,12_gds,$(KLAYOUT_KIT) -r $(FLOW_DIR)/gds.py \
+	    -rd def_file=$(ECO2_BUILD)/11_final.def -rd out_file=$@ \
+	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd "lef_files=$(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)")
+
+# -----------------------------------------------------------------------------
+# Slack at the changed endpoints
+# -----------------------------------------------------------------------------
+
+# read_data[5], dac_data_q[13] and the used spare flop, before and after,
+# in both modes at both corners
+ECO2_SLACK_DIR = $(ECO2_BUILD)/reports/slack
+
+eco2-slack: $(ECO2_BUILD)/11_final.odb
+	@mkdir -p $(ECO2_SLACK_DIR)
+	@for database in $(ECO2_START) $(ECO2_BUILD)/11_final; do \
+	    stage=$$([ $$database = $(ECO2_START) ] && echo release_1_3 || echo release_1_4); \
+	    for mode in $(MODES); do for corner in $(CORNERS); do \
+	        env SLACK_DB=$$database SLACK_USED=$(ECO2_USED) MODE=$$mode CORNER=$$corner \
+	            SLACK_OUT=$(ECO2_SLACK_DIR)/$${stage}_$${mode}_$$corner.txt \
+	            $(OPENROAD) -no_init -no_splash -exit eco/eco2_slack.tcl \
+	            > $(ECO2_SLACK_DIR)/$${stage}_$${mode}_$$corner.log 2>&1 & \
+	    done; done; wait; \
+	done
+	@for file in $(ECO2_SLACK_DIR)/*.txt; do \
+	    sed "s|^|$$(basename $$file .txt | cut -d_ -f1-3) |" $$file; \
+	done | tee $(ECO2_BUILD)/reports/10_eco_slack.txt
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# flow/views.mk alone holds no rule for the final database, so make looks
+# for no release 1.3 stage behind it
+ECO2_VIEWS_MAKE = $(MAKE) -f $(FLOW_DIR)/views.mk BUILD_DIR=$(ECO2_BUILD) VIEWS_DIR=$(ECO2_BUILD)/views \
+                  FLOW_DIR=$(FLOW_DIR) OPENROAD=$(OPENROAD) THREADS=$(THREADS)
+
+eco2-views: $(ECO2_BUILD)/grackler.gds
+	$(ECO2_VIEWS_MAKE) views
+
+eco2-views-readback: eco2-views
+	$(ECO2_VIEWS_MAKE) views-readback
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+eco2-own-checks: $(ECO2_BUILD)/11_final.odb
+	FINAL_DB=$(ECO2_BUILD)/11_final.odb OWN_CHECKS_DIR=$(ECO2_BUILD)/own_checks \
+	    SPARE_CHECK_USED=$(ECO2_USED) bash scripts/own_checks.sh
+
+# The spare check must still fail on the release's bad inputs made from the
+# ECO's database, on that database without its list of used cells, and on
+# a list that names a cell left unused
+ECO2_SPARE_BAD_DIR = $(ECO2_BUILD)/own_checks/bad_inputs/spare_check
+ECO2_SPARE_CHECK   = SPARE_CHECK_LIST=$(ECO2_SPARES) $(OWN_OPENROAD) scripts/spare_check.tcl
+
+eco2-spare-check-bad-inputs: OWN_BAD_DIR = $(ECO2_SPARE_BAD_DIR)
+eco2-spare-check-bad-inputs: $(ECO2_BUILD)/11_final.odb
+	@mkdir -p $(ECO2_SPARE_BAD_DIR)
+	SPARE_BAD_DB=$(ECO2_BUILD)/11_final.odb SPARE_BAD_DIR=$(ECO2_SPARE_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/spare_check/remove_group.tcl > $(ECO2_SPARE_BAD_DIR)/remove_group.log 2>&1
+	SPARE_BAD_DB=$(ECO2_BUILD)/11_final.odb SPARE_BAD_DIR=$(ECO2_SPARE_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/spare_check/open_input.tcl > $(ECO2_SPARE_BAD_DIR)/open_input.log 2>&1
+	(cat $(ECO2_USED); echo spare_00_inv0) > $(ECO2_SPARE_BAD_DIR)/unused_listed.txt
+	$(call expect_failure,spare_check_remove_group, \
+	    SPARE_CHECK_DB=$(ECO2_SPARE_BAD_DIR)/remove_group.odb SPARE_CHECK_USED=$(ECO2_USED) $(ECO2_SPARE_CHECK), \
+	    has 0 of its 16 cells)
+	$(call expect_failure,spare_check_open_input, \
+	    SPARE_CHECK_DB=$(ECO2_SPARE_BAD_DIR)/open_input.odb SPARE_CHECK_USED=$(ECO2_USED) $(ECO2_SPARE_CHECK), \
+	    spare_00_nand0/B has no net)
+	$(call expect_failure,spare_check_used_unlisted, \
+	    SPARE_CHECK_DB=$(ECO2_BUILD)/11_final.odb $(ECO2_SPARE_CHECK), \
+	    not open in)
+	$(call expect_failure,spare_check_unused_listed, \
+	    SPARE_CHECK_DB=$(ECO2_BUILD)/11_final.odb SPARE_CHECK_USED=$(ECO2_SPARE_BAD_DIR)/unused_listed.txt \
+	    $(ECO2_SPARE_CHECK), \
+	    spare_00_inv0 is listed as used but its output is open)
+
+# -----------------------------------------------------------------------------
+# Stricter antenna deck
+# -----------------------------------------------------------------------------
+
+eco2-antenna-strict: $(ECO2_BUILD)/grackler.gds
+	$(SUBMAKE) antenna-strict antenna-strict-bad-input ANTENNA_GDS=$< --assume-old=$<
+
+# -----------------------------------------------------------------------------
+# Equivalence on a wrong select
+# -----------------------------------------------------------------------------
+
+# A copy of the ECO's database whose bit register takes write_data[4] as
+# its write select must fail sign-off's equivalence with the release 1.4
+# synthesis
+ECO2_BAD_BUILD = $(ECO2_DIR)/wrong_select
+
+eco2-equiv-bad-input: OWN_BAD_DIR = $(ECO2_BAD_BUILD)
+eco2-equiv-bad-input: $(ECO2_BUILD)/11_final.odb $(ECO2_BUILD)/1_synth.v
+	@rm -rf $(ECO2_BAD_BUILD)
+	@mkdir -p $(ECO2_BAD_BUILD)
+	cp $(ECO2_BUILD)/1_synth.v $(ECO2_BAD_BUILD)/1_synth.v
+	ECO2_BAD_DB=$(ECO2_BUILD)/11_final.odb ECO2_BAD_USED=$(ECO2_USED) \
+	    ECO2_BAD_OUT=$(ECO2_BAD_BUILD)/11_final.odb \
+	    $(OWN_OPENROAD) tests/cases/eco2/wrong_select.tcl > $(ECO2_BAD_BUILD)/wrong_select.log 2>&1
+	$(call expect_failure,eco2_equiv, \
+	    $(SIGNOFF) run $(ECO2_CONFIG) --only equiv -j 4 -D build=$(ECO2_BAD_BUILD) \
+	    --out build/signoff/eco2_wrong_select, \
+	    SIGNOFF FAIL)
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 1.4
+# -----------------------------------------------------------------------------
+
+eco2-signoff: eco2-views $(ECO2_BUILD)/1_synth.v
+	@status=0; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler_eco2 || status=1; \
+	$(SUBMAKE) eco2-own-checks || status=1; \
+	$(SUBMAKE) eco2-views-readback eco2-spare-check-bad-inputs eco2-equiv-bad-input || status=1; \
+	$(SUBMAKE) eco2-antenna-strict || status=1; \
+	exit $$status
