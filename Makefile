@@ -55,26 +55,32 @@ vectors:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every GDS that the run builds, each checked by the stricter antenna deck
-# in the folder antenna_strict beside it
-ANTENNA_STRICT_GDS = $(BUILD_DIR)/grackler.gds
+# Every GDS that the run builds, release 1.3's and release 1.4's, each
+# checked by the stricter antenna deck in the folder antenna_strict beside it
+ANTENNA_STRICT_GDS = $(BUILD_DIR)/grackler.gds $(ECO2_BUILD)/grackler.gds
 
 # Sub-makes are called through SUBMAKE rather than $(MAKE), so that make -n
 # prints the recipe below instead of running sign-off and the decks
 SUBMAKE = $(MAKE) --no-print-directory
 
 # The whole chain from RTL to GDS and the hand-off views is rebuilt where
-# anything changed, then judged by sign-off and by the project's own
-# measurements, and the views are read back. Meanwhile the stricter antenna
-# deck runs in the background on each GDS and on its bad input. Every part
-# always runs, and the target fails if any does.
+# anything changed, release 1.3 and then release 1.4's ECO on its database,
+# once release 1.3's GDS has matched its committed digest. Both releases are
+# then judged by sign-off, side by side, and by the project's own
+# measurements, and their views are read back. Meanwhile the stricter
+# antenna deck runs in the background on each GDS and on its bad input.
+# Every part always runs, and the target fails if any does.
 #
-# Each deck runs in a session of its own, so that the trap can stop it and
-# its klayout when the recipe is interrupted. A plain background job would
-# ignore the interrupt and run on for a quarter of an hour. The decks take
-# each GDS as it was built (--assume-old), so that a source edited meanwhile
-# can't start a rebuild under sign-off.
-signoff: $(BUILD_DIR)/grackler.gds $(ANTENNA_STRICT_GDS) views
+# Each sign-off run and deck runs in a session of its own, so that the trap
+# can stop it and its tools when the recipe is interrupted. A plain
+# background job would ignore the interrupt and run on for a quarter of an
+# hour. The decks take each GDS as it was built (--assume-old), so that a
+# source edited meanwhile can't start a rebuild under sign-off. With
+# --record the two sign-off runs go one after the other, because both write
+# runs/signoff.csv.
+SIGNOFF_CONFIGS = $(CONFIG) $(ECO2_CONFIG)
+
+signoff: $(ANTENNA_STRICT_GDS) views eco2-views $(ECO2_BUILD)/1_synth.v
 	@status=0; pids=(); logs=(); \
 	trap 'for pid in $${pids[@]}; do kill -- -$$pid 2>/dev/null; done' EXIT; \
 	for gds in $(ANTENNA_STRICT_GDS); do \
@@ -85,14 +91,30 @@ signoff: $(BUILD_DIR)/grackler.gds $(ANTENNA_STRICT_GDS) views
 	        pids+=($$!); logs+=($$folder/$$target.log); \
 	    done; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
+	mkdir -p build/signoff; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    setsid -w $(SIGNOFF) run $$config -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/$$name \
+	        > build/signoff/$$name.log 2>&1 & \
+	    if [[ "$(SIGNOFF_ARGS)" == *--record* ]]; then \
+	        wait $$! || status=1; \
+	        grep "^FAIL" build/signoff/$$name.log; \
+	        tail -n 1 build/signoff/$$name.log; \
+	    else \
+	        pids+=($$!); logs+=(build/signoff/$$name.log); \
+	    fi; \
+	done; \
 	$(SUBMAKE) own-checks || status=1; \
-	$(SUBMAKE) views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs || status=1; \
+	$(SUBMAKE) eco2-own-checks || status=1; \
+	$(SUBMAKE) -k views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs \
+	    eco2-views-readback eco2-spare-check-bad-inputs eco2-base-check-bad-input || status=1; \
 	for index in $${!pids[@]}; do \
 	    wait $${pids[$$index]} || status=1; \
 	    echo "--- $${logs[$$index]}"; \
+	    grep "^FAIL" $${logs[$$index]}; \
 	    tail -n 2 $${logs[$$index]}; \
 	done; \
+	$(SUBMAKE) eco2-equiv-bad-input || status=1; \
 	exit $$status
 
 own-checks:

@@ -12,12 +12,29 @@ ECO2_USED    = $(ECO2_BUILD)/spare_used.txt
 ECO2_SCRIPTS = eco/eco2.tcl eco/eco2_route.tcl eco/eco2_splice.tcl eco/eco2_wires.tcl \
                $(FLOW_DIR)/common.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/trace.tcl $(FLOW_DIR)/kit.tcl
 
-.PHONY: eco2 eco2-gds eco2-slack eco2-views eco2-views-readback eco2-own-checks \
+.PHONY: eco2-base-check-bad-input eco2 eco2-gds eco2-slack eco2-views eco2-views-readback eco2-own-checks \
         eco2-spare-check-bad-inputs eco2-antenna-strict eco2-equiv-bad-input eco2-signoff
 
 # -----------------------------------------------------------------------------
 # ECO on the release 1.3 database
 # -----------------------------------------------------------------------------
+
+# The ECO edits only a database whose GDS equals release 1.3's committed
+# digest, so that the metal change lands on the released base layers
+ECO2_BASE_CHECK = $(ECO2_DIR)/release_1_3_digest.txt
+
+$(ECO2_BASE_CHECK): $(BUILD_DIR)/grackler.gds runs/release_gds.sha256 scripts/release_digest_check.sh
+	@mkdir -p $(ECO2_DIR)
+	scripts/release_digest_check.sh runs/release_gds.sha256 1.3=$< > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@mv $@.log $@
+	@cat $@
+
+# One wrong digest must fail the comparison of release 1.3's GDS
+eco2-base-check-bad-input: OWN_BAD_DIR = $(ECO2_DIR)/bad_inputs
+eco2-base-check-bad-input: $(BUILD_DIR)/grackler.gds
+	$(call expect_failure,release_1_3_digest_check, \
+	    scripts/release_digest_check.sh tests/cases/release_digest/release_1_3_changed.sha256 1.3=$<, \
+	    differs from b61b9753d85412cb306c860347325c3c83768dc1529d9340a9a65c37a922703b)
 
 eco2: $(ECO2_BUILD)/11_final.odb
 
@@ -28,7 +45,7 @@ eco2: $(ECO2_BUILD)/11_final.odb
 ECO2_ROUNDS = 3
 
 $(ECO2_BUILD)/10_eco.odb: private BUILD_DIR := $(ECO2_BUILD)
-$(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS)
+$(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS) $(ECO2_BASE_CHECK)
 	@mkdir -p $(ECO2_BUILD)/logs
 	@rm -f $(ECO2_BUILD)/10_eco_avoid.txt
 	@for round in $$(seq $(ECO2_ROUNDS)); do \

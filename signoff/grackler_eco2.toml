@@ -42,10 +42,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Bound derived in the flow description from the nets that the ECO connects
+# The 20 nets whose pins the ECO changes: 6 new nets and 14 of release 1.3
+# (flow description, release 1.4 ECO)
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 20
 
 # -----------------------------------------------------------------------------
 # Corners
