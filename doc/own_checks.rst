@@ -347,6 +347,36 @@ remove_group.tcl  the 16 cells of the last group       has 0 of its 16 cells (li
 open_input.tcl    spare_00_nand0/B disconnected        spare_00_nand0/B has no net
 ================  ===================================  ===============================
 
+After a metal-only change, ``SPARE_CHECK_USED`` names a file with the
+spare cells that the change uses, one name a line (release 1.4 writes
+``spare_used.txt`` into its build folder, flow description, section 15).
+Those cells are left out of the ties and outputs items and are held to the
+item below instead, which is printed only when the file is given. Every
+other rule applies to them as before.
+
+========  ======================================================================
+Item      Rule
+========  ======================================================================
+used      Every listed cell is a spare cell of the list. A used gate has a net
+          on every input and drives at least one pin, and a used flop takes its
+          D from a net that no tie cell drives.
+========  ======================================================================
+
+``make eco2-spare-check-bad-inputs`` runs the check on release 1.4's final
+database with the inputs below, and passes only when each fails with its
+message. The first two are the release inputs above, made from the ECO's
+database and checked with its list of used cells.
+
+=====================================  ===============================================
+Input                                  Expected failure
+=====================================  ===============================================
+remove_group.tcl, list of used cells   has 0 of its 16 cells
+open_input.tcl, list of used cells     spare_00_nand0/B has no net
+ECO database without the list          not open in (the used outputs drive pins)
+list that also names spare_00_inv0     spare_00_inv0 is listed as used but its output
+                                       is open
+=====================================  ===============================================
+
 ``make spare-list`` writes the hand-off list of spare cells
 (``spare_cells.rst`` in the hand-off folder) from the final database with
 ``scripts/spare_list.tcl``. It gives the number of groups in each region

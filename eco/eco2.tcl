@@ -560,13 +560,17 @@ puts $file [format "%-34s %s" "register file group" $write_group]
 puts $file [format "%-34s %s" "read-back group" $read_group]
 puts $file [format "%-34s %s" "DAC group" $dac_group]
 puts $file [format "%-34s %s (setup slack %.3f ns)" "read term pin" [pin_name $term_pin] $term_slack]
+if {$reset_buffer ne ""} {
+    puts $file [format "%-34s %s" "reset moved to the spare buffer" [pin_name $moved]]
+}
 puts $file ""
-puts $file [format "%-34s %-36s %s" tap net "pins before"]
+puts $file [format "%-34s %-36s %s" tap net "loads before"]
 foreach {role net} $taps {
     puts $file [format "%-34s %-36s %d" $role [$net getName] [dict get $tap_loads $net]]
 }
 puts $file ""
 puts $file [format "%-34s %d" "spare cells used" [llength $used]]
 puts $file [format "%-34s %d" "nets added" [llength $new_nets]]
-puts $file [format "%-34s %d" "nets whose pins change" [llength $changed]]
+puts $file [format "%-34s %d" "nets of release 1.3 changed" [expr {[llength $changed] - [llength $new_nets]}]]
+puts $file [format "%-34s %d" "nets routed again" [llength $changed]]
 close $file

@@ -48,6 +48,7 @@ $(ECO2_BUILD)/10_eco.odb: private BUILD_DIR := $(ECO2_BUILD)
 $(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS) $(ECO2_BASE_CHECK)
 	@mkdir -p $(ECO2_BUILD)/logs
 	@rm -f $(ECO2_BUILD)/10_eco_avoid.txt
+	cp $(ECO2_SPARES) $(ECO2_BUILD)/spare_cells.txt
 	@for round in $$(seq $(ECO2_ROUNDS)); do \
 	    echo "eco2: round $$round"; \
 	    /usr/bin/time -f "10_1_edit %e s %M kB" -o $(ECO2_BUILD)/logs/10_1_edit_$$round.time \
@@ -160,8 +161,9 @@ eco2-spare-check-bad-inputs: $(ECO2_BUILD)/11_final.odb
 # Stricter antenna deck
 # -----------------------------------------------------------------------------
 
+# The deck and its bad input run side by side, about 17 minutes each
 eco2-antenna-strict: $(ECO2_BUILD)/grackler.gds
-	$(SUBMAKE) antenna-strict antenna-strict-bad-input ANTENNA_GDS=$< --assume-old=$<
+	$(SUBMAKE) -j 2 antenna-strict antenna-strict-bad-input ANTENNA_GDS=$< --assume-old=$<
 
 # -----------------------------------------------------------------------------
 # Equivalence on a wrong select
@@ -183,7 +185,7 @@ eco2-equiv-bad-input: $(ECO2_BUILD)/11_final.odb $(ECO2_BUILD)/1_synth.v
 	$(call expect_failure,eco2_equiv, \
 	    $(SIGNOFF) run $(ECO2_CONFIG) --only equiv -j 4 -D build=$(ECO2_BAD_BUILD) \
 	    --out build/signoff/eco2_wrong_select, \
-	    SIGNOFF FAIL)
+	    registers' next states differ from the synthesised netlist)
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.4

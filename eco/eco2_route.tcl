@@ -9,9 +9,9 @@ set build   $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count $::env(THREADS)
 
-# With nets made special, routing crashes on a design read from .odb but
-# runs on the same design read from its DEF. Only the wiring of the changed
-# nets leaves this session.
+# The detailed router crashes while it writes its access points back into
+# a database read from .odb, so the session reads the DEF. Only the wiring
+# of the changed nets leaves it.
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
