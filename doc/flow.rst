@@ -905,9 +905,11 @@ needed.
 
 Metal fill is not part of the database. The GDS script draws it afresh
 around the wires, so it changes only where the new wires stand, and its
-Activ and GatPoly fill follows the cell outlines alone. Compared with
-release 1.3's GDS, Activ and GatPoly, their fill, and TopMetal1 and
-TopMetal2 with their vias are unchanged.
+Activ and GatPoly fill follows the cell outlines alone. Compared layer by
+layer with release 1.3's GDS in KLayout, Activ and GatPoly with their fill
+and TopVia1 to TopMetal2 with their fill are unchanged. Metal1 to Metal5,
+their vias and their fill differ only inside the box from (1735, 1255) to
+(2265, 1468) um that holds the new wires.
 
 15.5 Rerouted nets
 ------------------
@@ -998,3 +1000,10 @@ cells added, removed, moved or resized and 20 nets rerouted. Equivalence
 with the synthesis of the patched RTL passed 6 of 6 items over 6,101
 registers. On the copy with the write select on write_data[4] (``make
 eco2-equiv-bad-input``) it failed, naming read_data[5] and dac_data_q[13].
+
+Every own check passed on the ECO database with the list of used spares,
+and the spare check failed on each of its four bad inputs. The strict
+antenna deck found no marker in the ECO's GDS and 480 in its copy without
+diodes. The views read back. A second build of the ECO from the same
+release 1.3 database, with one thread in place of four, gave a GDS of the
+same digest (timestamps zeroed).
