@@ -22,7 +22,6 @@ set routed [[$routed_db getChip] getBlock]
 # Wiring of the changed nets
 # -----------------------------------------------------------------------------
 
-set changed {}
 set file [open $build/10_eco_nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
     set net [$block findNet $name]
@@ -36,7 +35,6 @@ foreach name [split [string trim [read $file]] "\n"] {
     if {[$wired getWire] ne "NULL"} {
         copy_wire $wired $net
     }
-    lappend changed $net
 }
 close $file
 odb::dbDatabase_destroy $routed_db
