@@ -238,4 +238,4 @@ releases-check-bad-input:
 	    differs from 570bca6b125388e1e8b42b43b407e397ae952b79886117ce5077c24fe0706402)
 
 clean:
-	rm -rf build/grackler build/signoff
+	rm -rf build/grackler build/eco2 build/signoff

@@ -269,3 +269,35 @@ E6   Detailed routing left long-wire paths   Serious   The setup repair at globa
      repair can only size.                             the 25% that long nets extract above    and 27
                                                        the estimate.
 ===  ======================================  ========  ======================================  ================================
+
+8. Release 1.4
+==============
+
+Release 1.4 adds CONTROL bit 5, which selects offset binary on dac_data,
+by a metal-only change on release 1.3's database. The findings below
+concern its plan. Each is listed with the test or run that covers it.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+S1   An XOR after the DAC register's hold    Serious   The bit acts on the value that the      bench run ``sync_offsets``
+     multiplexer would flip bit 13 at every            register loads: D13 = D13 XOR (load     (bit 5 written in each of the 8
+     core edge, and a write would land in              AND bit) with the load strobe of the    cycles of a step, dac_data
+     the middle of a step.                             other 13 bits (flow description,        checked at every load), on the
+                                                       section 15.1).                          RTL and on the ECO's netlist in
+                                                                                               sign-off gatesim (run 28)
+S2   Equivalence could leave the spare       Serious   The patched RTL writes the bit as a     sign-off equiv on
+     flop and the RTL register unpaired.               plain register with a write enable on   ``grackler_eco2`` (run 28);
+                                                       clk_core, as the ECO builds it.         ``make eco2-equiv-bad-input``
+                                                       Sign-off pairs them by function, so     (select on write_data[4] must
+                                                       no rename is needed.                    fail)
+S3   A new load could push a leaf past the   Minor     Each tapped net drives at most 7 loads  sign-off electrical on
+     fanout limit of 8.                                before the change. The full reset       ``grackler_eco2`` (run 28)
+                                                       leaf hands one flop to the group's
+                                                       spare buffer (flow description,
+                                                       section 15.3).
+S4   The sample capture's extra group had    Minor     No change. In the built design the      spare check and spare list of
+     no clk_core flop.                                 capture's cells stand in lane channel   runs 26 and 28
+                                                       1, and its extra group has its flop
+                                                       on clk_core.
+===  ======================================  ========  ======================================  ================================

@@ -144,4 +144,6 @@ cells. Wire length is 3.289 m against build C's 3.276 m (0.38%).
 26's final database, and ``runs/layout.png`` from its GDS with the spare
 groups marked. The pad list written from the database equals release 1.0's
 ``doc/pad_list.rst``. The kit's extra DRC rules, which a ``--release`` run
-leaves out for a design of this size, were not run on this GDS.
+leaves out for a design of this size, passed on run 26's GDS in a
+``signoff run signoff/grackler.toml --only drc`` of their own, which ran 863
+KLayout rules and the density deck in 5,045 s and found 0 violations.
