@@ -959,7 +959,11 @@ eco2-signoff                 sign-off of ``signoff/grackler_eco2.toml`` and all
 15.7 Results
 ------------
 
-The stages took the times below on 4 threads.
+The figures below are those of run 28 (``runs/28_eco2.rst``), which built
+the ECO on run 26's database and judged it with sign-off. Three builds of
+the ECO on that database, at 4 threads and at 1, gave GDS files of one
+digest, 3d877611...3f170ccd (timestamps zeroed). The stages took the times
+below on 4 threads in one of the trial builds.
 
 =================  ========  ==================================================
 Stage              Time (s)  Work
@@ -1004,6 +1008,4 @@ eco2-equiv-bad-input``) it failed, naming read_data[5] and dac_data_q[13].
 Every own check passed on the ECO database with the list of used spares,
 and the spare check failed on each of its four bad inputs. The strict
 antenna deck found no marker in the ECO's GDS and 480 in its copy without
-diodes. The views read back. A second build of the ECO from the same
-release 1.3 database, with one thread in place of four, gave a GDS of the
-same digest (timestamps zeroed).
+diodes. The views read back.
