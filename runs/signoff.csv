@@ -16,3 +16,20 @@ grackler,setup_slack_ns,0.286625
 grackler,synth_cells,47745
 grackler,timed_endpoints,29576
 grackler,wire_length_um,3.28876e+06
+grackler_eco2,bench_frame_bytes_per_us,25.6
+grackler_eco2,bench_steady_end_ns,889556
+grackler_eco2,bench_steady_start_ns,464515
+grackler_eco2,cell_area_um2,874534
+grackler_eco2,core_area_um2,3.62948e+06
+grackler_eco2,die_area_um2,7.24342e+06
+grackler_eco2,excepted_endpoints,6798
+grackler_eco2,exceptions,32
+grackler_eco2,hold_slack_ns,0.083173
+grackler_eco2,max_delays_ns,65.24
+grackler_eco2,multicycles,17
+grackler_eco2,period_ns,9.615
+grackler_eco2,power_mw,104.156
+grackler_eco2,setup_slack_ns,0.286625
+grackler_eco2,synth_cells,47739
+grackler_eco2,timed_endpoints,29580
+grackler_eco2,wire_length_um,3.29072e+06

@@ -13,7 +13,11 @@ port. The core runs at 104 MHz (9.615 ns) at the slow corner.
 ## Releases
 
 Four releases are signed off. Release 1.3 is the one that main builds, and
-it is the base for metal-only changes.
+it is the base for metal-only changes. Release 1.4, a metal-only change on
+release 1.3 that adds CONTROL bit 5 (offset-binary DAC code), is built and
+judged by `make signoff` beside release 1.3, but it is not released yet:
+its clean-checkout `--release` run has not been made (below, and open
+items).
 
 | Release | Commit | Change | Sign-off | How to build it |
 |---|---|---|---|---|
@@ -21,6 +25,7 @@ it is the base for metal-only changes.
 | 1.1 | af77e1b | a register write of any value to SLIP_COUNT0, SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears that counter, added by an ECO on release 1.0's layout | run 18; rebuilt in run 20 with equal GDS | `make releases`, or `make signoff` in a checkout of af77e1b |
 | 1.2 | 4128d23 | release 1.1's function, implemented again from synthesis with 86 spare cell groups for metal-only changes, and the weaknesses listed against release 1.0 mended | run 21, as that run built it | not exactly from 4128d23 (below); ff5add6's flow rebuilt run 21's GDS (run 22) |
 | 1.3 | 14476e0 | release 1.2's function, sources, pinout, outline and spare plan, built by a flow that repeats its layout exactly, with a diode at every gate of a net into a macro, the spare flops at the leaf level of the clock tree, and setup repair at global route on raised capacitance | runs 26 and 27, equal GDS | `make signoff` in a checkout of 14476e0 or later |
+| 1.4 (in progress) | not released | CONTROL bit 5 selects offset binary on dac_data, by a metal-only ECO on release 1.3's spare cells | run 28 (on run 26's database, without `--release`) | `make signoff` in main builds release 1.3, checks its digest, then the ECO |
 
 **Release 1.3 = commit 14476e0.** Runs 26 and 27 are two complete `make
 signoff SIGNOFF_ARGS=--release` runs of 14476e0, each from a fresh clone in a
@@ -59,6 +64,31 @@ ff5add6 in folders of different names gave equal databases at every stage
 and run 21's GDS digest (3368cf6b...27aebf93), so run 21's order led to
 the same layout as the sorted one. Release 1.3 carries that flow, and its digest is the one that
 later metal-only changes are checked against.
+
+**Release 1.4, in progress.** CONTROL bit 5 (dac_offset_binary, read and
+write, reset 0 by rst_n only) inverts bit 13 of every value that dac_data
+takes, from the DAC register's next load on (specification, section 6.2,
+and the interface notes). Main's RTL, bench, model and flow stay release
+1.3's, and the change is a set of patches in `eco/` that make applies to a
+copy in `build/eco2/src`, synthesized by release 1.3's script as the
+reference for equivalence. `eco/eco2.tcl` builds the bit on release 1.3's
+final database from seven spare cells (a flop, a MUX2 and a buffer of
+group 58, a NAND2 and an AND2 of group 59, an AND2 and an XOR2 of group 63),
+with no cell added, removed, moved or resized, and routes only the 20 nets
+whose pins change, every other wire held (flow description, section 15).
+`make signoff` rebuilds release 1.3, compares its GDS with the committed
+digest, builds the ECO only on an equal base, and signs off
+`signoff/grackler_eco2.toml` beside `signoff/grackler.toml`. Run 28 ran
+that configuration with `--record` on the ECO of run 26's database: **SIGNOFF PASS grackler_eco2** with 30 checks passed, frozen among them
+(0 cells added, removed, moved or resized, 20 nets rerouted against the
+bound of 20, base layers and TopVia1 to TopMetal2 unchanged), equivalence
+with the patched synthesis, the RTL match, gate-level simulation, DRC with
+the kit's extra rules and LVS. The chip's worst slack stayed +0.287 ns
+setup and +0.083 ns hold, every own check passed on the ECO database, and
+the stricter antenna deck found no marker on its GDS. The run wrote
+`grackler_eco2`'s rows of `runs/signoff.csv` (`runs/28_eco2.rst`).
+The release bar is a clean-checkout `make signoff SIGNOFF_ARGS=--release`
+of one commit, which has not been run, so release 1.4 has no commit yet.
 
 `make releases` clones the checkout into `build/releases/src`, checks out
 af77e1b, runs that commit's own `make signoff SIGNOFF_ARGS=--release`,
@@ -135,7 +165,7 @@ again. A run number refers to `runs/runs.csv` and its record in `runs/`.
 | Size | about 32,000 cells | 37,189 logic cells in synthesis (47,745 with buffers), and 1,376 spare cells in the layout | the same netlist from synthesis | sign-off size | estimate exceeded by 16%; LANES kept at 8 (run 01) |
 | Spare cells | a complete group within 200 um in every cell's region, 1% to 2% of cell area | 86 groups, 1,376 cells, 17,008 um2, 1.96%; farthest 189.7 um | 86 groups in the same places, 1.94% of 874,534 um2; farthest 189.7 um | spare check | met |
 | Global route overflow, router violations, antennas | 0 | 0, 0, 0 | 0, 0, 0 | flow reports and sign-off antenna | met |
-| DRC and LVS | clean | DRC 0 with the main rules, and 0 with the extra rules in a run of its own; LVS 27 of 27 | DRC 0 with the main rules; LVS 27 of 27; extra rules: see open items | sign-off drc and lvs; Pad.fR markers inside the kit's bond pads and I/O cells not counted | met with the main rules |
+| DRC and LVS | clean | DRC 0 with the main rules, and 0 with the extra rules in a run of its own; LVS 27 of 27 | DRC 0 with the main rules; 0 with the main and extra rules in a run of its own (5,045 s); LVS 27 of 27 | sign-off drc and lvs; Pad.fR markers inside the kit's bond pads and I/O cells not counted | met |
 | Antennas, strict deck | none over 200 | 8 markers at two gate polygons of one flop, cumulative ratio 200.7 | 0 markers; 480 on the GDS without its diodes | stricter antenna deck in `make signoff` | met |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5; the 55 bond-pad pins on TopMetal2 left out | the same (52,147 nets) | project's signal-layer check | met |
 | Equivalence and RTL match | proved | final netlist equal to the synthesized one and to the RTL, with scan_enable and test_mode held low | the same | sign-off equiv and rtl | met |
@@ -183,9 +213,22 @@ deck among them, so `signoff/pending` does not exist. The items below are
 weaknesses, figures that moved against release 1.2, and checks that were
 not run.
 
-- The kit's extra DRC rules, which a `--release` run leaves out for a
-  design of over 10,000 cells, have not been run on release 1.3's GDS.
-  They passed on release 1.2's GDS in a run of their own (3,170 s).
+- **Release 1.4 is not released.** Its release run, a clean-checkout
+  `make signoff SIGNOFF_ARGS=--release` that rebuilds release 1.3,
+  compares the digest and signs off both configurations, has not been
+  made, and no commit is named as release 1.4. Its hand-off files (the
+  spare list with the used cells marked, the clock report) have not been
+  written. Run 28 judged the ECO on run 26's database without `--release`.
+- The ECO's routing may use Metal1, because a held Metal2 wire beside a
+  pin can leave no legal via onto it. Release 1.4 has 3.8 um of Metal1
+  wire, where release 1.3 has none. The first routing round on release
+  1.3 always leaves one spacing violation at a reset pin and costs about
+  5.5 minutes before the second round routes clean (flow description,
+  section 15.4).
+
+- A `--release` run leaves out the kit's extra DRC rules for a design of
+  over 10,000 cells. On run 26's GDS they passed (863 rules and density,
+  0 violations) in a `signoff run --only drc` of their own (5,045 s).
 - The databases from the routed repair on (`10_1_eco.odb`, `10_eco.odb`,
   `11_final.odb`) were not byte-equal in runs 26 and 27: nine nets made by
   the repair's detailed routing hold the same wires, stored in another
@@ -274,10 +317,11 @@ the flow (`flow/reset_tree.tcl`).
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/`, `tests/cases/` | bit-exact reference model, generated vectors and their generator, and the own checks' bad inputs |
 | `tests/formal/` | proof of the 4-edge reference latency |
+| `eco/` | release 1.4's ECO: the patches of the RTL, bench, model, vectors and design file, the ECO, routing and splice scripts on release 1.3's database, and their make rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk`, the floorplan regions and spare groups, and the hand-off views (`flow/views.mk`) |
 | `scripts/` | the project's own measurements: floorplan check, clock report, hold buffers, TopMetal2 spacing, signal layers, scan shift, four-state reset, spare check, pad list and spare list, the stricter antenna deck; the layout and congestion pictures, a GDS checksum without timestamps and its comparison with the released digests |
-| `signoff/` | the sign-off configuration (`grackler.toml`) and the locked limits that it includes |
+| `signoff/` | the sign-off configurations of release 1.3 (`grackler.toml`) and release 1.4 (`grackler_eco2.toml`) and the locked limits that both include |
 | `doc/` | specification, interface, design review, integration notes, flow, own checks, pad list, spare cell list and clock report |
 | `runs/` | table of runs, run records, sign-off figures (`signoff.csv`), the released GDS digests, the layout picture and the congestion map |
 
@@ -293,15 +337,17 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the spare groups, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); 380 s on 15 cores for commit 4128d23 with an empty HOME, beside run 21 |
+| `make test` | the landing checks, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.3's sources and on release 1.4's patched copy (`make front`, `make eco2-front`), the flow through global placement with the spare groups, `signoff run --early` on the placed database, the floorplan check's expected failure on a bad input, the floorplan check, and every own check's expected failure on its bad input (`make own-checks-bad-inputs`); 15 minutes (898 s) on 15 cores for commit edede96 with an empty HOME, on a loaded machine |
 | `make place` | synthesis to scan-stitched placement with the spare groups |
 | `make gds` | the routed, filled GDS with seal ring |
 | `make views`, `make views-readback` | the hand-off views, and their read-back |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole `signoff run`, the project's own checks with the spare check, the read-back of the views, and the bad inputs of the read-back, the pad-list comparison and the spare check, with the stricter antenna deck on every GDS of the run and on its copy without diodes in the background (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `--release` applies the release bars); 130 minutes (7,761 s) on 15 cores in run 26, beside run 27 |
+| `make signoff` | release 1.3 from a clean checkout to GDS and the views, the comparison of its GDS with the committed digest, release 1.4's ECO on its database with GDS and views, then `signoff run` on both configurations side by side, the own checks of both with the spare check, the read-back of both releases' views, and the bad inputs of the read-back, the pad-list comparison, the spare check, the digest comparison and equivalence (a wrong select), with the stricter antenna deck on both GDS and their copies without diodes in the background (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, one configuration after the other, and `--release` applies the release bars); release 1.3 alone took 130 minutes (7,761 s) on 15 cores in run 26, beside run 27 |
 | `make releases` | releases 1.0 and 1.1 rebuilt and signed off with `--release` from af77e1b in `build/releases`, and their GDS compared with run 18's digests; 103 minutes (6,200 s) in run 20 |
 | `make antenna-strict`, `make antenna-strict-bad-input` | the stricter antenna deck on one GDS (about 17 minutes on one core), and its expected failure on the GDS without antenna diodes; `make signoff` runs both |
 | `make pad-list`, `make spare-list`, `make clock-report-file` | the pad list, the spare cell list and the clock report for hand-off (`PAD_LIST=`, `SPARE_LIST_OUT=`, `CLOCK_REPORT_FILE=` and `HANDOFF_RUN=` name the output and its run) |
 | `make picture`, `make congestion` | the layout picture from the GDS with the spare groups marked, and the global-route congestion map |
+| `make eco2-src`, `make eco2-front`, `make eco2-synth` | release 1.4's patched copy of the sources, its front checks, and its synthesis by release 1.3's script |
+| `make eco2`, `make eco2-gds`, `make eco2-views`, `make eco2-slack` | release 1.4's ECO on release 1.3's final database, its GDS and views, and the slack at the changed endpoints before and after |
 | `make formal` | the reference-latency proof |
 | `make vectors` | regenerates the bench vectors from the model |
 
