@@ -281,8 +281,10 @@ not run.
   repeats the core's wiring of the tone unit, sequencer and lanes (the
   harness needs abstract memories), `grackler_core.sv` wires the two ADC
   paths as near copies (the RTL is frozen but for release 1.1's change),
-  and `scripts/spare_check.tcl` repeats one loop shape over the tie and
-  output pins.
+  `scripts/spare_check.tcl` repeats one loop shape over the tie and
+  output pins, `eco/eco2.tcl` and `eco/eco2_wires.tcl` each walk a net's
+  wire shapes with the same six lines, and `eco/eco2_slack.tcl` repeats the
+  timing set-up of `flow/corner_report.tcl`.
 
 Mended in release 1.3 (runs 22 to 27):
 
