@@ -41,14 +41,15 @@ eco2: $(ECO2_BUILD)/11_final.odb
 # Edit, route in a scratch session, splice. Every other wire of release 1.3
 # stays as it was. A routing round that leaves a violation adds the nets
 # and spare cells in it to 10_eco_avoid.txt, and the edit of the next round
-# chooses around them.
+# chooses around them. The spare list of the ECO's build folder keeps only
+# the spares left, so that the clock report counts a used spare flop as a
+# register of the design.
 ECO2_ROUNDS = 3
 
 $(ECO2_BUILD)/10_eco.odb: private BUILD_DIR := $(ECO2_BUILD)
 $(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS) $(ECO2_BASE_CHECK)
 	@mkdir -p $(ECO2_BUILD)/logs
 	@rm -f $(ECO2_BUILD)/10_eco_avoid.txt
-	cp $(ECO2_SPARES) $(ECO2_BUILD)/spare_cells.txt
 	@for round in $$(seq $(ECO2_ROUNDS)); do \
 	    echo "eco2: round $$round"; \
 	    /usr/bin/time -f "10_1_edit %e s %M kB" -o $(ECO2_BUILD)/logs/10_1_edit_$$round.time \
@@ -65,6 +66,7 @@ $(ECO2_BUILD)/10_eco.odb: $(ECO2_START).odb $(ECO2_SPARES) $(ECO2_SCRIPTS) $(ECO
 	done
 	$(call run_stage,10_3_splice,env ECO_START=$(ECO2_START) $(OPENROAD_RUN) eco/eco2_splice.tcl)
 	$(call corner_reports,10_eco)
+	grep -v -w -F -f $(ECO2_USED) $(ECO2_SPARES) > $(ECO2_BUILD)/spare_cells.txt
 
 # The release 1.3 final stage adds and moves no cell
 $(ECO2_BUILD)/11_final.odb: private BUILD_DIR := $(ECO2_BUILD)

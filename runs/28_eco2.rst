@@ -102,8 +102,12 @@ over 1,438 cycles, spare_58_flop in its chain), four-state reset, signal
 layers, spare check with the 7 used cells listed (86 groups, 1.94%), pad
 list equal to release 1.0's, and clock slew. The first run of the own
 checks failed the clock report, which found no spare list in the ECO's
-build folder; the report now takes release 1.3's list without the used
-cells (commit a152d55). The views read back. The stricter antenna deck
+build folder. The own checks first passed it release 1.3's list without
+the used cells (commit a152d55). The ECO stage now writes that list into
+its own build folder instead, where the clock report looks by default, and
+the own checks are release 1.3's again; on run 28's database, with the list
+written by hand as the stage writes it, every own check passed again. The
+views read back. The stricter antenna deck
 found no marker on the ECO's GDS and 480 on its copy without diodes. The spare check failed on its
 four bad inputs, the digest comparison on release 1.3's digest with one
 digit changed, and equivalence on the copy whose write select is

@@ -51,16 +51,8 @@ check floorplan_check env FLOORPLAN_CHECK_DB=$placed $openroad_run scripts/floor
 # Final database
 # -----------------------------------------------------------------------------
 
-# After a metal-only change a used spare flop is a register of the design,
-# so the clock report lists only the spares left
-spares=$build/spare_cells.txt
-if [ -n "${SPARE_CHECK_USED:-}" ]; then
-    spares=$logs/spare_cells_left.txt
-    grep -v -w -F -f <(grep -v '^#' "$SPARE_CHECK_USED") $build/spare_cells.txt > "$spares"
-fi
-
 check clock_report      env CLOCK_REPORT_DB=$final CLOCK_REPORT_DIR=${OWN_CHECKS_DIR:-$build}/reports \
-                            CLOCK_REPORT_SPARES=$spares $openroad_run scripts/clock_report.tcl
+                            $openroad_run scripts/clock_report.tcl
 check hold_buffers      env HOLD_BUFFERS_DB=$final $openroad_run scripts/hold_buffers.tcl
 check topmetal2_spacing scripts/topmetal2_spacing.sh $final $placed
 check scan_shift        scripts/scan_shift/run.sh $final
