@@ -201,32 +201,45 @@ antenna-strict-bad-input: $(ANTENNA_GDS)
 	    markers in)
 
 # -----------------------------------------------------------------------------
-# Releases 1.0 and 1.1
+# Releases rebuilt from their commits
 # -----------------------------------------------------------------------------
 
-.PHONY: releases releases-check releases-check-bad-input
+.PHONY: releases releases-1.1 releases-1.4 releases-check releases-check-bad-input \
+        releases-1.4-check releases-1.4-check-bad-input
 
-# Both releases are rebuilt and signed off with --release from their commit,
-# in a folder of their own, and their GDS must equal run 18's byte for byte
-# once the record timestamps are zeroed. The folder has no lock beside it,
-# so sign-off reports the lock check there as not applicable.
+# make releases runs both parts; each can be run alone, and make -j2 runs
+# them side by side. A part clones the checkout into a folder of its own,
+# checks out the commit, runs that commit's make signoff with --release and
+# an empty HOME, and compares the GDS files that it built with the digests
+# in runs/release_gds.sha256 (record timestamps zeroed). The folder has no
+# lock beside it, so sign-off reports the lock check there as not
+# applicable.
+releases: releases-1.1 releases-1.4
+
+# $(call release_build,COMMIT,FOLDER,CHECK TARGETS)
+define release_build
+	rm -rf $(2)
+	mkdir -p $(2)/home
+	git clone --quiet --no-checkout . $(2)/src
+	git -C $(2)/src checkout --quiet $(1)
+	@status=0; \
+	env HOME=$(abspath $(2))/home $(MAKE) -C $(2)/src signoff SIGNOFF_ARGS=--release \
+	    > $(2)/signoff.log 2>&1 || status=1; \
+	grep -h "^SIGNOFF" $(2)/signoff.log; \
+	$(MAKE) $(3) || status=1; \
+	exit $$status
+endef
+
+# Releases 1.0 and 1.1 from af77e1b: release 1.0 and then release 1.1's ECO
+# on its database, against run 18's digests.
 RELEASE_COMMIT ?= af77e1b
 RELEASES_DIR   ?= build/releases
 RELEASES_SRC    = $(RELEASES_DIR)/src
 RELEASES_GDS    = 1.0=$(RELEASES_SRC)/build/grackler/grackler.gds \
                   1.1=$(RELEASES_SRC)/build/eco1/grackler/grackler.gds
 
-releases:
-	rm -rf $(RELEASES_DIR)
-	mkdir -p $(RELEASES_DIR)/home
-	git clone --quiet --no-checkout . $(RELEASES_SRC)
-	git -C $(RELEASES_SRC) checkout --quiet $(RELEASE_COMMIT)
-	@status=0; \
-	env HOME=$(abspath $(RELEASES_DIR))/home $(MAKE) -C $(RELEASES_SRC) signoff SIGNOFF_ARGS=--release \
-	    > $(RELEASES_DIR)/signoff.log 2>&1 || status=1; \
-	grep -h "^SIGNOFF" $(RELEASES_DIR)/signoff.log; \
-	$(MAKE) releases-check releases-check-bad-input || status=1; \
-	exit $$status
+releases-1.1:
+	$(call release_build,$(RELEASE_COMMIT),$(RELEASES_DIR),releases-check releases-check-bad-input)
 
 releases-check:
 	scripts/release_digest_check.sh runs/release_gds.sha256 $(RELEASES_GDS)
@@ -237,6 +250,27 @@ releases-check-bad-input:
 	    scripts/release_digest_check.sh tests/cases/release_digest/one_digest_changed.sha256 \
 	    1.0=$(RELEASES_SRC)/build/grackler/grackler.gds, \
 	    differs from 570bca6b125388e1e8b42b43b407e397ae952b79886117ce5077c24fe0706402)
+
+# Releases 1.3 and 1.4 from 2443f2a: release 1.3 from synthesis and then
+# release 1.4's ECO on its database, against runs 26 and 29's digests.
+RELEASE_1_4_COMMIT ?= 2443f2a
+RELEASES_1_4_DIR   ?= build/releases_1_4
+RELEASES_1_4_SRC    = $(RELEASES_1_4_DIR)/src
+RELEASES_1_4_GDS    = 1.3=$(RELEASES_1_4_SRC)/build/grackler/grackler.gds \
+                      1.4=$(RELEASES_1_4_SRC)/build/eco2/grackler/grackler.gds
+
+releases-1.4:
+	$(call release_build,$(RELEASE_1_4_COMMIT),$(RELEASES_1_4_DIR),releases-1.4-check releases-1.4-check-bad-input)
+
+releases-1.4-check:
+	scripts/release_digest_check.sh runs/release_gds.sha256 $(RELEASES_1_4_GDS)
+
+# One wrong digest must fail the comparison of the rebuilt 1.3 GDS
+releases-1.4-check-bad-input:
+	$(call expect_failure,release_digest_check_1_4, \
+	    scripts/release_digest_check.sh tests/cases/release_digest/release_1_3_changed.sha256 \
+	    1.3=$(RELEASES_1_4_SRC)/build/grackler/grackler.gds, \
+	    differs from b61b9753d85412cb306c860347325c3c83768dc1529d9340a9a65c37a922703b)
 
 clean:
 	rm -rf build/grackler build/eco2 build/signoff
