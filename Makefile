@@ -125,12 +125,14 @@ own-checks:
 	fi
 	FINAL_DB=$(BUILD_DIR)/11_final.odb bash scripts/own_checks.sh
 
+PICTURE_WIDTH ?= 1000
+
 picture: $(BUILD_DIR)/grackler.gds
 	SPARE_BOXES_DB=$(BUILD_DIR)/11_final.odb SPARE_BOXES_OUT=$(BUILD_DIR)/spare_boxes.txt \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/spare_boxes.tcl
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds_file=$< \
 	    -rd lyp_file=$(PLATFORM_DIR)/sg13g2.lyp -rd mark_file=$(BUILD_DIR)/spare_boxes.txt \
-	    -rd out_file=$(BUILD_DIR)/layout.png
+	    -rd out_file=$(BUILD_DIR)/layout.png -rd width=$(PICTURE_WIDTH)
 
 # Global-route congestion map, drawn by OpenROAD's viewer without a display
 congestion: $(BUILD_DIR)/8_grt.odb
