@@ -7,6 +7,7 @@ module dac_port (
     input  logic        rst_n,
     input  logic        restart,
     input  logic [13:0] dac_sample,
+    input  logic        dac_offset_binary,
     output logic [2:0]  dac_phase,
     output logic        dac_clk,
     output logic [13:0] dac_data
@@ -30,12 +31,14 @@ module dac_port (
         end
     end
 
-    // Output register, loaded one cycle after dac_clk rises
+    // Output register, loaded one cycle after dac_clk rises. The code select
+    // is applied to the sample as it loads, so dac_data still changes only
+    // at the load.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dac_data_q <= '0;
         end else if (divider_q == 3'd0) begin
-            dac_data_q <= dac_sample;
+            dac_data_q <= dac_sample ^ {dac_offset_binary, 13'd0};
         end
     end
 

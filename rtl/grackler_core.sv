@@ -46,6 +46,7 @@ module grackler_core (
     logic         cal_start;
     logic         cal_stop;
     logic [15:0]  fail_clear;
+    logic         dac_offset_binary;
 
     // -------------------------------------------------------------------------
     // Resets and sync
@@ -201,6 +202,7 @@ module grackler_core (
         .rst_n      (core_rst_n),
         .restart    (restart),
         .dac_sample (dac_sample),
+        .dac_offset_binary (dac_offset_binary),
         .dac_phase  (dac_phase),
         .dac_clk    (dac_clk),
         .dac_data   (dac_data_q)
@@ -456,6 +458,7 @@ module grackler_core (
         .slip_clear       (slip_clear),
         .drop_clear       (drop_clear),
         .frame_count_clear (frame_count_clear),
+        .dac_offset_binary (dac_offset_binary),
         .table_wr_valid   (table_wr_valid),
         .table_wr_index   (table_wr_index),
         .table_wr_data    (table_wr_data),

@@ -34,6 +34,7 @@ module register_file (
     output logic [1:0]   slip_clear,
     output logic         drop_clear,
     output logic         frame_count_clear,
+    output logic         dac_offset_binary,
 
     output logic         table_wr_valid,
     output logic [9:0]   table_wr_index,
@@ -215,6 +216,19 @@ module register_file (
         end
     end
 
+    // DAC code select
+    logic dac_offset_binary_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dac_offset_binary_q <= 1'b0;
+        end else if (control_write) begin
+            dac_offset_binary_q <= write_data[5];
+        end
+    end
+
+    assign dac_offset_binary = dac_offset_binary_q;
+
     // Counter clears, for a write of any value
     assign slip_clear[0]     = write_event && (write_address == ADDR_SLIP_COUNT0);
     assign slip_clear[1]     = write_event && (write_address == ADDR_SLIP_COUNT1);
@@ -276,7 +290,7 @@ module register_file (
     always_comb begin
         case (read_address)
             ADDR_ID:             read_value = CHIP_ID;
-            ADDR_CONTROL:        read_value = {27'd0, frame_reset, cal_reset, demod_reset, adc_reset};
+            ADDR_CONTROL:        read_value = {26'd0, dac_offset_binary_q, frame_reset, cal_reset, demod_reset, adc_reset};
             ADDR_WINDOW:         read_value = {19'd0, window};
             ADDR_TICK_OFFSET:    read_value = {27'd0, tick_offset};
             ADDR_TONE_INC0:      read_value = tone_inc[31:0];

@@ -32,12 +32,13 @@ module grackler_tb;
     localparam bit [14:0] REG_CAL_WINDOWS    = 15'h0019;
     localparam bit [14:0] REG_TABLE          = 15'h4000;
 
-    localparam bit [31:0] ID_VALUE    = 32'h4752_4B31;
-    localparam bit [31:0] ADC0_RESET  = 32'h01;
-    localparam bit [31:0] ADC1_RESET  = 32'h02;
-    localparam bit [31:0] DEMOD_RESET = 32'h04;
-    localparam bit [31:0] CAL_RESET   = 32'h08;
-    localparam bit [31:0] FRAME_RESET = 32'h10;
+    localparam bit [31:0] ID_VALUE          = 32'h4752_4B31;
+    localparam bit [31:0] ADC0_RESET        = 32'h01;
+    localparam bit [31:0] ADC1_RESET        = 32'h02;
+    localparam bit [31:0] DEMOD_RESET       = 32'h04;
+    localparam bit [31:0] CAL_RESET         = 32'h08;
+    localparam bit [31:0] FRAME_RESET       = 32'h10;
+    localparam bit [31:0] DAC_OFFSET_BINARY = 32'h20;
 
     localparam realtime   RESET_LOW   = 200.0;
     localparam realtime   WATCHDOG    = 20.0e6;
@@ -173,6 +174,9 @@ module grackler_tb;
     longint      first_slot [2] = '{0, 0};
     bit          odd_reset_seen = 1'b0;
     bit          sweep_counted [$];
+    bit          sync_write = 1'b0;
+    bit   [31:0] sync_write_address;
+    bit   [31:0] sync_write_value;
 
     // =========================================================================
     // Register access
@@ -409,13 +413,21 @@ module grackler_tb;
         end
         offset = clear_tick_offset(target);
         write_reg(REG_TICK_OFFSET, 32'(offset));
-        while (target < $realtime + 1000.0)
+        while (target < $realtime + 1000.0 + (sync_write ? u_spi.write_length() : 0.0))
             target += 26.0 * core_period;
 
         received_words.delete();
         frame_start_times.delete();
         frames_from = target - 3.0 * core_period;
-        sync_at(target, offset);
+        if (sync_write) begin
+            fork
+                write_in_cycle(sync_write_address, sync_write_value, target);
+                sync_at(target, offset);
+            join
+            sync_write = 1'b0;
+        end else begin
+            sync_at(target, offset);
+        end
         restarts++;
         $display("[%0t] restart %0d at %0.3f ns, tick offset %0d", $time, restarts, t0, offset);
     endtask
@@ -525,14 +537,14 @@ module grackler_tb;
     // DAC
     // =========================================================================
 
-    task automatic check_dac();
-        int      count;
+    // The DAC takes count values from step first on after the last restart,
+    // and vectors[base] on holds them
+    task automatic check_dac(input int first, input int base, input int count);
         int      step;
         int      compared;
         realtime due;
 
-        count = int'(header(HDR_DAC_COUNT));
-        wait_until(t0 + real'(8 * (count + 3)) * core_period);
+        wait_until(t0 + real'(8 * (count + first + 1)) * core_period);
         compared = 0;
         foreach (dac_taken[k]) begin
             if (dac_taken_time[k] > t0 - 0.01) begin
@@ -540,16 +552,22 @@ module grackler_tb;
                 due = t0 + real'(8 * step) * core_period;
                 check(dac_taken_time[k] - due < 0.01 && due - dac_taken_time[k] < 0.01,
                       $sformatf("dac_clk rose %0.3f ns after the restart", dac_taken_time[k] - t0));
-                if (step >= 2 && step - 2 < count) begin
-                    check(dac_taken[k] == int'(signed'(14'(vectors[int'(header(HDR_DAC_BASE)) + step - 2]))),
-                          $sformatf("DAC sample %0d is %0d, expected %0d", step - 2, dac_taken[k],
-                                    int'(signed'(14'(vectors[int'(header(HDR_DAC_BASE)) + step - 2])))));
+                if (step >= first && step - first < count) begin
+                    check(dac_taken[k] == int'(signed'(14'(vectors[base + step - first]))),
+                          $sformatf("DAC took 0x%04h at step %0d, expected 0x%04h", 14'(dac_taken[k]), step,
+                                    14'(vectors[base + step - first])));
                     compared++;
                 end
             end
         end
         check(compared == count, $sformatf("%0d of %0d DAC samples taken", compared, count));
         dac_capture = 1'b0;
+    endtask
+
+    // dac_data two DAC steps on, while every tone amplitude is 0
+    task automatic expect_dac(input bit [13:0] code);
+        #(16.0 * core_period);
+        check(dac_data === code, $sformatf("dac_data is 0x%04h, expected 0x%04h", dac_data, code));
     endtask
 
     // =========================================================================
@@ -732,7 +750,16 @@ module grackler_tb;
             ACT_CHIP_RESET:
                 chip_reset_action(tick, int'(a), int'(b));
             ACT_DAC:
-                check_dac();
+                check_dac(2, int'(header(HDR_DAC_BASE)), int'(header(HDR_DAC_COUNT)));
+            ACT_DAC_CODES:
+                check_dac(1, int'(header(HDR_CODE_BASE) + a), int'(b));
+            ACT_SYNC_WRITE: begin
+                sync_write = 1'b1;
+                sync_write_address = a;
+                sync_write_value = b;
+            end
+            ACT_STEP_WRITE:
+                write_in_cycle(a, b, t0);
             default:
                 fail($sformatf("unknown action %0d", kind));
         endcase
@@ -878,6 +905,22 @@ module grackler_tb;
         u_spi.transfer(1'b1, REG_ID, 32'h0, 20, 10.0, 0.0, unused);
         expect_reg(REG_TONE_AMP, 32'h0);
         expect_reg(REG_ID, ID_VALUE);
+
+        // DAC code select, with every tone amplitude still 0
+        control_write(DAC_OFFSET_BINARY, 0.0);
+        expect_reg(REG_CONTROL, DAC_OFFSET_BINARY);
+        expect_dac(14'h2000);
+        u_spi.transfer(1'b0, REG_CONTROL, 32'h0, 47, 10.0, 0.0, unused);
+        expect_reg(REG_CONTROL, DAC_OFFSET_BINARY);
+        expect_dac(14'h2000);
+        control_write(32'hFFFF_FFDF, 0.0);
+        expect_reg(REG_CONTROL, 32'h1F);
+        expect_dac(14'h0000);
+        control_write(32'hFFFF_FFE0, 0.0);
+        expect_reg(REG_CONTROL, DAC_OFFSET_BINARY);
+        control_write(32'h0, 0.0);
+        expect_reg(REG_CONTROL, 32'h0);
+        expect_dac(14'h0000);
 
         // Field widths and limits
         write_reg(REG_WINDOW, 32'd50);
@@ -1044,6 +1087,49 @@ module grackler_tb;
         write_reg(REG_CONTROL, 32'h1F);
         reset_pulse($realtime + 500.0, 100.0);
         expect_reset_values();
+
+        // The DAC code select stays over each unit reset. Every tone
+        // amplitude is 0 here, so dac_data holds the code of 0.
+        control_write(DAC_OFFSET_BINARY, 0.0);
+        expect_dac(14'h2000);
+        for (int unit = 0; unit < 5; unit++) begin
+            control_write(DAC_OFFSET_BINARY | (32'd1 << unit), 0.0);
+            expect_dac(14'h2000);
+            expect_reg(REG_CONTROL, DAC_OFFSET_BINARY | (32'd1 << unit));
+            control_write(DAC_OFFSET_BINARY, 0.0);
+            expect_dac(14'h2000);
+        end
+
+        // rst_n clears it, whether set alone or with every unit reset
+        reset_pulse($realtime + 500.0, 100.0);
+        check(dac_data === 14'h0000, $sformatf("dac_data is 0x%04h after rst_n", dac_data));
+        #(1.0);
+        expect_reg(REG_CONTROL, 32'h0);
+        control_write(32'h3F, 0.0);
+        expect_dac(14'h2000);
+        reset_pulse($realtime + 500.0, 100.0);
+        expect_reset_values();
+        expect_dac(14'h0000);
+
+        // rst_n in each core cycle of a write hand-off that sets it
+        for (int k = 0; k < 8; k++) begin
+            edge48 = $realtime + 1000.0 + u_spi.write_length();
+            fork
+                u_spi.write_at(REG_CONTROL, DAC_OFFSET_BINARY, edge48);
+                reset_pulse(edge48 + (real'(k) + 0.3) * core_period, 100.0);
+            join
+            expect_reg(REG_CONTROL, 32'h0);
+            expect_dac(14'h0000);
+        end
+
+        // Set by the first transfer after rst_n
+        reset_pulse($realtime + 500.0, 100.0);
+        #(1.0);
+        control_write(DAC_OFFSET_BINARY, 0.0);
+        expect_reg(REG_CONTROL, DAC_OFFSET_BINARY);
+        expect_dac(14'h2000);
+        control_write(32'h0, 0.0);
+        expect_dac(14'h0000);
 
         // A counter clear as the first transfer after rst_n, one counter each
         // time. rst_n rises at the same point of an ADC 0 slot every time, so

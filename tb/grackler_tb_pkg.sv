@@ -37,6 +37,7 @@ package grackler_tb_pkg;
     localparam int HDR_STALL_MODE   = 25;
     localparam int HDR_STALL_VALUE  = 26;
     localparam int HDR_ADC_LAG      = 27;
+    localparam int HDR_CODE_BASE    = 28;
     localparam int HDR_DRIFT        = 40;
     localparam int HDR_SIGNAL_AMP   = 64;
     localparam int HDR_SIGNAL_PHASE = 128;
@@ -61,6 +62,9 @@ package grackler_tb_pkg;
     localparam int ACT_WRITE_BUILD  = 18;
     localparam int ACT_SWEEP_READ   = 19;
     localparam int ACT_SWEEP_CHECK  = 20;
+    localparam int ACT_DAC_CODES    = 21;
+    localparam int ACT_SYNC_WRITE   = 22;
+    localparam int ACT_STEP_WRITE   = 23;
 
     localparam int FLAG_RESIDUALS   = 1 << 8;
     localparam int FLAG_OPTIONAL    = 1 << 9;

@@ -42,6 +42,7 @@ HDR_MUTE_BASE = 24
 HDR_STALL_MODE = 25
 HDR_STALL_VALUE = 26
 HDR_ADC_LAG = 27
+HDR_CODE_BASE = 28
 HDR_DRIFT = 40
 HDR_SIGNAL_AMP = 64
 HDR_SIGNAL_PHASE = 128
@@ -68,6 +69,9 @@ ACT_WRITE_AT = 17      # write b to address a[15:0] in the cycle a[31:16] (signe
 ACT_WRITE_BUILD = 18   # the same, counted from the cycle of the first byte of the frame after tick
 ACT_SWEEP_READ = 19    # read address a at tick, b: counted value | not counted value << 16
 ACT_SWEEP_CHECK = 20   # the last b sweep reads of address a switch once, from counted to not
+ACT_DAC_CODES = 21     # check the codes a to a + b - 1 of the code list, taken from step 1 on
+ACT_SYNC_WRITE = 22    # as ACT_STEP_WRITE, counted from the next restart and sent beside its sync
+ACT_STEP_WRITE = 23    # write b to address a[15:0] in the cycle a[31:16] (signed) from the start of DAC step 0
 
 FLAG_RESIDUALS = 1 << 8
 FLAG_OPTIONAL = 1 << 9
@@ -114,6 +118,11 @@ BUILD_ESTIMATE = 35
 FRAME_SWEEP = range(-12, -3)
 DROP_SWEEP = range(20, 29)
 
+# CONTROL writes of the DAC code select, counted from the first cycle of step
+# 0 after a restart. Each of the eight lands in another cycle of its step, and
+# two writes are 72 steps apart, more than one SPI write.
+SELECT_CYCLES = [8 * (66 + 72 * k) + k for k in range(8)]
+
 # Tones at multiples of 406.25 kHz (increments on the 2^27 grid) put the
 # reference phases on multiples of 2^25, which read only 64 table entries, so
 # most runs load just those. Their references are 0.1 turn apart per tick.
@@ -151,6 +160,7 @@ class Case:
         }
         self.rows = {}
         self.dac = []
+        self.codes = []
         self.actions = []
         self.frames = []
 
@@ -238,6 +248,17 @@ class Case:
             self.control = value
             self.counters.control(value)
 
+    def step_write(self, cycle, address, value, kind=ACT_STEP_WRITE):
+        self.action(kind, 0, address | ((cycle & 0xFFFF) << 16), value)
+        self.register_write(address, value)
+
+    def dac_codes(self, samples, writes, offset_binary):
+        """Codes that the DAC takes after the last restart, with the code
+        select given before and the CONTROL writes of writes."""
+        codes = model.dac_taken(samples, writes, offset_binary)
+        self.action(ACT_DAC_CODES, 0, len(self.codes), len(codes))
+        self.codes += codes
+
     def expect(self, tick, address, value=None):
         if value is None:
             value = {**self.cal.registers(), **self.counters.registers()}[address]
@@ -278,6 +299,10 @@ class Case:
                 if kind == ACT_WRITE_BUILD:
                     edge += BUILD_ESTIMATE
                 busy.append((edge - 19.6, edge + 0.7, (kind, tick, a, b)))
+            elif kind == ACT_STEP_WRITE:
+                # Tick 0 comes up to 25 cycles after step 0
+                edge = model.signed(a >> 16, 16) / model.TIMER_CYCLES
+                busy.append((edge - 20.6, edge + 0.7, (kind, tick, a, b)))
             elif kind in (ACT_EXPECT, ACT_SNAPSHOT, ACT_EXPECT_DELTA, ACT_EXPECT_RANGE, ACT_SWEEP_READ):
                 busy.append((tick, tick + 23.5, (kind, tick, a, b)))
             elif kind == ACT_BUILD_WRITE:
@@ -329,6 +354,9 @@ class Case:
         words[HDR_DAC_COUNT] = len(self.dac)
         words[HDR_DAC_BASE] = len(words)
         words += [value & 0x3FFF for value in self.dac]
+
+        words[HDR_CODE_BASE] = len(words)
+        words += self.codes
 
         words[HDR_FRAME_COUNT] = len(self.frames)
         words[HDR_FRAME_BASE] = len(words)
@@ -468,7 +496,34 @@ def case_sync_offsets():
         case.restart(residue=residue)
         case.windows(1)
         case.action(ACT_DAC)
+    dac_select(case)
     case.write_file()
+
+
+def dac_select(case):
+    """CONTROL bit 5 written beside a restart and in each cycle of a step."""
+    select = model.DAC_OFFSET_BINARY
+
+    # In the cycle before the restart cycle and in the first cycle of step 0
+    for cycle, value in ((-2, select), (0, 0)):
+        before = case.control & select
+        case.step_write(cycle, REG_CONTROL, value, kind=ACT_SYNC_WRITE)
+        case.restart()
+        case.windows(1)
+        case.dac_codes(case.dac, [(cycle, value)], before)
+
+    # In the restart cycle, then toggled by a write in each cycle of a step
+    samples = model.dac_samples(case.table, case.increments, case.amplitudes, 600)
+    before = case.control & select
+    writes = [(-1, select)]
+    case.step_write(-1, REG_CONTROL, select, kind=ACT_SYNC_WRITE)
+    case.restart()
+    for k, cycle in enumerate(SELECT_CYCLES):
+        writes.append((cycle, select if k % 2 else 0))
+        case.step_write(cycle, REG_CONTROL, writes[-1][1])
+    case.dac_codes(samples, writes, before)
+    case.windows(2)
+    case.expect(2 * case.window + 10, REG_CONTROL, case.control)
 
 
 def case_adc_reset():
