@@ -12,8 +12,6 @@ CORES   ?= 8
 include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
-include eco/eco2.mk
-include eco/eco2_layout.mk
 
 .PHONY: all test front early floorplan-check formal vectors signoff own-checks picture congestion clean
 
@@ -34,7 +32,7 @@ early: $(BUILD_DIR)/6_place.odb
 floorplan-check: $(BUILD_DIR)/6_place.odb
 	openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-test: front eco2-front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
+test: front place early check-floorplan-bad-input floorplan-check own-checks-bad-inputs
 
 # -----------------------------------------------------------------------------
 # Reference latency proof
@@ -55,32 +53,26 @@ vectors:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every GDS that the run builds, release 1.3's and release 1.4's, each
-# checked by the stricter antenna deck in the folder antenna_strict beside it
-ANTENNA_STRICT_GDS = $(BUILD_DIR)/grackler.gds $(ECO2_BUILD)/grackler.gds
+# Every GDS that the run builds, each checked by the stricter antenna deck
+# in the folder antenna_strict beside it
+ANTENNA_STRICT_GDS = $(BUILD_DIR)/grackler.gds
 
 # Sub-makes are called through SUBMAKE rather than $(MAKE), so that make -n
 # prints the recipe below instead of running sign-off and the decks
 SUBMAKE = $(MAKE) --no-print-directory
 
 # The whole chain from RTL to GDS and the hand-off views is rebuilt where
-# anything changed, release 1.3 and then release 1.4's ECO on its database,
-# once release 1.3's GDS has matched its committed digest. Both releases are
-# then judged by sign-off, side by side, and by the project's own
-# measurements, and their views are read back. Meanwhile the stricter
-# antenna deck runs in the background on each GDS and on its bad input.
-# Every part always runs, and the target fails if any does.
+# anything changed, then judged by sign-off and by the project's own
+# measurements, and the views are read back. Meanwhile the stricter antenna
+# deck runs in the background on each GDS and on its bad input. Every part
+# always runs, and the target fails if any does.
 #
-# Each sign-off run and deck runs in a session of its own, so that the trap
-# can stop it and its tools when the recipe is interrupted. A plain
-# background job would ignore the interrupt and run on for a quarter of an
-# hour. The decks take each GDS as it was built (--assume-old), so that a
-# source edited meanwhile can't start a rebuild under sign-off. With
-# --record the two sign-off runs go one after the other, because both write
-# runs/signoff.csv.
-SIGNOFF_CONFIGS = $(CONFIG) $(ECO2_CONFIG)
-
-signoff: $(ANTENNA_STRICT_GDS) views eco2-views $(ECO2_BUILD)/1_synth.v
+# Each deck runs in a session of its own, so that the trap can stop it and
+# its klayout when the recipe is interrupted. A plain background job would
+# ignore the interrupt and run on for a quarter of an hour. The decks take
+# each GDS as it was built (--assume-old), so that a source edited meanwhile
+# can't start a rebuild under sign-off.
+signoff: $(ANTENNA_STRICT_GDS) views
 	@status=0; pids=(); logs=(); \
 	trap 'for pid in $${pids[@]}; do kill -- -$$pid 2>/dev/null; done' EXIT; \
 	for gds in $(ANTENNA_STRICT_GDS); do \
@@ -91,31 +83,16 @@ signoff: $(ANTENNA_STRICT_GDS) views eco2-views $(ECO2_BUILD)/1_synth.v
 	        pids+=($$!); logs+=($$folder/$$target.log); \
 	    done; \
 	done; \
-	mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    setsid -w $(SIGNOFF) run $$config -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/$$name \
-	        > build/signoff/$$name.log 2>&1 & \
-	    if [[ "$(SIGNOFF_ARGS)" == *--record* ]]; then \
-	        wait $$! || status=1; \
-	        grep "^FAIL" build/signoff/$$name.log; \
-	        tail -n 1 build/signoff/$$name.log; \
-	    else \
-	        pids+=($$!); logs+=(build/signoff/$$name.log); \
-	    fi; \
-	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(SUBMAKE) own-checks || status=1; \
-	$(SUBMAKE) eco2-own-checks || status=1; \
 	$(SUBMAKE) -k views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs \
-	    eco2-views-readback eco2-spare-check-bad-inputs eco2-base-check-bad-input \
-	    eco2-handoff eco2-handoff-bad-inputs || status=1; \
+	    clock-report-spare-bad-input || status=1; \
 	for index in $${!pids[@]}; do \
 	    wait $${pids[$$index]} || status=1; \
 	    echo "--- $${logs[$$index]}"; \
 	    grep "^FAIL" $${logs[$$index]}; \
 	    tail -n 2 $${logs[$$index]}; \
 	done; \
-	$(SUBMAKE) eco2-equiv-bad-input || status=1; \
 	exit $$status
 
 own-checks:
@@ -275,4 +252,4 @@ releases-1.4-check-bad-input:
 	    differs from b61b9753d85412cb306c860347325c3c83768dc1529d9340a9a65c37a922703b)
 
 clean:
-	rm -rf build/grackler build/eco2 build/signoff
+	rm -rf build/grackler build/signoff

@@ -275,7 +275,9 @@ E6   Detailed routing left long-wire paths   Serious   The setup repair at globa
 
 Release 1.4 adds CONTROL bit 5, which selects offset binary on dac_data,
 by a metal-only change on release 1.3's database. The findings below
-concern its plan. Each is listed with the test or run that covers it.
+concern its plan. Each is listed with the test or run that covers it. The
+ECO's sign-off configuration ``grackler_eco2`` and its bad inputs are part
+of commit 2443f2a, which ``make releases-1.4`` rebuilds and signs off.
 
 ===  ======================================  ========  ======================================  ================================
 ID   Failing case                            Severity  Fix                                     Covered by
@@ -284,18 +286,18 @@ S1   An XOR after the DAC register's hold    Serious   The bit acts on the value
      multiplexer would flip bit 13 at every            register loads: D13 = D13 XOR (load     (bit 5 written in each of the 8
      core edge, and a write would land in              AND bit) with the load strobe of the    cycles of a step, dac_data
      the middle of a step.                             other 13 bits (flow description,        checked at every load), on the
-                                                       section 15.1).                          RTL and on the ECO's netlist in
+                                                       section 15).                            RTL and on the ECO's netlist in
                                                                                                sign-off gatesim (runs 28, 29)
 S2   Equivalence could leave the spare       Serious   The patched RTL writes the bit as a     sign-off equiv on
-     flop and the RTL register unpaired.               plain register with a write enable on   ``grackler_eco2`` (runs 28, 29);
-                                                       clk_core, as the ECO builds it.         ``make eco2-equiv-bad-input``
-                                                       Sign-off pairs them by function, so     (select on write_data[4] must
-                                                       no rename is needed.                    fail)
+     flop and the RTL register unpaired.               plain register with a write enable on   ``grackler_eco2`` (runs 28, 29),
+                                                       clk_core, as the ECO builds it.         and its bad input with the
+                                                       Sign-off pairs them by function, so     select on write_data[4], which
+                                                       no rename is needed.                    must fail
 S3   A new load could push a leaf past the   Minor     Each tapped net drives at most 7 loads  sign-off electrical on
      fanout limit of 8.                                before the change. The full reset       ``grackler_eco2`` (runs 28, 29)
                                                        leaf hands one flop to the group's
                                                        spare buffer (flow description,
-                                                       section 15.3).
+                                                       section 15).
 S4   The sample capture's extra group had    Minor     No change. In the built design the      spare check and spare list of
      no clk_core flop.                                 capture's cells stand in lane channel   runs 26, 28 and 29
                                                        1, and its extra group has its flop

@@ -664,6 +664,13 @@ ended SIGNOFF PASS with nothing open, and their GDS files have equal
 digests (``runs/26_release_1_3.rst``). The figures in ``runs/signoff.csv``
 were written by run 25 from the same flow.
 
+Run 29, a complete ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 2443f2a, took 145 minutes on 15 cores. It rebuilt
+release 1.3 with its committed digest and then built the ECO of release
+1.4 on its database (section 15), with the GDS digest of run 28. Both
+configurations ended SIGNOFF PASS with nothing open, and that commit is
+release 1.4 (``runs/29_release_1_4.rst``).
+
 12. Results
 ===========
 
@@ -776,251 +783,51 @@ sign-off configuration and its scripts exist in that commit only.
 15. Release 1.4 (ECO)
 =====================
 
-Release 1.4 adds CONTROL bit 5, dac_offset_binary, which inverts bit 13 of
-every value that the DAC output register loads. The bit is built from spare
-cells on release 1.3's final database, so that only the metal layers
-change. ``eco/eco2.tcl`` edits the database, ``eco/eco2_route.tcl`` routes
-the changed nets and ``eco/eco2_splice.tcl`` copies their wiring back, and
-``eco/eco2_layout.mk`` runs them into ``build/eco2/grackler`` ahead of the
-release 1.3 final stage, GDS script and views. Sign-off holds the result to
-``signoff/grackler_eco2.toml``.
+Release 1.4 added CONTROL bit 5, dac_offset_binary, which inverts bit 13 of
+every value that the DAC output register loads (specification, sections 4.2
+and 6.2). It was built from spare cells on the routed database of release
+1.3, so that only the metal and via layers below TopMetal1 changed. The
+scripts ``eco/eco2.tcl``, ``eco2_route.tcl`` and ``eco2_splice.tcl`` of
+commit 2443f2a edited the release 1.3 final database, routed the changed
+nets with every other wire held and copied their wiring back. The release 1.3 final
+stage, GDS script and views then ran on the result. The spare cells used
+are listed below.
 
-15.1 Logic
-----------
+==========  ===============  ===============================================
+Function    Cells            Logic
+==========  ===============  ===============================================
+register    spare_58_flop,   D = strobe_n ? Q : write_data[5], reset by the
+            spare_58_mux     core reset
+reset       spare_58_buf     drives the new flop and u_core.u_regs.min_a[0],
+                             taken from a reset leaf that had 8 loads
+read-back   spare_59_nand0,  one active-low term of the read_data[5] tree
+            spare_59_and     becomes term AND NAND(CONTROL read decode, bit)
+DAC         spare_63_and,    D13 = D13 XOR (load AND bit), with the load
+            spare_63_xor     strobe of the other 13 bits
+==========  ===============  ===============================================
 
-Every flop of the design is an sg13g2_sdfrbpq_1 without an enable, so a
-register that holds its value does so through logic at D, which synthesis
-merges into the next-state logic. The ECO joins the new bit into that logic
-as given below. The CONTROL write strobe is active low at the frame_reset
-next-state gate, so the MUX2 selects write_data[5] when its select is low.
+No cell was added, removed, moved or resized. The 20 nets whose pins
+changed were routed again, and no other net. The first routing round left
+one spacing violation at a reset leaf, and the second round took the next
+leaf and routed clean. Compared with release 1.3's GDS, Metal1 to Metal5,
+their vias and their fill changed only inside the box from (1735, 1255) to
+(2265, 1468) um. The worst slack of the chip stayed at +0.287 ns setup and
++0.083 ns hold, and the largest loss was at dac_data_q[13], from 3.222 to
+1.822 ns setup in functional mode at the slow corner. Sign-off held the
+result to the configuration ``grackler_eco2`` of that commit, with the base
+layers, placement, clock tree and top metals of release 1.3 frozen, and to
+equivalence with the synthesis of the patched RTL (runs 28 and 29). The
+changed wires are drawn in ``runs/eco2.png`` by ``scripts/eco_picture.py``,
+which compares any two GDS files of a metal-only change in a window.
 
-==============  ===========================================================
-Function        Logic added
-==============  ===========================================================
-register        D = strobe_n ? Q : write_data[5], reset by the core reset
-read-back       one active-low term of the read_data[5] NAND4 tree becomes
-                term AND NAND(CONTROL read decode, bit), which loads a 1 at
-                the read event when the bit is set and leaves the hold alone
-DAC             D13 = D13 XOR (load AND bit), with the load strobe that the
-                other 13 bits share, so bit 13 changes only at a load
-==============  ===========================================================
-
-The script finds each net by query from the RTL names. The strobe is the
-input of the o21ai behind frame_reset's D that comes from a NAND3, checked
-against the NAND2 of strobe and frame_reset and the inverted write_data[4]
-at the other inputs. The read decode is the NOR2 that pairs with
-frame_reset in an AND-OR term of read_data[4]. The read term is the NAND4
-input with the most setup slack below read_data[5]'s a21oi (the C input of
-_79073_, +4.815 ns at the slow corner). The load strobe is the NOR2 behind
-the inverter that holds dac_data_q[13]'s a21o. Sign-off's equivalence pairs
-the spare flop with u_core.u_regs.dac_offset_binary_q by its function, so
-the instance keeps its spare name.
-
-15.2 Spare cells
-----------------
-
-Each role takes the nearest group with a clk_core flop whose cell for it is
-free and has an open output. Spare outputs were never routed, and in many
-groups a signal wire on Metal2 runs right over the output pin, so an output
-counts as open only where a Metal2 track through the pin has no other wire
-within 0.36 um over the pin's height. The wires of the cell's own tie nets
-do not count, because they are routed again. The NAND2 and NOR2 in the
-third row of a group are often covered, the MUX2 and XOR2 rarely. The cells
-used are listed below with the distance from their group's middle.
-
-==============  ==================  ====================  =================================
-Cell            Role                Distance (um)         Nearer groups passed over
-==============  ==================  ====================  =================================
-spare_58_flop   dac_offset_binary   76 from the CONTROL   none
-                register            flops' middle
-spare_58_mux    write select        as above              none
-spare_58_buf    reset, see below    as above              none
-spare_59_nand0  read decode AND     205 from _79073_      spare_61, spare_63, spare_60
-                bit                                       (covered NAND2 or AND2 outputs)
-spare_59_and    read term           as above              as above
-spare_63_and    load AND bit        276 from              spare_53, spare_62, spare_51
-                                    dac_data_q[13]        (covered AND2 outputs, or farther)
-spare_63_xor    D13 XOR             as above              as above
-==============  ==================  ====================  =================================
-
-The used cells are written to ``build/eco2/grackler/spare_used.txt``, which
-the spare check reads (own checks, section 10).
-
-15.3 Tapped nets
-----------------
-
-A net that takes a new load must drive at most 7 pins before the change,
-because the kit's Liberty sets a fanout limit of 8 on every pin and no
-buffer may be added or resized. Every pin of a tapped net is reached again
-by the router, so among the nets of a buffer tree with room the script
-takes the one whose farthest pin lies nearest to the spare cell. The taps
-are listed below with their loads before and after the change.
-
-==============================  =================================  ======  =====
-Signal                          Net                                Before  After
-==============================  =================================  ======  =====
-CONTROL write strobe, active    _31909_ (NAND3 to its buffer)      1       2
-low
-write_data[5]                   u_core.u_regs.scale_field[1]       4       5
-CONTROL read decode             _38146_ (NOR2)                     5       6
-DAC load strobe                 _10332_ (NOR2)                     1       2
-new bit                         spare_58_flop__q (scan path)       1       4
-core reset                      reset_tree_u_core_core_rst_n_0_50  8       8
-read term                       _38135_ (a22oi)                    1       1
-D of dac_data_q[13]             _03308_ (a21o)                     1       1
-==============================  =================================  ======  =====
-
-Every leaf of the core reset tree near the register file drives 8 flops,
-and the two leaves with room stand 650 um and more away. The spare buffer of
-the flop's group therefore takes the flop of the nearest leaf that lies
-closest to it (u_core.u_regs.min_a[0]), and drives that flop and the new
-one. The leaf keeps 8 loads, and min_a[0]'s reset arrives one buffer later,
-which the reset's recovery margin of about 1.9 ns covers.
-
-15.4 Routing with held wires
-----------------------------
-
-Only the nets whose connections change are routed again. The edit session
-removes their wires and writes the database and its DEF. The detailed router
-crashes while it writes its access points back into a database read from
-.odb, so the routing session reads the DEF. It makes every other signal and
-clock net special, with each segment, via and patch of its wire as a special
-wire, which neither router moves and both see as obstacles. Global and
-detailed routing then see only the changed nets. The detailed router may use
-Metal1, because a held Metal2 wire next to a pin can leave no legal via onto
-it. Release 1.3 has no Metal1 wire, and release 1.4 has 3.8 um. The splice
-session reads the routed scratch database beside the edited one and encodes
-each changed net's wire again by layer, via and pin names, so that every
-other wire of the release 1.3 database stays as it was written.
-
-Where the detailed router leaves a violation after 16 passes, the routing
-session names the changed nets in it and the used spare cells under it in
-``10_eco_avoid.txt`` and fails. The edit then runs again and chooses around
-those names, up to three rounds. On release 1.3 the first round ended with
-one spacing violation at the reset pin of u_core.u_cal.u_control.valid[0]
-on leaf reset_tree_u_core_core_rst_n_0_51, and the second round took the
-next leaf and routed clean. A rerouted net that breaks the antenna rule is
-mended by repair_antennas with jumpers only, never by a diode. None was
-needed.
-
-Metal fill is not part of the database. The GDS script draws it afresh
-around the wires, so it changes only where the new wires stand, and its
-Activ and GatPoly fill follows the cell outlines alone. Compared layer by
-layer with release 1.3's GDS in KLayout, Activ and GatPoly with their fill
-and TopVia1 to TopMetal2 with their fill are unchanged. Metal1 to Metal5,
-their vias and their fill differ only inside the box from (1735, 1255) to
-(2265, 1468) um that holds the new wires.
-
-15.5 Rerouted nets
-------------------
-
-The bound on sign-off's nets_rerouted is the number of nets whose
-connections change, derived from the plan below before the run.
-
-===========================================  =====
-Nets                                         Count
-===========================================  =====
-new nets (flop D, read term and its NAND2      6
-output, load AND bit, new D13, buffered
-reset)
-tapped nets of table 15.3 that gain a load     6
-nets whose single load moves to a spare        2
-(read term, old D13)
-tie nets that lose spare inputs (spare_58      6
-low2 and high, spare_59 low0 and low1,
-spare_63 low1 and low2)
-total                                         20
-===========================================  =====
-
-15.6 Targets
-------------
-
-The targets of ``eco/eco2_layout.mk`` are listed below. Each builds on
-release 1.3's ``build/grackler/11_final.odb`` and its SDC, scaled SPEF and
-spare list. A release database copied in from another checkout is taken
-as it is with ``make -o build/grackler/11_final.odb``. A target that reads
-the ECO's database (``eco2-slack``, ``eco2-handoff``) builds the ECO again
-when an ECO script is newer than it, so while sign-off reads
-``build/eco2`` it is run with ``make -o build/eco2/grackler/11_final.odb``.
-
-===========================  =====================================================
-Target                       Work
-===========================  =====================================================
-eco2                         10_eco.odb and 11_final.odb in ``build/eco2/grackler``
-eco2-gds                     grackler.gds by the release 1.3 GDS script
-eco2-slack                   the endpoint slack of section 15.7, both releases
-eco2-views, -views-readback  hand-off views of release 1.4 and their read-back
-eco2-own-checks              own checks on the ECO database, with the used spares
-eco2-spare-check-bad-inputs  spare check on its four bad inputs (own checks,
-                             section 10)
-eco2-antenna-strict          strict antenna deck on the ECO's GDS and its bad input
-eco2-equiv-bad-input         equivalence on the copy with a wrong write select
-eco2-handoff                 release 1.4's spare list with the used cells marked,
-                             clock report and pad list in ``handoff/``
-eco2-handoff-bad-inputs      the spare list on a used cell that is no spare, and the
-                             clock report on a missing spare flop of clk_spi
-eco2-picture                 the wires the ECO added and removed against release
-                             1.3's GDS, with the used spares outlined
-eco2-signoff                 sign-off of ``signoff/grackler_eco2.toml`` and all
-                             of the above
-===========================  =====================================================
-
-15.7 Results
-------------
-
-The figures below are those of run 28 (``runs/28_eco2.rst``), which built
-the ECO on run 26's database and judged it with sign-off. Three builds of
-the ECO on that database, at 4 threads and at 1, gave GDS files of one
-digest, 3d877611...3f170ccd (timestamps zeroed). The stages took the times
-below on 4 threads in one of the trial builds.
-
-=================  ========  ==================================================
-Stage              Time (s)  Work
-=================  ========  ==================================================
-10_1_edit          50, 47    queries, spare choice, pin moves, DEF (two rounds)
-10_2_route         327, 72   held-wire routing (round 1 failed, round 2 clean)
-10_3_splice        65        wire copy, antenna check, extraction
-11_final           186       release 1.3 final stage
-12_gds             702       release 1.3 GDS script with seal ring and fill
-=================  ========  ==================================================
-
-``make eco2-slack`` times the changed endpoints in both modes at both
-corners on both databases. The slack in ns before and after the change is
-given below (setup, then hold).
-
-==========================  =====  ======  ==============  ==============
-Endpoint                    Mode   Corner  Release 1.3     Release 1.4
-==========================  =====  ======  ==============  ==============
-read_data[5] D              func   slow    3.587, 0.713    3.582, 0.713
-read_data[5] D              func   fast    7.452, 0.258    7.450, 0.258
-read_data[5] D              shift  slow    33.339, 0.714   33.335, 0.714
-read_data[5] D              shift  fast    36.899, 0.258   36.897, 0.258
-dac_data_q[13] D            func   slow    3.222, 0.855    1.822, 1.362
-dac_data_q[13] D            func   fast    7.189, 0.316    6.738, 0.453
-dac_data_q[13] D            shift  slow    32.695, 0.855   31.295, 1.362
-dac_data_q[13] D            shift  fast    36.662, 0.316   36.211, 0.453
-spare_58_flop D (new bit)   func   slow    tied            4.960, 1.166
-spare_58_flop D (new bit)   func   fast    tied            8.017, 0.402
-==========================  =====  ======  ==============  ==============
-
-The worst slack of the chip is unchanged at +0.287 ns setup (functional,
-slow) and +0.083 ns hold (functional, fast). With the [frozen] table and
-goals of ``signoff/grackler_eco2.toml`` (start at release 1.3's final
-database, base layers, placement, ports, pins, pin order, outline and clock
-tree kept, TopVia1 to TopMetal2 held), sign-off passed frozen with 11 of 11
-items unchanged, and routing, antenna, slack and electrical. It counted 0
-cells added, removed, moved or resized and 20 nets rerouted. Equivalence
-with the synthesis of the patched RTL passed 6 of 6 items over 6,101
-registers. On the copy with the write select on write_data[4] (``make
-eco2-equiv-bad-input``) it failed, naming read_data[5] and dac_data_q[13].
-
-Every own check passed on the ECO database with the list of used spares,
-and the spare check failed on each of its four bad inputs. The strict
-antenna deck found no marker in the ECO's GDS and 480 in its copy without
-diodes. The views read back.
-
-Run 29 (``runs/29_release_1_4.rst``) is release 1.4's release run: one
-``make signoff SIGNOFF_ARGS=--release`` of commit 2443f2a from a clean
-checkout, which rebuilt release 1.3 with its committed digest, built the
-ECO with the same two routing rounds and the same GDS digest, gave
-SIGNOFF PASS on both configurations, and repeated the figures above.
+``make releases-1.4`` rebuilds releases 1.3 and 1.4 from commit 2443f2a.
+It clones that commit into ``build/releases_1_4/src``, runs its own ``make
+signoff SIGNOFF_ARGS=--release`` there, and compares the two GDS digests
+with those in ``runs/release_gds.sha256``. That sign-off also writes
+release 1.4's spare list and clock report in
+``build/releases_1_4/src/build/eco2/grackler/handoff/``, from which
+``doc/spare_cells.rst`` and ``doc/clock_report.txt`` were taken (run 29).
+The ECO's make targets, patches, scripts and sign-off configuration exist
+in that commit only. When the function was taken into the sources, their
+synthesis wrote the same netlist, byte for byte, as the synthesis of
+release 1.4's patched copy.

@@ -259,9 +259,10 @@ ignored. ID is the same in every release, so software tells release 1.0
 apart by writing a counter and reading it back (specification, section 4.2,
 Register map).
 
-CONTROL bit 5 exists from release 1.4 on. In releases 1.0 to 1.3 it is
-unused and reads 0, so software tells release 1.4 from 1.3 by writing
-CONTROL with bit 5 set and reading it back. Release 1.4 returns it set.
+Releases before 1.4 do not have CONTROL bit 5. It is unused there and
+reads 0, so software tells them apart by writing CONTROL with bit 5 set and
+reading it back. Releases before 1.4 return it clear, and release 1.4 and
+later return it set (specification, section 4.2).
 
 4.3 Field rules
 ---------------

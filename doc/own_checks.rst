@@ -212,35 +212,45 @@ VDD, VSS) belong to the power grid and are not part of this check.
 =============
 
 Each check is shown to fail on a bad input kept in ``tests/cases``. The
-targets below pass only when the check fails with the expected message, and
-``make own-checks-bad-inputs`` runs them all.
+targets below pass only when the check fails with the expected message.
+``make own-checks-bad-inputs`` runs those that need no final database, and
+the text after the table says where the others run.
 
-===========================  ====================================  ============================================
-Target                       Input                                 Expected failure
-===========================  ====================================  ============================================
-clock-report-bad-input       clock_report/not_a_database.odb       the database can't be read, at both corners
-hold-buffers-bad-input       hold_buffers/hold_heavy.def           three hold buffers take 15% of the cell area
-topmetal2-spacing-bad-input  topmetal2_spacing/not_a_database.odb  the database can't be read
-scan-shift-bad-input         scan_shift/short_chain.v and          chain 3 delivers after 2 cycles, and its
-                             short_chain.txt                       list gives 3 flops
-scan-shift-stall-input       scan_shift/stall_on_d.v and           chain 5's second flop takes host_stall on
-                             stall_on_d.txt                        D in shift mode, and the toggling
-                                                                   host_stall breaks the chain
-scan-shift-reset-input       scan_shift/short_chain.v with         rst_n is low at a shift edge, which the
-                             +reset_low=40                         shift constraints' exception excludes
-reset-x-bad-input            reset_x/unreset_output.v              host_valid comes from a flop without reset
-                                                                   and stays unknown
-signal-layers-bad-input      signal_layers/topmetal1_wire.def      net n1 runs 100 um on TopMetal1 through two
-                                                                   TopVia1 cuts
-                             signal_layers/not_a_database.odb      the database can't be read
-pad-list-check-bad-input     pad_list/one_lead_changed.rst         lead 55 names dac_data[7] for dac_clk
-spare-check-bad-inputs       spare_check/remove_group.tcl on the   the last group, an extra one, is missing
-                             final database                        from the database but not from the list
-                             spare_check/open_input.tcl on the     spare_00_nand0/B has no net
-                             final database
-releases-check-bad-input     release_digest/one_digest_changed     the rebuilt release 1.0 GDS differs from
-                             .sha256                               the listed digest
-===========================  ====================================  ============================================
+============================  ====================================  ============================================
+Target                        Input                                 Expected failure
+============================  ====================================  ============================================
+clock-report-bad-input        clock_report/not_a_database.odb       the database can't be read, at both corners
+hold-buffers-bad-input        hold_buffers/hold_heavy.def           three hold buffers take 15% of the cell area
+topmetal2-spacing-bad-input   topmetal2_spacing/not_a_database.odb  the database can't be read
+scan-shift-bad-input          scan_shift/short_chain.v and          chain 3 delivers after 2 cycles, and its
+                              short_chain.txt                       list gives 3 flops
+scan-shift-stall-input        scan_shift/stall_on_d.v and           chain 5's second flop takes host_stall on
+                              stall_on_d.txt                        D in shift mode, and the toggling
+                                                                    host_stall breaks the chain
+scan-shift-reset-input        scan_shift/short_chain.v with         rst_n is low at a shift edge, which the
+                              +reset_low=40                         shift constraints' exception excludes
+reset-x-bad-input             reset_x/unreset_output.v              host_valid comes from a flop without reset
+                                                                    and stays unknown
+signal-layers-bad-input       signal_layers/topmetal1_wire.def      net n1 runs 100 um on TopMetal1 through two
+                                                                    TopVia1 cuts
+                              signal_layers/not_a_database.odb      the database can't be read
+pad-list-check-bad-input      pad_list/one_lead_changed.rst         lead 55 names dac_data[7] for dac_clk
+spare-list-bad-input          spare_list/no_such_spare.txt as the   spare_99_flop is listed as used but is no
+                              used cells, on 6_place.odb            spare cell
+spare-check-bad-inputs        spare_check/remove_group.tcl on the   the last group, an extra one, is missing
+                              final database                        from the database but not from the list
+                              spare_check/open_input.tcl on the     spare_00_nand0/B has no net
+                              final database
+                              spare_check/unused_listed.txt as the  spare_00_inv0 is listed as used but its
+                              used cells, on the final database     output is open
+clock-report-spare-bad-input  the spare list without spare_83_flop  spare_83_flop is not in the list, so it is
+                              on the final database                 in use, but it is no clocked clk_core
+                                                                    register (it is on clk_spi)
+releases-check-bad-input      release_digest/one_digest_changed     the rebuilt release 1.0 GDS differs from
+                              .sha256                               the listed digest
+releases-1.4-check-bad-input  release_digest/release_1_3_changed    the rebuilt release 1.3 GDS differs from
+                              .sha256                               the listed digest
+============================  ====================================  ============================================
 
 ``scripts/antenna_strict.sh`` runs the kit's antenna deck in a stricter
 form on a GDS. A protection diode counts on a layer only where it is joined
@@ -258,13 +268,14 @@ diodes, on Metal3 to TopMetal2. The output of both runs stays in the folder
 ``antenna-strict.log`` and ``antenna-strict-bad-input.log``. The targets
 ``antenna-strict`` and ``antenna-strict-bad-input`` run them on their own.
 
-The pad-list comparison and the spare check need the final database, so
-their bad inputs run with ``make signoff`` and not with ``make
-own-checks-bad-inputs``. The comparison of the rebuilt releases' GDS
-digests runs with ``make releases``. So does
-the read-back of the hand-off views (Grackler-ECD chip integration notes,
-section 4), which ``make views-readback-bad-input`` shows failing on a
-truncated LEF.
+The pad-list comparison, the spare check and the clock report need the
+final database, so their bad inputs run with ``make signoff`` and not with
+``make own-checks-bad-inputs``. So does the read-back of the hand-off views
+(Grackler-ECD chip integration notes, section 4), which ``make
+views-readback-bad-input`` shows failing on a truncated LEF. The spare list
+needs only the placed database, so its bad input runs with ``make test``.
+The comparisons of the rebuilt releases' GDS digests run with ``make
+releases``.
 
 10. Spare cells
 ===============
@@ -348,7 +359,7 @@ open_input.tcl    spare_00_nand0/B disconnected        spare_00_nand0/B has no n
 ================  ===================================  ===============================
 
 After a metal-only change, ``SPARE_CHECK_USED`` names a file with the
-spare cells that the change uses, one name a line (release 1.4 writes
+spare cells that the change uses, one name a line (release 1.4's ECO wrote
 ``spare_used.txt`` into its build folder, flow description, section 15).
 Those cells are left out of the ties and outputs items and are held to the
 item below instead, which is printed only when the file is given. Every
@@ -362,20 +373,12 @@ used      Every listed cell is a spare cell of the list. A used gate has a net
           D from a net that no tie cell drives.
 ========  ======================================================================
 
-``make eco2-spare-check-bad-inputs`` runs the check on release 1.4's final
-database with the inputs below, and passes only when each fails with its
-message. The first two are the release inputs above, made from the ECO's
-database and checked with its list of used cells.
-
-=====================================  ===============================================
-Input                                  Expected failure
-=====================================  ===============================================
-remove_group.tcl, list of used cells   has 0 of its 16 cells
-open_input.tcl, list of used cells     spare_00_nand0/B has no net
-ECO database without the list          not open in (the used outputs drive pins)
-list that also names spare_00_inv0     spare_00_inv0 is listed as used but its output
-                                       is open
-=====================================  ===============================================
+``make spare-check-bad-inputs`` also runs the check on the final database
+with ``tests/cases/spare_check/unused_listed.txt``, which names
+spare_00_inv0 as used, and passes only when it fails with "spare_00_inv0 is
+listed as used but its output is open". The spare check's bad inputs on
+release 1.4's ECO database are part of commit 2443f2a, whose ``make
+signoff`` runs them when ``make releases-1.4`` rebuilds that release.
 
 ``make spare-list`` writes the hand-off list of spare cells
 (``spare_cells.rst`` in the hand-off folder) from the final database with
@@ -385,20 +388,14 @@ of the cell in die coordinates and the clock of each flop.
 With ``SPARE_LIST_USED`` (a file of the cells that a metal-only change
 used) and ``SPARE_LIST_USED_BY`` (the change), each used cell is marked in
 a last column, and a table at the end gives the net on each of its signal
-pins; a name in the file that is no spare cell of the database stops the
-list. ``make eco2-handoff`` writes release 1.4's list this way with the
-ECO's ``spare_used.txt``, with its clock report and pad list. The clock
-report takes a spare flop of the database that is missing from the spare
-list beside it as used, lists it with its D net under "Spare flops in use
-as clk_core registers", and fails if it is not a clocked clk_core register.
-``make eco2-handoff-bad-inputs``, run by ``make signoff``, shows both
-failures:
+pins. A name in the file that is no spare cell of the database stops the
+list. The clock report takes a spare flop of the database that is missing
+from the spare list beside it as used, lists it with its D net under
+"Spare flops in use as clk_core registers", and fails if it is not a
+clocked clk_core register. The bad inputs of both are given in section 9.
 
-=====================================  ===============================================
-Input                                  Expected failure
-=====================================  ===============================================
-no_such_spare.txt (spare_99_flop)      spare_99_flop is listed as used but is no
-                                       spare cell
-ECO list without spare_83_flop         spare_83_flop is not in (the file), so it is in
-                                       use, but it is no clocked clk_core register
-=====================================  ===============================================
+The committed ``doc/spare_cells.rst`` and ``doc/clock_report.txt`` are
+release 1.4's, written this way from the ECO's database with its
+``spare_used.txt`` by ``make eco2-handoff`` of commit 2443f2a (run 29).
+``make releases-1.4`` runs that commit's ``make signoff``, which writes
+them again in ``build/releases_1_4/src/build/eco2/grackler/handoff/``.

@@ -314,10 +314,12 @@ return 0.
 CONTROL bit 5, dac_offset_binary, selects the DAC code of section 6.2. Only
 rst_n clears it. The unit resets do not act on it, but every CONTROL write
 writes it along with the unit bits, so software that uses offset binary sets
-bit 5 in each CONTROL write. In releases 1.0 to 1.3 bit 5 is unused and
-reads 0, and dac_data is always in two's complement. Software tells release
-1.4 from earlier releases by writing CONTROL with bit 5 set and reading it
-back. Release 1.4 returns bit 5 set, and earlier releases return it clear.
+bit 5 in each CONTROL write.
+
+Releases before 1.4 do not have bit 5. It is unused there and reads 0, and
+dac_data is always in two's complement. Software tells them apart by
+writing CONTROL with bit 5 set and reading it back. Releases before 1.4
+return it clear, and release 1.4 and later return it set.
 
 Register writes take effect in the cycle after the core performs them, with
 these exceptions. WINDOW is taken at the start of the next window. A

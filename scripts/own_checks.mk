@@ -9,10 +9,10 @@ OWN_BAD_DIR   ?= $(OWN_BUILD)/own_checks/bad_inputs
 OWN_OPENROAD  := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
 .PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers spare-check
-.PHONY: spare-list spare-check-bad-inputs
+.PHONY: spare-list spare-check-bad-inputs clock-report-spare-bad-input
 .PHONY: own-checks-bad-inputs clock-report-bad-input hold-buffers-bad-input \
         topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input scan-shift-reset-input \
-        reset-x-bad-input signal-layers-bad-input
+        reset-x-bad-input signal-layers-bad-input spare-list-bad-input
 
 # -----------------------------------------------------------------------------
 # Checks on the final build
@@ -71,7 +71,8 @@ endef
 
 own-checks-bad-inputs: clock-report-bad-input hold-buffers-bad-input \
                        topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input \
-                       scan-shift-reset-input reset-x-bad-input signal-layers-bad-input
+                       scan-shift-reset-input reset-x-bad-input signal-layers-bad-input \
+                       spare-list-bad-input
 
 clock-report-bad-input:
 	$(call expect_failure,clock_report, \
@@ -125,9 +126,20 @@ signal-layers-bad-input:
 	    SIGNAL_LAYERS_DB=tests/cases/signal_layers/not_a_database.odb $(OWN_OPENROAD) scripts/signal_layers.tcl, \
 	    not_a_database.odb can't be read)
 
-# The bad inputs of the spare check are made from the final database, so
-# they run with make signoff rather than with own-checks-bad-inputs. Both
-# keep the placement's list, which then no longer matches the database.
+# The spare list marks the cells that a metal-only change used, and must
+# refuse a used cell that is no spare. The placed database holds the spare
+# groups already, so this runs without a routed build.
+spare-list-bad-input: $(OWN_BUILD)/6_place.odb
+	$(call expect_failure,spare_list_used, \
+	    SPARE_LIST_DB=$< SPARE_LIST_OUT=$(OWN_BAD_DIR)/spare_list/spare_cells.rst \
+	    SPARE_LIST_USED=tests/cases/spare_list/no_such_spare.txt SPARE_LIST_USED_BY=test \
+	    $(OWN_OPENROAD) scripts/spare_list.tcl, \
+	    spare_99_flop is listed as used but is no spare cell)
+
+# The bad inputs of the spare check are the final database or copies made
+# from it, so they run with make signoff rather than with
+# own-checks-bad-inputs. All keep the placement's list, which no longer
+# matches a copy. The list of used cells names a spare that is still open.
 SPARE_BAD_DIR := $(OWN_BAD_DIR)/spare_check
 SPARE_CHECK_BAD = SPARE_CHECK_LIST=$(OWN_BUILD)/spare_cells.txt $(OWN_OPENROAD) scripts/spare_check.tcl
 
@@ -143,3 +155,21 @@ spare-check-bad-inputs:
 	$(call expect_failure,spare_check_open_input, \
 	    SPARE_CHECK_DB=$(SPARE_BAD_DIR)/open_input.odb $(SPARE_CHECK_BAD), \
 	    spare_00_nand0/B has no net)
+	$(call expect_failure,spare_check_unused_listed, \
+	    SPARE_CHECK_DB=$(OWN_FINAL) SPARE_CHECK_USED=tests/cases/spare_check/unused_listed.txt $(SPARE_CHECK_BAD), \
+	    spare_00_inv0 is listed as used but its output is open)
+
+# The clock report takes a spare flop missing from its spare list as one
+# that a metal-only change put into use, and must fail when that flop is no
+# clk_core register. spare_83_flop is clocked by clk_spi. The report needs
+# the clock tree, so this input runs with make signoff as well.
+CLOCK_SPARE_BAD_DIR := $(OWN_BAD_DIR)/clock_report_spare
+
+clock-report-spare-bad-input:
+	@mkdir -p $(CLOCK_SPARE_BAD_DIR)
+	grep -v -w -F spare_83_flop $(OWN_BUILD)/spare_cells.txt > $(CLOCK_SPARE_BAD_DIR)/spare_83_flop_missing.txt
+	$(call expect_failure,clock_report_used_spare, \
+	    CLOCK_REPORT_DB=$(OWN_FINAL) CLOCK_REPORT_DIR=$(CLOCK_SPARE_BAD_DIR) CLOCK_REPORT_CORNER=slow \
+	    CLOCK_REPORT_SPARES=$(CLOCK_SPARE_BAD_DIR)/spare_83_flop_missing.txt \
+	    $(OWN_OPENROAD) scripts/clock_report.tcl, \
+	    spare_83_flop is not in)
