@@ -818,16 +818,18 @@ result to the configuration ``grackler_eco2`` of that commit, with the base
 layers, placement, clock tree and top metals of release 1.3 frozen, and to
 equivalence with the synthesis of the patched RTL (runs 28 and 29). The
 changed wires are drawn in ``runs/eco2.png`` by ``scripts/eco_picture.py``,
-which compares any two GDS files of a metal-only change in a window.
+which compares any two GDS files of a metal-only change in a window. Its
+make target for release 1.4, ``eco2-picture``, was added after the release,
+in commit 1995350.
 
 ``make releases-1.4`` rebuilds releases 1.3 and 1.4 from commit 2443f2a.
 It clones that commit into ``build/releases_1_4/src``, runs its own ``make
 signoff SIGNOFF_ARGS=--release`` there, and compares the two GDS digests
 with those in ``runs/release_gds.sha256``. That sign-off also writes
-release 1.4's spare list and clock report in
-``build/releases_1_4/src/build/eco2/grackler/handoff/``, from which
-``doc/spare_cells.rst`` and ``doc/clock_report.txt`` were taken (run 29).
-The ECO's make targets, patches, scripts and sign-off configuration exist
-in that commit only. When the function was taken into the sources, their
-synthesis wrote the same netlist, byte for byte, as the synthesis of
+release 1.4's spare list and clock report again in
+``build/releases_1_4/src/build/eco2/grackler/handoff/``. The committed
+``doc/spare_cells.rst`` and ``doc/clock_report.txt`` are those of run 29.
+The ECO's patches, scripts, sign-off configuration and other make targets
+are kept in that commit. When the function was taken into the sources,
+their synthesis wrote the same netlist, byte for byte, as the synthesis of
 release 1.4's patched copy.
