@@ -253,3 +253,47 @@ releases-1.4-check-bad-input:
 
 clean:
 	rm -rf build/grackler build/signoff
+
+# -----------------------------------------------------------------------------
+# Power breakdown
+# -----------------------------------------------------------------------------
+
+.PHONY: power-breakdown power-breakdown-bad-input
+
+# Sign-off's power run of release 1.4 and the database that it read, as make
+# signoff leaves them. POWER_RUN names the run in the tables' header, for
+# example POWER_RUN="run 29, commit 2443f2a". The database is not a
+# prerequisite, so that the target never builds the ECO again.
+POWER_SIGNOFF_DIR ?= build/signoff/grackler_eco2
+POWER_DB          ?= $(ECO2_BUILD)/11_final.odb
+POWER_DIR         ?= build/power
+POWER_RUN         ?= not named
+POWER_VECTORS     ?= tests/cases/workload.hex
+POWER_LANE_MACRO  ?= $(SRAM_DIR)/lib/RM_IHPSG13_2P_64x32_c2_typ_1p20V_25C.lib
+POWER_BREAKDOWN    = python3 scripts/power_breakdown.py --database $(POWER_DB) --run "$(POWER_RUN)" \
+                     --vectors $(POWER_VECTORS) --lane-macro $(POWER_LANE_MACRO)
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	POWER_NETLIST_DB=$(POWER_DB) POWER_NETLIST_OUT=$(POWER_DIR)/netlist.tsv \
+	    $(OWN_OPENROAD) scripts/power_netlist.tcl
+	$(POWER_BREAKDOWN) $(POWER_SIGNOFF_DIR) $(POWER_DIR)/netlist.tsv $(POWER_DIR)
+
+# Copies of the sign-off folder whose instance table lacks the row of the
+# trunk's root buffer, has no number for its internal power, or gives it
+# 1 mW more
+power-breakdown-bad-input: OWN_BAD_DIR = $(POWER_DIR)/bad_inputs
+power-breakdown-bad-input: power-breakdown
+	@rm -rf $(OWN_BAD_DIR)
+	python3 tests/cases/power_breakdown/bad_table.py $(POWER_SIGNOFF_DIR) $(OWN_BAD_DIR)/drop drop
+	python3 tests/cases/power_breakdown/bad_table.py $(POWER_SIGNOFF_DIR) $(OWN_BAD_DIR)/garble garble
+	python3 tests/cases/power_breakdown/bad_table.py $(POWER_SIGNOFF_DIR) $(OWN_BAD_DIR)/raise raise
+	$(call expect_failure,power_breakdown_drop, \
+	    $(POWER_BREAKDOWN) $(OWN_BAD_DIR)/drop $(POWER_DIR)/netlist.tsv $(OWN_BAD_DIR)/drop_tables, \
+	    the database has 1 instance without a row in)
+	$(call expect_failure,power_breakdown_garble, \
+	    $(POWER_BREAKDOWN) $(OWN_BAD_DIR)/garble $(POWER_DIR)/netlist.tsv $(OWN_BAD_DIR)/garble_tables, \
+	    holds a power that is not a number)
+	$(call expect_failure,power_breakdown_raise, \
+	    $(POWER_BREAKDOWN) $(OWN_BAD_DIR)/raise $(POWER_DIR)/netlist.tsv $(OWN_BAD_DIR)/raise_tables, \
+	    adds up to 105.156 mW, not sign-off's 104.156 mW)
