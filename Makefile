@@ -271,7 +271,8 @@ POWER_RUN         ?= not named
 POWER_VECTORS     ?= tests/cases/workload.hex
 POWER_LANE_MACRO  ?= $(SRAM_DIR)/lib/RM_IHPSG13_2P_64x32_c2_typ_1p20V_25C.lib
 POWER_BREAKDOWN    = python3 scripts/power_breakdown.py --database $(POWER_DB) --run "$(POWER_RUN)" \
-                     --vectors $(POWER_VECTORS) --lane-macro $(POWER_LANE_MACRO)
+                     --vectors $(POWER_VECTORS) --lane-macro $(POWER_LANE_MACRO) \
+                     --pad host=sg13g2_IOPadOut16mA --pad dac_data=sg13g2_IOPadOut4mA
 
 power-breakdown:
 	@mkdir -p $(POWER_DIR)
