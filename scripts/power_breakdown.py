@@ -437,7 +437,6 @@ def assign_units(netlist, network):
 
     # Logic without hierarchy: the unit of its nearest loads, then of its drivers
     def settle(candidates, neighbours):
-        rounds = 0
         while candidates:
             found = {}
             for name in candidates:
@@ -448,8 +447,6 @@ def assign_units(netlist, network):
                 break
             unit.update(found)
             candidates = {other for name in found for other in drivers_and_loads(name) if other not in unit}
-            rounds += 1
-        return rounds
 
     def load_cells(name):
         return [load for net in netlist.outputs(name) for load, _ in netlist.loads.get(net, [])]
@@ -460,13 +457,12 @@ def assign_units(netlist, network):
     def drivers_and_loads(name):
         return driver_cells(name) + load_cells(name)
 
-    open_cells = {name for name in netlist.cells if name not in unit}
-    settle(open_cells, load_cells)
+    settle({name for name in netlist.cells if name not in unit}, load_cells)
     settle({name for name in netlist.cells if name not in unit}, driver_cells)
     for name in [name for name in netlist.cells if name not in unit]:
-        labels = [unit[other] for other in driver_cells(name) + load_cells(name) if other in unit]
+        labels = [unit[other] for other in drivers_and_loads(name) if other in unit]
         if labels:
-            unit[name] = collections.Counter(labels).most_common(1)[0][0]
+            unit[name] = majority(labels)
     left = sorted(name for name in netlist.cells if name not in unit)
     if left:
         raise Failure(f"{len(left)} instances are in no unit, for example {', '.join(left[:3])}")
@@ -698,7 +694,7 @@ def main():
         leak = mw(sum(power[name][3] for name in members))
         rows.append([unit, f"{len(members):,}", *(f3(value) if value else "" for value in cells), f3(leak),
                      f3(sum(cells) + leak)])
-    unit_total = sum(float(row[-1]) for row in rows)
+    unit_total = mw(sum(power[name][4] for name in power if units[name] in unit_order))
     check_total("by unit", mw(sum(power[name][4] for name in power if units[name] in unit_order)), total_mw)
     rows.append(["total", f"{len(power):,}", *(f3(mw(dynamic[kind])) for kind in kind_order), f3(mw(leakage)),
                  f3(unit_total)])
@@ -1046,7 +1042,6 @@ def main():
         cell = netlist.master(name).replace("sg13g2_", "")
         entry[4] = cell if entry[4] in ("", cell) else "several"
     for label, entry in sorted(by_port.items(), key=lambda item: -item[1][3]):
-        toggles = activity.get(label, activity.get(f"{label}[0]", (0, 0)))[0]
         rows.append([label, entry[0], entry[4], f3(mw(entry[1])), f3(mw(entry[2])), f3(mw(entry[3]))])
     pad_total = sum(power[name][4] for name in pads)
     rows.append(["total", len(pads), "", f3(mw(board_total)), f3(mw(pad_total - board_total)), f3(mw(pad_total))])
