@@ -49,6 +49,11 @@ three copies of the sign-off folder made by
    power_breakdown: FAIL, build/power/bad_inputs/garble/power/instances.tsv line 32152 holds a power that is not a number
    power_breakdown: FAIL, the table of instances adds up to 105.156 mW, not sign-off's 104.156 mW
 
+From a clean clone with an empty build folder, ``make power-breakdown``
+took 29 s on these inputs, of which 14 s were the tables and the rest the
+database dump, and ``make power-breakdown-bad-input``, which runs it
+first, 41 s.
+
 Sign-off counts the activity over the whole bench run, from 0 to
 894,884 ns, at the typical corner with the extracted parasitics, and
 leaves glitches out. Every figure below is that run's unless it is marked
@@ -118,15 +123,15 @@ reset and clock trees              600   7.512      0.020  0.000                
 spare cells                      1,434   0.901      0.386  0.000                    1.288
 pad ring                           396                     0.000          21.276   21.276
 fill, decap and tap cells      144,620                                              0.000
-total                          199,473  21.085     20.157  6.892  34.732  21.276  104.157
+total                          199,473  21.085     20.157  6.892  34.732  21.276  104.156
 ===========================  =========  ======  =========  =====  ======  ======  =======
 
 The totals include 0.014 mW of leakage, which the generated tables give in
 a column of their own. The eight lanes draw 53.8 mW, 52% of the chip, and
-31.7 mW of that is their sum macros. Lanes 1, 4 and 6 draw 0.2 to 0.5 mW
-more clock power than the others, because their lane gate is cloned into a
-second channel (flow description, section 7.2) and each clone drives a tree
-of its own.
+31.7 mW of that is their sum macros. Lanes 1, 4 and 6, whose lane gate
+has a clone that drives 25 to 82 registers in a second channel (flow
+description, section 7.2), draw 0.15 to 0.6 mW more clock power than the
+other lanes, likely for the clone's tree of its own.
 
 4. Clock network
 ================
@@ -161,9 +166,9 @@ total               1,593                                13.584      7.501  21.0
 
 Loads is the mean number of pins on a cell's output. Every buffer that the
 tree builder placed is an sg13g2_buf_16 (run 29's clock tree log: "Sink
-buffer is sg13g2_buf_16"), and the 945 leaf buffers alone draw 12.8 mW.
-Their clusters hold 6.3 pins on average against the limit of 8, which is
-also the library's fanout limit.
+buffer is sg13g2_buf_16"), and the 945 leaf buffers of clk_core alone draw
+12.8 mW. Their clusters hold 6.3 pins (gated 5.9) on average against the
+limit of 8, which is also the library's fanout limit.
 
 The clock pins are counted by clock below. A register whose data, scan
 and output pins never toggle draws 43.3 fJ of internal power per clock
@@ -341,14 +346,15 @@ About 43% of the counted time lies before the restart, while the tables
 are loaded over SPI. The lanes, the sample capture and every clock run as
 in operation, but the DAC holds 0 until the tone amplitudes are written,
 and the first frame that the bench checks leaves at 436 us. The host and
-DAC pads, the frame buffer and the tone mixer therefore draw less on
+DAC pads, the tone unit and the calibration engine therefore draw less on
 average than in steady operation (section 10).
 
 9. Measures
 ===========
 
 The measures below are estimates for a power-recovery release. None
-changes the function or the interface. Each is given against run 29's
+changes the function or the pinout, and only measures 9 and 10 change what
+the board sees, the edges of the pads. Each is given against run 29's
 104.156 mW.
 
 ==  =================================================  ========  ====================================================
@@ -356,7 +362,7 @@ changes the function or the interface. Each is given against run 29's
 ==  =================================================  ========  ====================================================
 1   Clock gates on register groups with a common        11.19    section 5: each group's removed edges at 77.1 fJ,
     load enable in units without gates (register                 less 2.1 uW a gate; 2.19 mW from enable duty,
-    file, sample capture, frame builder, ADC                     9.00 mW from Q-toggle bounds
+    file, sample capture, frame builder, ADC                     9.01 mW from Q-toggle bounds
     receivers, DAC and host ports, tone unit,
     sequencer, calibration's ungated registers)
 2   Tighter enables behind existing gates: the lanes'    2.66    section 5, as measure 1
@@ -399,9 +405,9 @@ each clock network with run 29's activity on the placement's wire estimate,
 every new buffer taking the activity of the clock pad or gate above it.
 The same pricing on release 1.4's final database gives 21.391 mW against
 sign-off's 21.085 mW. The insertion delay and skew are the flow's clock
-report of the stage (``reports/7_1_tree_clock.txt``), at the slow corner
-on the placement's estimate, where the base repeats release 1.3's own
-figures.
+report of the stage (``reports/7_1_tree_clock.txt``), and the slack that
+of its report after the stage's repair, both at the slow corner on the
+placement's estimate, where the base repeats release 1.3's own figures.
 
 ============  =======================================  ==========  =========  =====  ==============
 Variant       Tree builder buffers                     Clock, mW   Insertion  Skew   Setup, hold
@@ -410,7 +416,7 @@ Variant       Tree builder buffers                     Clock, mW   Insertion  Sk
 base          buf_4, buf_8, buf_16; sink and root          21.373      3.257  0.330  0.005, 0.071
               buf_16
 leaf4         sink buf_4                                   16.610      3.262  0.293  0.070, 0.077
-leaf2         sink buf_2                                   15.930      3.288  0.320  not read
+leaf2         sink buf_2                                   15.930      3.288  0.320  0.056, 0.068
 leaf4_tree8   buf_4, buf_8; sink buf_4, root buf_8         12.353      3.295  0.361  0.002, 0.080
 ============  =======================================  ==========  =========  =====  ==============
 
@@ -422,7 +428,7 @@ The leaf clusters stay at 8 pins, the library's fanout limit, so larger
 clusters are not open.
 
 No design change reaches the board load, 15.48 mW, nor the accesses that
-the function needs, 33.40 mW on the present macros or about 27.0 mW with
+the function needs, 33.40 mW on the present macros or about 26.9 mW with
 measure 7 (24.07 mW in the lanes). Together that is about 42.4 mW of the
 69 mW left after the measures. The host interface itself (a host_clk that
 runs while no byte is sent, and host_data that returns to 0 between bytes)
@@ -478,8 +484,11 @@ dac_data swap 0.38 mW, and the gating of measure 1 11.16 mW.
   a copy, but no other workload was run, and the tables of sections 2 to 7
   are the whole run's.
 - Glitches are not counted (sign-off's note), so the logic power and the
-  savings of operand holding are low.
-- Nine of the 11.19 mW of measure 1 rest on Q toggles, a lower bound on
+  savings of operand holding are understated.
+- Logic shared between units, such as the scan-enable and reset fanout
+  buffers and decodes, goes to the unit with most of its loads, which
+  moves some tenths of a mW between units but not between kinds.
+- 9.01 of the 11.19 mW of measure 1 rest on Q toggles, a lower bound on
   loads. Registers that load an unchanged value are counted as saved.
 - The clock pin energy of 43.3 fJ is the median of quiet registers, and a
   register whose D or Q toggles draws more per edge. The leaf share
@@ -494,8 +503,8 @@ dac_data swap 0.38 mW, and the gating of measure 1 11.16 mW.
   beyond its Liberty, and its address and data pins were left out.
 - The pad swaps (measures 9 and 10) were not timed. At the slow corner and
   10 pF the 16 mA pad's delay is within 0.2 ns of the 30 mA pad's, with a
-  3.8 ns transition against 2.4 ns; the 4 mA pad takes 8.6 ns with a
-  14.2 ns transition, inside dac_data's 34.6 ns budget, which the board
-  must accept.
+  3.8 ns transition against 2.4 ns. The 4 mA pad takes 8.6 ns with a
+  14.2 ns transition, inside dac_data's 34.6 ns budget, and the board
+  must accept those edges.
 - The estimates are not additive beyond the overlap taken out, and none
   was checked by a second power run.
