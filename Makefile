@@ -260,12 +260,12 @@ clean:
 
 .PHONY: power-breakdown power-breakdown-bad-input
 
-# Sign-off's power run of release 1.4 and the database that it read, as make
-# signoff leaves them. POWER_RUN names the run in the tables' header, for
-# example POWER_RUN="run 29, commit 2443f2a". The database is not a
-# prerequisite, so that the target never builds the ECO again.
-POWER_SIGNOFF_DIR ?= build/signoff/grackler_eco2
-POWER_DB          ?= $(ECO2_BUILD)/11_final.odb
+# Sign-off's power run of release 1.4 and the database that it read, where
+# make releases-1.4 leaves them. POWER_RUN names the run in the tables'
+# header, for example POWER_RUN="run 30, commit 2443f2a". The database is
+# not a prerequisite, so that the target never starts a release build.
+POWER_SIGNOFF_DIR ?= $(RELEASES_1_4_SRC)/build/signoff/grackler_eco2
+POWER_DB          ?= $(RELEASES_1_4_SRC)/build/eco2/grackler/11_final.odb
 POWER_DIR         ?= build/power
 POWER_RUN         ?= not named
 POWER_VECTORS     ?= tests/cases/workload.hex

@@ -41,8 +41,13 @@ to_ns   = "steady_end_ns"
 EOF
 
 cd "$trial/src"
-signoff run "$config" --only power -j 4 --out build/signoff/grackler_eco2_window > ../signoff.log 2>&1 || true
+status=0
+signoff run "$config" --only power -j 4 --out build/signoff/grackler_eco2_window > ../signoff.log 2>&1 || status=$?
 tail -n 5 ../signoff.log
+if [ $status -ne 0 ] || ! grep -q "^PASS  power" ../signoff.log; then
+    echo "power_trial_window: FAIL, sign-off's power check did not pass (exit $status)"
+    exit 1
+fi
 python3 - build/signoff/grackler_eco2_window/report.json <<'EOF'
 import json, sys
 figures = json.load(open(sys.argv[1]))["figures"]
