@@ -16,13 +16,8 @@ foreach variable {POWER_NETLIST_DB POWER_NETLIST_OUT} {
         fail "$variable is not set"
     }
 }
-set design $::env(POWER_NETLIST_DB)
-if {![file exists $design]} {
-    fail "no database $design"
-}
-if {[catch {read_db $design} message] || [ord::get_db_block] eq "NULL"} {
-    fail "$design can't be read: $message"
-}
+source [file join [file dirname [info script]] open_design.tcl]
+set design [open_design POWER_NETLIST_DB]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
