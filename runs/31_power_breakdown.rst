@@ -49,6 +49,12 @@ three copies of the sign-off folder made by
    power_breakdown: FAIL, build/power/bad_inputs/garble/power/instances.tsv line 32152 holds a power that is not a number
    power_breakdown: FAIL, the table of instances adds up to 105.156 mW, not sign-off's 104.156 mW
 
+Run 30 rebuilt release 1.4 from 2443f2a, and its sign-off power run wrote
+an instance table and an activity file equal byte for byte to run 29's.
+``make power-breakdown`` on run 30's sign-off folder and database, which
+are its default inputs once ``make releases-1.4`` has run, wrote the same
+tables again.
+
 From a clean clone with an empty build folder, ``make power-breakdown``
 took 29 s on these inputs, of which 14 s were the tables and the rest the
 database dump, and ``make power-breakdown-bad-input``, which runs it

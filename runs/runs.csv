@@ -29,4 +29,5 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 27_release_1_3_second,2026-12-26,14476e0,signoff,0.287,0.000,0.083,0,0,874534,"release 1.3 again from a clean checkout in a folder of another name in 7741 s beside run 26: SIGNOFF PASS (30 passed), sign-off figures equal to run 26's but for the bench's wall time, every own check passes, strict deck 0 markers, GDS digest equal to run 26's"
 28_eco2,2026-12-26,0d7baf5,eco,0.287,0.000,0.083,0,0,874534,"release 1.4 ECO on run 26's database (not the release run): 7 spare cells, 0 cells added/removed/moved/resized, 20 nets rerouted (bound 20); signoff run grackler_eco2 --record SIGNOFF PASS (30 passed, frozen 11 of 11, DRC with extra rules, LVS 27 of 27), which wrote its rows of runs/signoff.csv; own checks pass; strict deck 0 markers; ECO GDS digest 3d877611 in three builds"
 29_release_1_4,2026-12-26,2443f2a,signoff,0.287,0.000,0.083,0,0,874534,"release 1.4: make signoff --release from a clean checkout in 8690 s; release 1.3 rebuilt with its committed digest b61b9753, then the ECO (7 spare cells, 0 cells added/removed/moved/resized, 20 nets rerouted, bound 20); SIGNOFF PASS grackler (30 passed) and grackler_eco2 (31 passed, frozen 11 of 11, record 19 of 19); own checks pass on both; strict deck 0 markers on both (bad inputs 480); ECO GDS digest 3d877611 as run 28"
+30_releases_1_4,2026-12-26,b495c4a (builds 2443f2a),releases,0.287,0.000,0.083,0,0,874534,"make releases-1.4 from a clean checkout in 9292 s: 2443f2a's make signoff --release with an empty HOME; SIGNOFF PASS grackler (29 passed) and grackler_eco2 (30 passed), lock not applicable outside the checkout; GDS digests of 1.3 (b61b9753) and 1.4 (3d877611) equal the committed ones; bad input of the comparison fails; hand-off files and the power instance table equal run 29's"
 31_power_breakdown,2026-12-26,2443f2a (run 29's sign-off and database),power,0.287,0.000,0.083,0,0,874534,"release 1.4 power by make power-breakdown: 104.156 mW = macros 34.73 (lane sums 31.69), pads 21.28 (board load 15.48), clock network 21.09 (945 buf_16 leaves 12.80), registers 20.16 (clock pins 18.0 est.), logic 6.89; steady window 109.57 mW by sign-off's power check on a copy; measures estimated at 34.8 mW, clock tree trial with buf_4 leaves and buf_8 tree 42% less clock power"
