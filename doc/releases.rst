@@ -1,0 +1,408 @@
+..
+   =============================================================================
+   releases.rst               Grackler-ECD releases and their records
+   =============================================================================
+
+==========================
+Grackler-ECD release notes
+==========================
+
+1. Releases
+===========
+
+Grackler-ECD has five signed-off releases. Releases 1.0, 1.2 and 1.3 were
+implemented from synthesis, and releases 1.1 and 1.4 are metal-only changes
+on the layout of 1.0 and 1.3. Each release is built from its own commit,
+and its GDS is held to the digest in ``runs/release_gds.sha256``, which
+``scripts/gds_digest.py`` computes with the record timestamps zeroed.
+
+The releases are listed below with the runs that signed them off.
+
+=======  =======  =================================================  ==============  ==================
+Release  Commit   Change                                             Sign-off        GDS digest
+=======  =======  =================================================  ==============  ==================
+1.0      a58d92e  first release                                      run 16          570bca6b...706401
+1.1      af77e1b  a register write of any value to SLIP_COUNT0,      run 18          49423eb9...1de7ce
+                  SLIP_COUNT1, DROP_COUNT or FRAME_COUNT clears
+                  that counter, by an ECO on release 1.0's layout
+1.2      4128d23  release 1.1's function from synthesis, with 86     run 21          3368cf6b...7aebf93
+                  spare cell groups, and release 1.0's weaknesses
+                  mended
+1.3      14476e0  release 1.2's function, sources, pinout, outline   runs 26 and 27  b61b9753...a922703a
+                  and spare plan, by a flow that repeats its layout
+                  exactly, with antenna diodes at macro nets and
+                  setup repair at global route
+1.4      2443f2a  CONTROL bit 5 selects offset binary on dac_data,   runs 28 and 29  3d877611...f170ccd
+                  by an ECO on release 1.3's spare cells
+=======  =======  =================================================  ==============  ==================
+
+2. Building a release
+=====================
+
+``make releases`` rebuilds the releases from their commits in two parts,
+which can be run alone or side by side with ``make -j2``. Each part clones
+the checkout into a folder of its own, checks out the commit, runs that
+commit's ``make signoff SIGNOFF_ARGS=--release`` with an empty HOME, and
+compares both GDS files that it built with the committed digests. The
+folder has no lock beside it, so sign-off reports its lock check there as
+not applicable.
+
+The two parts are listed below.
+
+================  =======  ======================  ================================================
+Target            Commit   Folder                  Result
+================  =======  ======================  ================================================
+releases-1.1      af77e1b  build/releases          release 1.0 in ``src/build/grackler`` and
+                                                   release 1.1 in ``src/build/eco1/grackler``;
+                                                   103 minutes in run 20
+releases-1.4      2443f2a  build/releases_1_4      release 1.3 in ``src/build/grackler`` and
+                                                   release 1.4 in ``src/build/eco2/grackler``;
+                                                   155 minutes in run 30
+================  =======  ======================  ================================================
+
+Release 1.2's layout cannot be rebuilt exactly from its commit (section
+4). A checkout of a release commit also builds that release alone with
+``make signoff``.
+
+Main's sources hold release 1.4's function since commit 253a926 (section
+7). They are the base of the next revision and are not a release, so main
+builds no signed-off layout, and the hand-off files in ``doc/`` are
+release 1.4's.
+
+3. Releases 1.0 and 1.1
+=======================
+
+Release 1.0 was signed off in run 16 from the RTL frozen at commit
+cc8966c. Release 1.1 added the counter clear by an ECO on run 16's
+database (run 17), signed off in run 18 with release 1.0 rebuilt beside
+it. Commit 2a1626d then applied release 1.1's four patches to the
+sources, the only RTL change after the freeze before release 1.4, and
+release 1.1's ECO left main with commit 3fe3330. The flow description
+(section 14) records how release 1.1 was built.
+
+Run 20 ran ``make releases`` once in 6,200 s. Both configurations gave
+SIGNOFF PASS (29 and 30 passed), both GDS files equalled run 18's, and
+the comparison failed on its bad input as it should
+(``runs/20_releases.rst``).
+
+The ID register is the same in every release, so software tells release
+1.0 from later releases by writing a counter and reading it back.
+
+4. Release 1.2
+==============
+
+Release 1.2 is signed off as run 21 built it, and its layout cannot be
+rebuilt from its commit. Run 21 and build C of run 19 built it from equal
+sources, and their synthesized netlists differed only in the order of
+about 280 assign statements of aliased adder nets. From global routing on
+their layouts differed, with a setup slack of +0.182 ns in run 21 against
++0.029 ns in build C. Four synthesis runs of release 1.2's sources gave
+four different orders (run 22), because Yosys's splitnets pass adds the
+wires that it splits in the order of their heap addresses, which varies
+from run to run even with address randomization off.
+
+Commit ff5add6 makes synthesis sort that block of assign statements. Two
+builds of ff5add6 in folders of different names gave equal databases at
+every stage and run 21's GDS digest, so run 21's order led to the same
+layout as the sorted one. Release 1.3 carries that flow.
+
+5. Release 1.3
+==============
+
+5.1 Sign-off
+------------
+
+Runs 26 and 27 are two complete ``make signoff SIGNOFF_ARGS=--release``
+runs of 14476e0, each from a fresh clone in a folder of its own with a
+different name, an empty build folder and an empty HOME, side by side at
+the flow's pinned thread counts. Each built release 1.3 from its RTL to
+the GDS with seal ring and fill and its views, ran sign-off with the
+release bars, the own checks with the spare check, the read-back of the
+views and its bad inputs, the pad-list comparison and the stricter antenna
+deck. Both gave SIGNOFF PASS with 30 checks passed, nothing open, the lock
+compared and the record 19 of 19 within 2% of ``runs/signoff.csv``, and
+exited 0 (7,761 s and 7,741 s). Every own check passed and each bad input
+failed as it should. The stricter antenna deck found no marker on either
+GDS and 480 on the GDS without its diodes. Both GDS files have the digest
+b61b9753...a922703a, and the sign-off figures of the two runs are equal
+but for the bench's wall time (``runs/26_release_1_3.rst``, and runs 22 to
+25 for the exact rebuild and the mends).
+
+5.2 Spare cells
+---------------
+
+Each of the 86 groups holds 2 INV, 2 NAND2, 2 NOR2, an AND2, an OR2, an
+XOR2, a MUX2, a drive-4 buffer and a scan flop, with 3 tie-low and 1
+tie-high cells (specification, section 12.6). Every gate input is tied, no
+tie drives more than 7 inputs, every gate output is open, and gates and
+ties are dont_touch. The spare flop has D tied low and reset tied high, is
+clocked from a leaf of the ungated tree of its region's clock like the
+design's flops (77 on clk_core, 3 on clk_adc0, 5 on clk_adc1, 1 on
+clk_spi), and is chained by location in its domain's scan chain. The
+groups are placed right after global placement on tiles of each floorplan
+region's free area (flow description, section 6.1), with one group more
+for the register file and SPI slave, the frame builder and host port, and
+the sample capture. Every logic cell has a complete group within 189.7 um
+of it in its own region (bar 200 um), and the spares take 1.94% of the
+standard-cell area (bar 1% to 2%) in run 26. The spare check (own checks,
+section 10) holds the final database to the list that placement writes.
+
+Equivalence and the RTL match pass with the spares in the final netlist
+and not in the synthesized one, and LVS matches 27 of 27 with the spares
+in both the layout and the netlist. In run 21, power counted the 1,376
+spare cells at 0.39 mW, nearly all of it in the 86 spare flops' clock
+pins. In release 1.3 the clk_core spare flops arrive between 2.374 and
+2.626 ns at the slow corner, inside the spread of the design's flops.
+
+5.3 Results
+-----------
+
+Release 1.3's results are listed below against release 1.2's, from run 26
+(14476e0) and run 21 (4128d23). Run 27 gave release 1.3's sign-off figures
+again.
+
+=====================================  ==============================  ==============================
+Target                                 Release 1.2 (run 21)            Release 1.3 (run 26)
+=====================================  ==============================  ==============================
+Setup WNS, every mode and corner       +0.182 ns (functional, slow)    +0.287 ns (functional, slow)
+Hold WNS, every mode and corner        +0.070 ns (fast)                +0.083 ns (fast)
+Recovery and removal                   +1.953 ns slow, +0.124 ns fast  +1.941 ns slow, +0.195 ns fast
+Insertion delay                        2.868 ns slow, 1.370 ns fast    2.719 ns slow, 1.262 ns fast
+Skew with SRAM internal latency        0.521 ns slow, 0.349 ns fast    0.396 ns slow, 0.242 ns fast
+Clock slew, typical corner             within 150 ps                   137 ps (spare_31_flop)
+Hold buffers                           1.34% of cell area              0.77% of cell area
+Static IR drop, VDD and VSS            0.57% and 0.52%                 0.58% and 0.53%
+Power, bench workload                  103.78 mW                       104.15 mW
+Cell area                              868,350 um2                     874,534 um2
+Spare cells                            1.96%, farthest 189.7 um        1.94%, farthest 189.7 um
+Stricter antenna deck                  8 markers, ratio 200.7          0 markers
+DRC with the kit's extra rules         0, in a run of its own          0, in a run of its own (5,045 s)
+Exact rebuild                          not met (run 21 and run 19)     equal digests in runs 26 and 27
+=====================================  ==============================  ==============================
+
+5.4 Mends
+---------
+
+Release 1.3 mended the weaknesses listed below against release 1.2.
+
+* Synthesis writes its netlist in one order, and two clean builds gave
+  equal GDS digests.
+* The stricter antenna deck finds nothing, because every input pin on a
+  net that touches a macro pin has its own diode, placed before global
+  routing.
+* No spare flop is the earliest or the latest clock pin, and the skew
+  fell from 0.521 ns to 0.396 ns at the slow corner. The calibration clock
+  gate is split into four gates of at most 300 flops.
+* ``flow/region_report.tcl`` takes its regions from ``flow/regions.tcl``.
+* Generated files and run records name paths relative to the checkout or
+  the build folder.
+* The setup repair at global route sees the 25% more capacitance that
+  long nets extract to, so detailed routing no longer leaves setup misses
+  that the routed repair cannot mend (runs 24 and 25).
+
+6. Release 1.4
+==============
+
+6.1 Change
+----------
+
+CONTROL bit 5 (dac_offset_binary, read and write, reset 0 by rst_n only)
+inverts bit 13 of every value that dac_data takes, from the DAC register's
+next load on (specification, section 6.2, and the interface notes).
+Software tells release 1.4 from 1.3 by writing CONTROL bit 5 and reading
+it back, since the ID register is the same. At 2443f2a, main's RTL, bench,
+model and flow stayed release 1.3's, and the change was a set of patches
+in ``eco/`` that make applied to a copy of the sources, synthesized by
+release 1.3's script as the reference for equivalence. ``eco/eco2.tcl``
+built the bit on release 1.3's final database from seven spare cells (a
+flop, a MUX2 and a buffer of group 58, a NAND2 and an AND2 of group 59,
+an AND2 and an XOR2 of group 63), with no cell added, removed, moved or
+resized, and routed only the 20 nets whose pins change, every other wire
+held (flow description, section 15).
+
+6.2 Sign-off
+------------
+
+Run 29 is one ``make signoff SIGNOFF_ARGS=--release`` of 2443f2a from a
+fresh clone with an empty build folder and an empty HOME, which exited 0
+after 8,690 s on 15 cores. It rebuilt release 1.3, whose GDS had the
+committed digest, ran the ECO on it, and gave SIGNOFF PASS for
+``grackler`` (30 passed) and ``grackler_eco2`` (31 passed: frozen 11 of
+11, goals 7 of 7 with 0 cells added, removed, moved or resized and 20 nets
+rerouted against the bound of 20, equivalence, RTL match, gate-level
+simulation, DRC and LVS 27 of 27, the lock compared and the record 19 of
+19). Every own check passed on both final databases, the stricter antenna
+deck found no marker on either GDS, and every bad input failed as it
+should. The ECO's GDS digest equals run 28's (``runs/29_release_1_4.rst``
+and ``runs/28_eco2.rst``). ``runs/eco2.png`` draws the change against
+release 1.3's GDS, made by ``make eco2-picture`` of commit 1995350.
+
+Run 30 ran ``make releases-1.4`` once from a clean checkout of commit
+b495c4a, which adds it, in 9,292 s. It gave SIGNOFF PASS for release 1.3
+(29 passed) and release 1.4 (30 passed), with the lock not applicable in a
+folder without it, both GDS digests equal to the committed ones, the
+comparison failing on its bad input, and hand-off files and a power
+instance table equal to run 29's (``runs/30_releases_1_4.rst``).
+
+6.3 Hand-off
+------------
+
+Chip integration receives the items below for release 1.4. They are built
+from the ECO's final database by 2443f2a's ``make signoff``, which
+``make releases-1.4`` runs, or by the target named in a checkout of
+2443f2a, and stay in ``build/releases_1_4/src/build/eco2/grackler``. The
+pad list, the spare cell list and the clock report are committed in
+``doc/``, written by 2443f2a's ``make eco2-handoff`` from run 29's
+database, whose run their headers name.
+
+======================================================  =================  ===================================
+Item                                                    Target             File in the ECO's build folder
+======================================================  =================  ===================================
+GDS with seal ring and fill                             make eco2-gds      ``grackler.gds``
+LEF abstract, bond pads on TopMetal2                    make eco2-views    ``views/grackler.lef``
+Liberty models, slow and fast                           make eco2-views    ``views/grackler_{slow,fast}.lib``
+Netlist with pads, scan chains, clock tree and spares   make eco2-views    ``views/grackler.v``
+SPEF, slow and fast                                     make eco2-views    ``views/grackler_{slow,fast}.spef``
+SDC, functional and shift                               make eco2-views    ``views/grackler_{func,shift}.sdc``
+Pad list of the 88 leads                                make eco2-handoff  ``handoff/pad_list.rst``
+Spare cell list, with the cells in use and their nets   make eco2-handoff  ``handoff/spare_cells.rst``
+Clock report, with the spare flop in use as a register  make eco2-handoff  ``handoff/clock_report.txt``
+======================================================  =================  ===================================
+
+The pad list equals release 1.0's ``doc/pad_list.rst`` lead for lead and
+bond pad for bond pad. The spare list marks spare_58_mux, spare_58_buf,
+spare_58_flop, spare_59_nand0, spare_59_and, spare_63_and and
+spare_63_xor as used, and the clock report lists spare_58_flop, which
+holds CONTROL bit 5, among the clk_core registers. The chip integration
+notes describe each view (section 4), the pads (section 1), the clock
+report (section 5) and the use of the spare cells (section 6).
+
+7. Main after release 1.4
+=========================
+
+Commit 253a926 applied release 1.4's five patches (RTL, bench, model,
+vectors and design file) to main's sources as they are, with the bench's
+vectors back in ``tests/cases/``, for the next base revision. Against the
+patched copy of ``make eco2-src`` the sources differ only in the paths of
+``design.json``, the bench's vector folder and the bench notes. Release
+1.4's ECO scripts, patches and sign-off configuration then left main
+(commit dc13c84) and stay in 2443f2a.
+
+The fold was shown exact by the checks below, on the sources of commit
+253a926.
+
+=================================  =================================================
+Check                              Result
+=================================  =================================================
+netlist of ``make synth``          byte-equal to 2443f2a's ``make eco2-synth`` of
+                                   run 29 (sha256 953e682a...0359a3), with no
+                                   attributes in it, and its SDC equal
+``make front``                     12 of 12 bench runs, 99.05% lines, 97.76%
+                                   branches, mutants 29 of 30 and 18 of 20 with
+                                   run 29's survivors, in 490 s
+``.ci/run``, clean clone           passed in 768 s on 687ec73, with an empty HOME
+=================================  =================================================
+
+Main's ``make signoff`` signs off its own build with
+``signoff/grackler.toml``, which is not a release, and it was not run on
+the folded sources. Two bad inputs that need a final database (the clock
+report with spare_83_flop left out of its spare list, and the spare check
+with an unused cell listed as used) run with ``make signoff``, and were
+seen to fail on run 29's release 1.3 database only.
+
+8. Open items and weaknesses
+============================
+
+Every check of ``make signoff`` passed for releases 1.3 and 1.4 in runs
+29 and 30, the stricter antenna deck among them, so ``signoff/pending``
+does not exist. The items below are weaknesses, figures that moved against release
+1.2, and checks that were not run.
+
+* Main's folded sources went through synthesis, the front checks and
+  placement with the spare groups (``make test``), not through routing and
+  sign-off.
+* The ECO's routing may use Metal1, because a held Metal2 wire beside a
+  pin can leave no legal via onto it. Release 1.4 has 3.8 um of Metal1
+  wire, where release 1.3 has none. The first routing round on release
+  1.3 always leaves one spacing violation at a reset pin and costs about
+  6.5 minutes before the second round routes clean (flow description,
+  section 15).
+* A ``--release`` run leaves out the kit's extra DRC rules for a design
+  of over 10,000 cells. On run 26's GDS they passed (863 rules and
+  density, 0 violations) in a run of their own (5,045 s), and on the
+  ECO's GDS in run 28 (5,423 s), whose digest run 29's equals. They were
+  not run on the GDS files of runs 29 and 30 themselves.
+* The ECO's setup slack at dac_data_q[13] fell from +3.222 ns to +1.822 ns
+  at the slow corner, through the spare AND2 and XOR2 ahead of its D. It
+  is not the chip's worst path.
+* The databases from the routed repair on (``10_1_eco.odb``,
+  ``10_eco.odb``, ``11_final.odb``) were not byte-equal in runs 26 and 27.
+  Nine nets made by the repair's detailed routing hold the same wires,
+  stored in another order. Their DEF, netlist, SPEF and GDS are equal, so
+  the masks are the same, but a byte comparison of these databases is no
+  test of a rebuild. The GDS digest is the test.
+* The cell area is 874,534 um2 against release 1.2's 868,350 um2, and the
+  power 104.15 mW against 103.78 mW. The 1,513 diodes of the antenna mend
+  take about 8,200 um2, the hold buffers about 4,900 um2 less, and the
+  setup repair at global route added 829 buffers (run 26 record, section
+  5).
+* The skew of 0.396 ns meets release 1.1's 0.410 ns and the limit of
+  0.6 ns, but not the plan's target of 0.3 ns. Its ends are a sample
+  capture flop (2.323 ns) and a lane's sum read register (2.719 ns).
+* The worst clock slew at the typical corner, 137 ps against 150 ps, is at
+  a spare flop (spare_31_flop), which hangs on the nearest leaf with room
+  within 100 um.
+* There are 86 spare groups, above the plan's estimate of 55 to 65, and
+  they take 1.94% of the standard-cell area, near the bound of 2%. The
+  narrow ADC column and spine and the rule that counts only a cell's own
+  region set the count. A drop of the cell area by 2.8% would put the
+  share over the bound.
+* The SPI slave's extra group stands in the tables region, where the
+  middle of the SPI slave's and the register file's cells falls. It is
+  the group whose flop is on clk_spi.
+* A read in the first cycle after a write-clear, which the interface notes
+  specify (section 5.12), cannot be made through the SPI port, so the
+  bench reads at the earliest SPI read instead. A slip at the tick just
+  before an ADC hold, cleared in the cycle after that tick, cannot be made
+  either, since the hold needs a CONTROL write of its own.
+* Only the bench's ``chip_reset`` run is made for a random start
+  (``+verilator+rand+reset+2``). It pulses rst_n high first, since a
+  simulator runs an asynchronous reset only on its edge. The other 11 runs
+  hold rst_n low from time 0 and fail at 371 ns on ``spi_miso high before
+  edge 1`` when given a random start, because the SPI slave's flops keep
+  their random state (bench notes, section 3). Sign-off makes those runs
+  with the default initial values, and they pass.
+* Sign-off takes rst_n into the SPI shift logic (scheme ``other``) on its
+  stated reason, and its DRC and LVS treat the SRAMs, pads and bond pads
+  as black boxes. Antennas on the pads' inputs are not checked, for want
+  of antenna areas in their LEF.
+* The size is 16% above the plan's estimate of 32,000 cells, because
+  LANES stays at 8 to keep the 12 SRAMs that the requirements name.
+* Global placement is wirelength-driven. Timing-driven placement stopped
+  on an earlier netlist with a tool assertion (no smallest triggering
+  object was found), and on the 1.0 netlist it ran but left clk_core
+  0.78 ns worse after placement.
+* The lead numbering of the pad list (lead 1 at the north end of the west
+  side, counter-clockwise) is the project's own choice, as the
+  requirements give only 22 leads a side. Six bond pads lie within 2.5 um
+  of a slot boundary.
+* Duplicated code is not mended in three places.
+  ``tests/formal/reference_latency.sv`` repeats the core's wiring of the
+  tone unit, sequencer and lanes, because the harness needs abstract
+  memories. ``grackler_core.sv`` wires the two ADC paths as near copies.
+  ``scripts/spare_check.tcl`` repeats one loop shape over the tie and
+  output pins. In 2443f2a, ``eco/eco2.tcl`` and ``eco/eco2_wires.tcl``
+  each walk a net's wire shapes with the same six lines, and
+  ``eco/eco2_slack.tcl`` repeats the timing set-up of
+  ``flow/corner_report.tcl``.
+
+9. RTL freeze
+=============
+
+The RTL was frozen at commit cc8966c, and runs 10 to 16 were made from it.
+From there on an RTL change needs a reason from a report, a review finding
+or a failing test, written in its commit message. Two changes were made
+since, each a release's function applied to the sources: release 1.1's
+counter clear in commit 2a1626d, and release 1.4's DAC code select in
+commit 253a926. The reset distribution and the SPI clear are built by the
+flow (``flow/reset_tree.tcl``).
