@@ -87,7 +87,7 @@ come from release 1.3's run 26.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks of main's sources, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 553 s on 15 cores for commit 3419348 in a clean clone with an empty HOME |
+| `make test` | the landing checks that `.ci/run` runs: front checks of main's sources, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 672 s on 15 cores for commit b11053a in a clean clone with an empty HOME |
 | `make place`, `make gds`, `make views` | main's design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | main's design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make releases`, `make releases-1.1`, `make releases-1.4` | the releases rebuilt from their commits and their GDS digests compared (section 2 of the release notes) |
