@@ -695,7 +695,7 @@ def main():
         rows.append([unit, f"{len(members):,}", *(f3(value) if value else "" for value in cells), f3(leak),
                      f3(sum(cells) + leak)])
     unit_total = mw(sum(power[name][4] for name in power if units[name] in unit_order))
-    check_total("by unit", mw(sum(power[name][4] for name in power if units[name] in unit_order)), total_mw)
+    check_total("by unit", unit_total, total_mw)
     rows.append(["total", f"{len(power):,}", *(f3(mw(dynamic[kind])) for kind in kind_order), f3(mw(leakage)),
                  f3(unit_total)])
     out.append(table(["Unit", "Instances", "Clock", "Registers", "Logic", "Macros", "Pads", "Leakage", "Total"],

@@ -28,9 +28,8 @@ read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach lib [glob $signoff/power/macro*.lib] {
     read_liberty $lib
 }
-if {[catch {read_db $::env(POWER_TRIAL_DB)} message]} {
-    fail "$::env(POWER_TRIAL_DB) can't be read: $message"
-}
+source [file join [file dirname [info script]] open_design.tcl]
+open_design POWER_TRIAL_DB
 source $platform/setRC.tcl
 estimate_parasitics -placement
 set_cmd_units -time ns -capacitance pF -resistance kOhm
