@@ -135,3 +135,22 @@ max    = 7243419.0             # 2,691.36 um square die, core at 52% utilization
 [[goal]]
 figure = "bench_frame_bytes_per_us"
 min    = 25.0                  # 640-byte frame per 100-sample window at 4 MSPS
+
+# -----------------------------------------------------------------------------
+# Power, steady operation
+# -----------------------------------------------------------------------------
+
+# Counted from the third frame to the last of the workload run, so that the
+# table load over SPI and the first windows stay out of the figure
+[power]
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
+
+[[goal]]
+figure = "power_mw"
+max    = 95.0                  # release 1.4: 109.57 mW on the same window
+
+[[goal]]
+figure = "core_logic_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 35.0                  # release 1.4: 49.68 mW on the same window
