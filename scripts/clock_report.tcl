@@ -390,6 +390,82 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [dict get $arrival_of $name/CLK]]
 }
 
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Each clock pin is traced up through buffers, inverters and gates to its
+# pad. A gate behind another gate adds a gate delay below the tap, which the
+# insertion and skew budgets have no room for, so a second gate fails.
+proc gates_above {iterm} {
+    set gates {}
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            lappend gates [$inst getName]
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            break
+        }
+    }
+    return $gates
+}
+
+set gate_groups [dict create]
+set gate_registers [dict create]
+set stacked {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} continue
+    set clock_pins [lmap iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]]} continue
+        set iterm
+    }]
+    foreach iterm $clock_pins {
+        set gates [gates_above $iterm]
+        if {[llength $gates] > 1} {
+            lappend stacked "[$inst getName]/[[$iterm getMTerm] getName] below [join $gates {, }]"
+        }
+        if {[llength $gates] == 0} continue
+        set gate [lindex $gates 0]
+        dict incr gate_registers $gate
+        set group [regsub {(\[[0-9]+\])*(\$.*)?$} [string map {\\ {}} [$inst getName]] {}]
+        dict set gate_groups $gate $group 1
+    }
+}
+set gate_rows {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set count [expr {[dict exists $gate_registers $name] ? [dict get $gate_registers $name] : 0}]
+    set groups [expr {[dict exists $gate_groups $name] ? [lsort [dict keys [dict get $gate_groups $name]]] : {}}]
+    lappend gate_rows [list [string map {\\ {}} $name] $count $groups]
+}
+set gate_rows [lsort -index 0 $gate_rows]
+if {[llength $stacked] > 0} {
+    foreach entry [lrange $stacked 0 9] {
+        line "clock_report: two gates above $entry"
+    }
+    fail "[llength $stacked] clock pins have more than one gate above them"
+}
+foreach row $gate_rows {
+    if {[lindex $row 1] == 0} {
+        fail "clock gate [lindex $row 0] clocks no register"
+    }
+}
+
 if {[llength $macro_rows] != 12} {
     fail "[llength $macro_rows] macros with a clocked pin, 12 expected"
 }
@@ -438,6 +514,13 @@ line [format "  %-44s %6d %8.3f %8.3f %8.3f" "every clk_core flop" [llength $val
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 if {[llength [array names lane_arrivals]] != 8} {
     fail "[llength [array names lane_arrivals]] lane flop groups, 8 expected"
+}
+
+line ""
+line "Clock gates, each with the registers below it"
+line [format "  %-52s %9s" gate registers]
+foreach row $gate_rows {
+    line [format "  %-52s %9d" [lindex $row 0] [lindex $row 1]]
 }
 
 line ""
@@ -526,6 +609,30 @@ if {$handoff ne ""} {
     lappend section [format "  %-46s %6d %9.3f %9.3f %9.3f" "every clk_core flop" \
         [llength $values] [tcl::mathfunc::min {*}$values] [mean $values] \
         [tcl::mathfunc::max {*}$values]]
+    if {$corner eq [lindex $corner_names 0]} {
+        lappend section "" \
+            "Clock gates ([llength $gate_rows]), each with the registers below it and their RTL names" \
+            [format "  %-52s %9s   %s" gate registers "register groups"]
+        foreach row $gate_rows {
+            lassign $row name count groups
+            set text [join $groups ", "]
+            set first 1
+            while {$first || $text ne ""} {
+                set cut [expr {[string length $text] <= 60 ? [string length $text] : [string last ", " $text 60] + 1}]
+                if {$cut <= 0} {
+                    set cut [string length $text]
+                }
+                set part [string trim [string range $text 0 [expr {$cut - 1}]]]
+                set text [string trim [string range $text $cut end]]
+                if {$first} {
+                    lappend section [format "  %-52s %9d   %s" $name $count $part]
+                } else {
+                    lappend section [format "  %-52s %9s   %s" "" "" $part]
+                }
+                set first 0
+            }
+        }
+    }
     if {[llength $used_rows] > 0} {
         lappend section "" \
             "Spare flops in use as clk_core registers, counted in every clk_core flop" \

@@ -9,7 +9,7 @@ OWN_BAD_DIR   ?= $(OWN_BUILD)/own_checks/bad_inputs
 OWN_OPENROAD  := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
 .PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers spare-check
-.PHONY: spare-list spare-check-bad-inputs clock-report-spare-bad-input
+.PHONY: spare-list spare-check-bad-inputs clock-report-spare-bad-input clock-report-stacked-bad-input
 .PHONY: own-checks-bad-inputs clock-report-bad-input hold-buffers-bad-input \
         topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input scan-shift-reset-input \
         reset-x-bad-input signal-layers-bad-input spare-list-bad-input
@@ -159,11 +159,24 @@ spare-check-bad-inputs:
 	    SPARE_CHECK_DB=$(OWN_FINAL) SPARE_CHECK_USED=tests/cases/spare_check/unused_listed.txt $(SPARE_CHECK_BAD), \
 	    spare_00_inv0 is listed as used but its output is open)
 
+# A clock gate behind another gate must fail the clock report. The input
+# is made from the final database, so it runs with make signoff.
+clock-report-stacked-bad-input:
+	@mkdir -p $(CLOCK_STACKED_BAD_DIR)
+	CLOCK_BAD_DB=$(OWN_FINAL) CLOCK_BAD_DIR=$(CLOCK_STACKED_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/clock_report/gate_behind_gate.tcl > $(CLOCK_STACKED_BAD_DIR)/gate_behind_gate.log 2>&1
+	cp $(OWN_BUILD)/spare_cells.txt $(CLOCK_STACKED_BAD_DIR)/
+	$(call expect_failure,clock_report_stacked_gate, \
+	    CLOCK_REPORT_DB=$(CLOCK_STACKED_BAD_DIR)/gate_behind_gate.odb CLOCK_REPORT_DIR=$(CLOCK_STACKED_BAD_DIR) \
+	    CLOCK_REPORT_CORNER=slow $(OWN_OPENROAD) scripts/clock_report.tcl, \
+	    clock pins have more than one gate above them)
+
 # The clock report takes a spare flop missing from its spare list as one
 # that a metal-only change put into use, and must fail when that flop is no
 # clk_core register. spare_83_flop is clocked by clk_spi. The report needs
 # the clock tree, so this input runs with make signoff as well.
 CLOCK_SPARE_BAD_DIR := $(OWN_BAD_DIR)/clock_report_spare
+CLOCK_STACKED_BAD_DIR := $(OWN_BAD_DIR)/clock_report_stacked
 
 clock-report-spare-bad-input:
 	@mkdir -p $(CLOCK_SPARE_BAD_DIR)
