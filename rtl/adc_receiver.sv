@@ -5,6 +5,7 @@
 module adc_receiver (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     input  logic [7:0]   data,
     input  logic         frame,
     output logic [127:0] hold_word,
@@ -56,10 +57,23 @@ module adc_receiver (
     // Hold register and flag
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (word_done) begin
-            hold_word <= shift_word;
+    // One gate for each quarter, the two channels of one lane, so that no
+    // gate drives more than its own local cluster. word_done is a register.
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : quarters
+
+        logic hold_clk;
+
+        clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (word_done),
+            .test_enable (scan_enable),
+            .gclk        (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+            hold_word[32*quarter +: 32] <= shift_word[32*quarter +: 32];
         end
+
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

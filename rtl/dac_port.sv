@@ -5,6 +5,7 @@
 module dac_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        restart,
     input  logic [13:0] dac_sample,
     input  logic        dac_offset_binary,
@@ -33,11 +34,22 @@ module dac_port (
 
     // Output register, loaded one cycle after dac_clk rises. The code select
     // is applied to the sample as it loads, so dac_data still changes only
-    // at the load.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // at the load. The gate also opens while rst_n is low, because a run that
+    // starts with rst_n already low gives no reset edge and clears the
+    // register only through clock edges during the reset.
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (!rst_n || divider_q == 3'd0),
+        .test_enable (scan_enable),
+        .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             dac_data_q <= '0;
-        end else if (divider_q == 3'd0) begin
+        end else begin
             dac_data_q <= dac_sample ^ {dac_offset_binary, 13'd0};
         end
     end

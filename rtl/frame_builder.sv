@@ -5,6 +5,7 @@
 module frame_builder (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     input  logic         frame_reset,
     input  logic         demod_reset,
     input  logic         cal_reset,
@@ -274,11 +275,18 @@ module frame_builder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_real) begin
-            imag_coil  <= res_coil;
-            imag_value <= res_im;
-        end
+    logic imag_clk;
+
+    clock_gate u_imag_gate (
+        .clk         (clk),
+        .enable      (write_real),
+        .test_enable (scan_enable),
+        .gclk        (imag_clk)
+    );
+
+    always_ff @(posedge imag_clk) begin
+        imag_coil  <= res_coil;
+        imag_value <= res_im;
     end
 
     // -------------------------------------------------------------------------
@@ -317,18 +325,32 @@ module frame_builder (
     end
 
     // The lane counter is kept a second time as one bit per lane, so the word
-    // select across the lanes does not wait for a decode.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // select across the lanes does not wait for a decode. Its gate also
+    // opens while rst_n is low, because a run that starts with rst_n already
+    // low gives no reset edge and clears it only through clock edges during
+    // the reset. The counters' gates below do the same.
+    logic lane_select_clk;
+    logic lane_select_load;
+
+    assign lane_select_load = !rst_n
+                              || frame_reset
+                              || ((state == FILL)
+                                  && (demod_reset || cal_reset || (copy_word && (copying || !readout_restarted))));
+
+    clock_gate u_lane_select_gate (
+        .clk         (clk),
+        .enable      (lane_select_load),
+        .test_enable (scan_enable),
+        .gclk        (lane_select_clk)
+    );
+
+    always_ff @(posedge lane_select_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_select <= 8'b0000_0001;
-        end else if (frame_reset) begin
+        end else if (frame_reset || demod_reset || cal_reset) begin
             lane_select <= 8'b0000_0001;
-        end else if (state == FILL) begin
-            if (demod_reset || cal_reset) begin
-                lane_select <= 8'b0000_0001;
-            end else if (copy_word && (copying || !readout_restarted)) begin
-                lane_select <= {lane_select[6:0], lane_select[7]};
-            end
+        end else begin
+            lane_select <= {lane_select[6:0], lane_select[7]};
         end
     end
 
@@ -339,10 +361,31 @@ module frame_builder (
         end
     end
 
-    // Write data loads every cycle and counts only with buffer_we. Copies
-    // happen only in FILL and residual writes never do, so the state picks
-    // the source and the late copy decision stays off this path.
-    always_ff @(posedge clk) begin
+    // Write data loads in every cycle of FILL and counts only with buffer_we.
+    // Copies happen only in FILL and residual writes never do, so the state
+    // picks the source and the late copy decision stays off this path.
+    // Elsewhere it follows imag_value, which moves only with a residual
+    // write, so one more edge after FILL or that write settles it and the
+    // gate stays closed from then on.
+    logic wdata_clk;
+    logic wdata_settling;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wdata_settling <= 1'b1;
+        end else begin
+            wdata_settling <= (state == FILL) || write_real;
+        end
+    end
+
+    clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      ((state == FILL) || write_real || wdata_settling),
+        .test_enable (scan_enable),
+        .gclk        (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
         if (state == FILL) begin
             buffer_wdata <= lane_word;
         end else if (write_real) begin
@@ -379,15 +422,32 @@ module frame_builder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tag_valid_data) begin
-            case (tag_part_data)
-                2'd0: cal_p_re <= read_word;
-                2'd1: cal_p_im <= read_word;
-                2'd2: cal_s_re <= read_word;
-                2'd3: cal_s_im <= read_word;
-            endcase
-        end
+    // Operand registers, one gate each
+    logic [3:0] operand_clk;
+
+    for (genvar part = 0; part < 4; part++) begin : operands
+        clock_gate u_operand_gate (
+            .clk         (clk),
+            .enable      (tag_valid_data && (tag_part_data == part)),
+            .test_enable (scan_enable),
+            .gclk        (operand_clk[part])
+        );
+    end
+
+    always_ff @(posedge operand_clk[0]) begin
+        cal_p_re <= read_word;
+    end
+
+    always_ff @(posedge operand_clk[1]) begin
+        cal_p_im <= read_word;
+    end
+
+    always_ff @(posedge operand_clk[2]) begin
+        cal_s_re <= read_word;
+    end
+
+    always_ff @(posedge operand_clk[3]) begin
+        cal_s_im <= read_word;
     end
 
     // -------------------------------------------------------------------------
@@ -405,15 +465,11 @@ module frame_builder (
             stored_slots  <= 2'd0;
             frame_counted <= 1'b0;
             drop_counted  <= 1'b0;
-            drop_count    <= 32'd0;
-            frame_count   <= 32'd0;
         end else if (frame_reset) begin
             fill_slot     <= 2'd0;
             stored_slots  <= 2'd0;
             frame_counted <= 1'b0;
             drop_counted  <= 1'b0;
-            drop_count    <= 32'd0;
-            frame_count   <= 32'd0;
         end else begin
             if (frame_stored) begin
                 fill_slot <= (fill_slot == 2'd2) ? 2'd0 : fill_slot + 2'd1;
@@ -427,18 +483,44 @@ module frame_builder (
 
             frame_counted <= frame_stored;
             drop_counted  <= window_refused || frame_discarded;
+        end
+    end
 
-            if (frame_count_clear) begin
-                frame_count <= 32'd0;
-            end else if (frame_counted) begin
-                frame_count <= frame_count + 32'd1;
-            end
+    // Counters
+    logic frame_count_clk;
+    logic drop_count_clk;
 
-            if (drop_clear) begin
-                drop_count <= 32'd0;
-            end else if (drop_counted) begin
-                drop_count <= drop_count + 32'd1;
-            end
+    clock_gate u_frame_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || frame_reset || frame_count_clear || frame_counted),
+        .test_enable (scan_enable),
+        .gclk        (frame_count_clk)
+    );
+
+    clock_gate u_drop_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || frame_reset || drop_clear || drop_counted),
+        .test_enable (scan_enable),
+        .gclk        (drop_count_clk)
+    );
+
+    always_ff @(posedge frame_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_count <= 32'd0;
+        end else if (frame_reset || frame_count_clear) begin
+            frame_count <= 32'd0;
+        end else begin
+            frame_count <= frame_count + 32'd1;
+        end
+    end
+
+    always_ff @(posedge drop_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= 32'd0;
+        end else if (frame_reset || drop_clear) begin
+            drop_count <= 32'd0;
+        end else begin
+            drop_count <= drop_count + 32'd1;
         end
     end
 

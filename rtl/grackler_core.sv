@@ -130,6 +130,7 @@ module grackler_core (
     adc_receiver u_adc0 (
         .clk       (adc0_clk),
         .rst_n     (adc0_rst_n),
+        .scan_enable (scan_enable),
         .data      (adc0_data),
         .frame     (adc0_frame),
         .hold_word (hold_word0),
@@ -139,6 +140,7 @@ module grackler_core (
     adc_receiver u_adc1 (
         .clk       (adc1_clk),
         .rst_n     (adc1_rst_n),
+        .scan_enable (scan_enable),
         .data      (adc1_data),
         .frame     (adc1_frame),
         .hold_word (hold_word1),
@@ -148,6 +150,7 @@ module grackler_core (
     sample_capture u_capture (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_enable (scan_enable),
         .adc_reset   (adc_reset),
         .hold_word0  (hold_word0),
         .hold_flag0  (hold_flag0),
@@ -200,6 +203,7 @@ module grackler_core (
     dac_port u_dac (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .scan_enable (scan_enable),
         .restart    (restart),
         .dac_sample (dac_sample),
         .dac_offset_binary (dac_offset_binary),
@@ -348,6 +352,7 @@ module grackler_core (
     frame_builder u_frame (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_enable     (scan_enable),
         .frame_reset     (frame_reset),
         .demod_reset     (demod_reset),
         .cal_reset       (cal_reset),
@@ -385,6 +390,7 @@ module grackler_core (
     host_port u_host (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_enable      (scan_enable),
         .frame_reset_next (frame_reset_next),
         .host_clk         (host_clk),
         .host_data        (host_data),
@@ -431,6 +437,7 @@ module grackler_core (
     register_file u_regs (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_enable      (scan_enable),
         .write_toggle     (write_toggle),
         .write_address    (write_address),
         .write_data       (write_data),

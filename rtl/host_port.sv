@@ -5,6 +5,7 @@
 module host_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        frame_reset_next,
 
     output logic        host_clk,
@@ -90,24 +91,20 @@ module host_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_en       <= 1'b0;
-            read_addr     <= 9'd0;
             read_last     <= 1'b0;
             macro_valid   <= 1'b0;
             macro_last    <= 1'b0;
             landed_valid  <= 1'b0;
             landed_last   <= 1'b0;
-            word_index    <= 8'd0;
             read_slot     <= 2'd0;
             fetched_slots <= 2'd0;
         end else if (frame_reset) begin
             read_en       <= 1'b0;
-            read_addr     <= 9'd0;
             read_last     <= 1'b0;
             macro_valid   <= 1'b0;
             macro_last    <= 1'b0;
             landed_valid  <= 1'b0;
             landed_last   <= 1'b0;
-            word_index    <= 8'd0;
             read_slot     <= 2'd0;
             fetched_slots <= 2'd0;
         end else begin
@@ -118,11 +115,6 @@ module host_port (
             landed_valid <= macro_valid;
             landed_last  <= macro_last;
 
-            if (issue) begin
-                read_addr  <= read_base + {1'b0, word_index};
-                word_index <= issue_last ? 8'd0 : word_index + 8'd1;
-            end
-
             if (issue_last) begin
                 read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
             end
@@ -132,6 +124,31 @@ module host_port (
             end else if (!issue_last && slot_done) begin
                 fetched_slots <= fetched_slots - 2'd1;
             end
+        end
+    end
+
+    // Fetch address. Its gate also opens while rst_n is low, because a run
+    // that starts with rst_n already low gives no reset edge and clears these
+    // registers only through clock edges during the reset.
+    logic address_clk;
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (!rst_n || frame_reset || issue),
+        .test_enable (scan_enable),
+        .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr  <= 9'd0;
+            word_index <= 8'd0;
+        end else if (frame_reset) begin
+            read_addr  <= 9'd0;
+            word_index <= 8'd0;
+        end else begin
+            read_addr  <= read_base + {1'b0, word_index};
+            word_index <= issue_last ? 8'd0 : word_index + 8'd1;
         end
     end
 
@@ -234,13 +251,30 @@ module host_port (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (landed_valid) begin
-            next_word <= read_word;
-        end
-        if (take_next && next_valid) begin
-            current_word <= next_word;
-        end
+    // Word registers
+    logic next_word_clk;
+    logic current_word_clk;
+
+    clock_gate u_next_word_gate (
+        .clk         (clk),
+        .enable      (landed_valid),
+        .test_enable (scan_enable),
+        .gclk        (next_word_clk)
+    );
+
+    clock_gate u_current_word_gate (
+        .clk         (clk),
+        .enable      (take_next && next_valid),
+        .test_enable (scan_enable),
+        .gclk        (current_word_clk)
+    );
+
+    always_ff @(posedge next_word_clk) begin
+        next_word <= read_word;
+    end
+
+    always_ff @(posedge current_word_clk) begin
+        current_word <= next_word;
     end
 
     // -------------------------------------------------------------------------

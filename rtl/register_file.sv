@@ -5,6 +5,7 @@
 module register_file (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
 
     input  logic         write_toggle,
     input  logic [14:0]  write_address,
@@ -167,19 +168,15 @@ module register_file (
         end
     end
 
+    // Unit resets. These stay in the form of the write decode instead of
+    // loading on control_write, because synthesis would otherwise find the
+    // host port's copy of frame_reset equal to this register and merge them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            adc_reset        <= 2'b00;
-            demod_reset      <= 1'b0;
-            cal_reset        <= 1'b0;
-            frame_reset      <= 1'b0;
-            window           <= 13'd100;
-            tone_inc         <= 128'd0;
-            tone_amp         <= 64'd0;
-            select_primary   <= 2'd0;
-            select_secondary <= 2'd0;
-            scale_shift      <= 4'd1;
-            min_a            <= 32'd0;
+            adc_reset   <= 2'b00;
+            demod_reset <= 1'b0;
+            cal_reset   <= 1'b0;
+            frame_reset <= 1'b0;
         end else if (write_event) begin
             case (write_address)
                 ADDR_CONTROL: begin
@@ -188,31 +185,112 @@ module register_file (
                     cal_reset   <= write_data[3];
                     frame_reset <= write_data[4];
                 end
-                ADDR_WINDOW: begin
-                    if (window_field < 13'd100) begin
-                        window <= 13'd100;
-                    end else if (window_field > 13'd4096) begin
-                        window <= 13'd4096;
-                    end else begin
-                        window <= window_field;
-                    end
-                end
-                ADDR_TONE_INC0: tone_inc[31:0]   <= write_data;
-                ADDR_TONE_INC1: tone_inc[63:32]  <= write_data;
-                ADDR_TONE_INC2: tone_inc[95:64]  <= write_data;
-                ADDR_TONE_INC3: tone_inc[127:96] <= write_data;
-                ADDR_TONE_AMP0: tone_amp[15:0]   <= write_data[15:0];
-                ADDR_TONE_AMP1: tone_amp[31:16]  <= write_data[15:0];
-                ADDR_TONE_AMP2: tone_amp[47:32]  <= write_data[15:0];
-                ADDR_TONE_AMP3: tone_amp[63:48]  <= write_data[15:0];
-                ADDR_CAL_CONTROL: begin
-                    select_primary   <= write_data[1:0];
-                    select_secondary <= write_data[3:2];
-                    scale_shift      <= (scale_field > 4'd8) ? 4'd8 : scale_field;
-                end
-                ADDR_CAL_MIN_A: min_a <= write_data;
                 default: ;
             endcase
+        end
+    end
+
+    // The gates below also open while rst_n is low. A run that starts with
+    // rst_n already low gives no reset edge, so their registers are cleared
+    // only through clock edges during the reset.
+
+    // Window length
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write_event && (write_address == ADDR_WINDOW))),
+        .test_enable (scan_enable),
+        .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window <= 13'd100;
+        end else if (window_field < 13'd100) begin
+            window <= 13'd100;
+        end else if (window_field > 13'd4096) begin
+            window <= 13'd4096;
+        end else begin
+            window <= window_field;
+        end
+    end
+
+    // Tone increments and amplitudes, one gate per word
+    for (genvar tone = 0; tone < 4; tone++) begin : tones
+
+        logic increment_clk;
+        logic amplitude_clk;
+
+        clock_gate u_increment_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (write_event && (write_address == ADDR_TONE_INC0 + 15'(tone)))),
+            .test_enable (scan_enable),
+            .gclk        (increment_clk)
+        );
+
+        clock_gate u_amplitude_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (write_event && (write_address == ADDR_TONE_AMP0 + 15'(tone)))),
+            .test_enable (scan_enable),
+            .gclk        (amplitude_clk)
+        );
+
+        always_ff @(posedge increment_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                tone_inc[32*tone +: 32] <= 32'd0;
+            end else begin
+                tone_inc[32*tone +: 32] <= write_data;
+            end
+        end
+
+        always_ff @(posedge amplitude_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                tone_amp[16*tone +: 16] <= 16'd0;
+            end else begin
+                tone_amp[16*tone +: 16] <= write_data[15:0];
+            end
+        end
+
+    end
+
+    // Calibration settings
+    logic cal_control_clk;
+
+    clock_gate u_cal_control_gate (
+        .clk         (clk),
+        .enable      (!rst_n || write_cal_control),
+        .test_enable (scan_enable),
+        .gclk        (cal_control_clk)
+    );
+
+    always_ff @(posedge cal_control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_primary   <= 2'd0;
+            select_secondary <= 2'd0;
+            scale_shift      <= 4'd1;
+        end else begin
+            select_primary   <= write_data[1:0];
+            select_secondary <= write_data[3:2];
+            scale_shift      <= (scale_field > 4'd8) ? 4'd8 : scale_field;
+        end
+    end
+
+    // Minimum signal level
+    logic min_a_clk;
+
+    clock_gate u_min_a_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write_event && (write_address == ADDR_CAL_MIN_A))),
+        .test_enable (scan_enable),
+        .gclk        (min_a_clk)
+    );
+
+    always_ff @(posedge min_a_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            min_a <= 32'd0;
+        end else begin
+            min_a <= write_data;
         end
     end
 
@@ -248,14 +326,12 @@ module register_file (
             cal_start      <= 1'b0;
             cal_stop       <= 1'b0;
             start_sent     <= 1'b0;
-            fail_clear     <= 16'd0;
             primary_tone   <= 2'd0;
             secondary_tone <= 2'd0;
         end else begin
             cal_start  <= write_cal_control && write_data[8] && !cal_reset;
             cal_stop   <= write_cal_control && write_data[9] && !write_data[8] && !cal_reset;
             start_sent <= cal_start;
-            fail_clear <= (write_event && (write_address == ADDR_CAL_FAIL)) ? write_data[15:0] : 16'd0;
             if (start_sent && cal_accumulating) begin
                 primary_tone   <= select_primary;
                 secondary_tone <= select_secondary;
@@ -263,21 +339,58 @@ module register_file (
         end
     end
 
+    // The fail clear is a one-cycle pulse. Between writes it loads zero over
+    // zero, so its gate stays open only for the write and the edge after it.
+    logic fail_clear_write;
+    logic fail_clear_clk;
+
+    assign fail_clear_write = write_event && (write_address == ADDR_CAL_FAIL);
+
+    clock_gate u_fail_clear_gate (
+        .clk         (clk),
+        .enable      (!rst_n || fail_clear_write || (fail_clear != 16'd0)),
+        .test_enable (scan_enable),
+        .gclk        (fail_clear_clk)
+    );
+
+    always_ff @(posedge fail_clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail_clear <= 16'd0;
+        end else begin
+            fail_clear <= fail_clear_write ? write_data[15:0] : 16'd0;
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Table writes
     // -------------------------------------------------------------------------
 
+    logic table_clk;
+
+    clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (!rst_n || write_table),
+        .test_enable (scan_enable),
+        .gclk        (table_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_wr_valid <= 1'b0;
-            table_wr_index <= 10'd0;
-            table_wr_data  <= 16'd0;
         end else if (write_table) begin
             table_wr_valid <= 1'b1;
-            table_wr_index <= write_address[9:0];
-            table_wr_data  <= write_data[15:0];
         end else if (table_wr_done) begin
             table_wr_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge table_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_wr_index <= 10'd0;
+            table_wr_data  <= 16'd0;
+        end else begin
+            table_wr_index <= write_address[9:0];
+            table_wr_data  <= write_data[15:0];
         end
     end
 
@@ -317,11 +430,20 @@ module register_file (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (!rst_n || read_event),
+        .test_enable (scan_enable),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data       <= 32'd0;
             read_ack_toggle <= 1'b0;
-        end else if (read_event) begin
+        end else begin
             read_data       <= read_value;
             read_ack_toggle <= ~read_ack_toggle;
         end

@@ -5,6 +5,7 @@
 module sample_capture (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     input  logic [1:0]   adc_reset,
     input  logic [127:0] hold_word0,
     input  logic         hold_flag0,
@@ -122,15 +123,36 @@ module sample_capture (
 
         assign capture = flag != last_seen_q && !held;
 
-        // Capture register
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                sample_q <= '0;
-            end else if (held) begin
-                sample_q <= '0;
-            end else if (capture) begin
-                sample_q <= hold_word[adc];
+        // Capture register, one gate for each lane's two coils. The gates stay
+        // open through the hold, which clears it, and while rst_n is low,
+        // because a run that starts with rst_n already low gives no reset
+        // edge and clears the register only through clock edges. The slip
+        // count's gate below does the same.
+        logic capture_load;
+
+        assign capture_load = !rst_n || held || flag != last_seen_q;
+
+        for (genvar quarter = 0; quarter < 4; quarter++) begin : quarters
+
+            logic capture_clk;
+
+            clock_gate u_capture_gate (
+                .clk         (clk),
+                .enable      (capture_load),
+                .test_enable (scan_enable),
+                .gclk        (capture_clk)
+            );
+
+            always_ff @(posedge capture_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    sample_q[32*quarter +: 32] <= '0;
+                end else if (held) begin
+                    sample_q[32*quarter +: 32] <= '0;
+                end else begin
+                    sample_q[32*quarter +: 32] <= hold_word[adc][32*quarter +: 32];
+                end
             end
+
         end
 
         // Words since the last tick, saturating at two
@@ -156,12 +178,21 @@ module sample_capture (
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic slip_clk;
+
+        clock_gate u_slip_gate (
+            .clk         (clk),
+            .enable      (!rst_n || slip_clear[adc] || slip_q),
+            .test_enable (scan_enable),
+            .gclk        (slip_clk)
+        );
+
+        always_ff @(posedge slip_clk or negedge rst_n) begin
             if (!rst_n) begin
                 slip_count_q <= '0;
             end else if (slip_clear[adc]) begin
                 slip_count_q <= '0;
-            end else if (slip_q) begin
+            end else begin
                 slip_count_q <= slip_count_q + 32'd1;
             end
         end
