@@ -11,14 +11,16 @@
 set reset_fanout 8
 
 # The pad's reset net, each synchronizer's reset net, which stage2 reaches
-# through the test-mode bypass gate, and the SPI clear
+# through the test-mode bypass gate, and the SPI clear. Where a unit's logic
+# reads the reset as well, synthesis builds the bypass as a short chain of
+# gates and buffers, so the search goes six levels deep.
 proc reset_nets {} {
     set nets [list [pad_core_net rst_n]]
     foreach stage [[ord::get_db_block] getInsts] {
         if {![string match *u_reset_*.stage2* [$stage getName]]} continue
         set found {}
         set level [list [[$stage findITerm Q] getNet]]
-        for {set depth 0} {$depth < 2 && $found eq ""} {incr depth} {
+        for {set depth 0} {$depth < 6 && $found eq ""} {incr depth} {
             set next {}
             foreach net $level {
                 foreach iterm [$net getITerms] {
