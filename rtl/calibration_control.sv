@@ -6,6 +6,7 @@ module calibration_control (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        cal_reset,
+    input  logic        scan_enable,
     input  logic [3:0]  scale_shift,
     input  logic [31:0] min_a,
     input  logic        start,
@@ -282,35 +283,140 @@ module calibration_control (
         end
     end
 
+    // Groups that load only on a transfer, a command, a solve result, a
+    // failure count or the unit reset have gates of their own. Each stays
+    // open while rst_n is low, because a simulation that starts in reset
+    // sees no falling edge of rst_n and resets these only at a clock edge.
+    logic settings_clk;
+    logic window_clk;
+    logic apply_clk;
+    logic fail_clk;
+    logic passed_clk;
+    logic solved_clk;
+    logic count_clk;
+
+    // A start ignored while solving keeps the settings through their data
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (start || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (settings_clk)
+    );
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (accept || start || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (window_clk)
+    );
+
+    clock_gate u_apply_gate (
+        .clk         (clk),
+        .enable      ((accept && (phase == SOLVE)) || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (apply_clk)
+    );
+
+    clock_gate u_fail_gate (
+        .clk         (clk),
+        .enable      ((|fail_clear) || (accept && (phase == SOLVE)) || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (fail_clk)
+    );
+
+    clock_gate u_passed_gate (
+        .clk         (clk),
+        .enable      (solve_done || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (passed_clk)
+    );
+
+    clock_gate u_solved_gate (
+        .clk         (clk),
+        .enable      (solve_done || (accept && (phase == ACCUMULATE)) || stop || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (solved_clk)
+    );
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      ((failures_counted != '0) || cal_reset || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (count_clk)
+    );
+
+    // Phase and window flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase        <= IDLE;
             window_open  <= 1'b0;
             stop_pending <= 1'b0;
-            window_count <= '0;
-            fresh        <= '1;
-            solved       <= '0;
-            passed       <= '0;
-            fail         <= '0;
-            fail_count   <= '0;
-            valid        <= '0;
-            active       <= '0;
-            shift_used   <= 4'd1;
-            min_a_used   <= '0;
         end else begin
             phase        <= phase_next;
             window_open  <= window_open_next;
             stop_pending <= stop_pending_next;
+        end
+    end
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_used <= 4'd1;
+            min_a_used <= '0;
+        end else begin
+            shift_used <= shift_next;
+            min_a_used <= min_a_next;
+        end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_count <= '0;
+            fresh        <= '1;
+        end else begin
             window_count <= window_count_next;
             fresh        <= fresh_next;
-            solved       <= solved_next;
-            passed       <= passed_next;
-            fail         <= fail_next;
-            fail_count   <= fail_count_next;
-            valid        <= valid_next;
-            active       <= active_next;
-            shift_used   <= shift_next;
-            min_a_used   <= min_a_next;
+        end
+    end
+
+    always_ff @(posedge apply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid  <= '0;
+            active <= '0;
+        end else begin
+            valid  <= valid_next;
+            active <= active_next;
+        end
+    end
+
+    always_ff @(posedge fail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail <= '0;
+        end else begin
+            fail <= fail_next;
+        end
+    end
+
+    always_ff @(posedge passed_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            passed <= '0;
+        end else begin
+            passed <= passed_next;
+        end
+    end
+
+    always_ff @(posedge solved_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solved <= '0;
+        end else begin
+            solved <= solved_next;
+        end
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fail_count <= '0;
+        end else begin
+            fail_count <= fail_count_next;
         end
     end
 

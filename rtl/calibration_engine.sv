@@ -98,6 +98,7 @@ module calibration_engine (
     logic [6:0]  step;
     logic [6:0]  step_next;
     logic        last_step;
+    logic        job_enable;
     logic        gated_clk;
 
     logic        coil_accumulate;
@@ -130,6 +131,7 @@ module calibration_engine (
         .clk             (clk),
         .rst_n           (rst_n),
         .cal_reset       (cal_reset),
+        .scan_enable     (scan_enable),
         .scale_shift     (scale_shift),
         .min_a           (min_a),
         .start           (start),
@@ -157,10 +159,15 @@ module calibration_engine (
         .windows         (windows)
     );
 
-    // The datapath only moves during a job
+    // The datapath only moves during a job. Every group with a load
+    // condition of its own has a gate beside this one, opened by the job
+    // enable and that condition. Steps lie inside the job, so busy stands
+    // for the job enable in the step conditions.
+    assign job_enable = busy || accept;
+
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (busy || accept),
+        .enable      (job_enable),
         .test_enable (scan_enable),
         .gclk        (gated_clk)
     );
@@ -192,22 +199,31 @@ module calibration_engine (
         end
     end
 
-    // The gated clock runs only while busy or on a transfer, so load_inputs,
-    // which is the inverse of busy, marks the transfer's edge
+    // load_inputs is the inverse of busy, so with the job enable it marks
+    // the transfer's edge
     logic load_inputs;
     logic rotate_inputs;
     logic rotate_scaled;
     logic rotate_numerators;
     logic write_weight;
+    logic transfer_clk;
+
+    clock_gate u_transfer_gate (
+        .clk         (clk),
+        .enable      (job_enable && load_inputs),
+        .test_enable (scan_enable),
+        .gclk        (transfer_clk)
+    );
+
+    always_ff @(posedge transfer_clk) begin
+        job_coil       <= cal_coil;
+        job_accumulate <= coil_accumulate;
+        job_first      <= coil_first;
+    end
 
     // The coil's flags after the transfer's own updates are read from the
     // control registers one edge later, at step 0.
     always_ff @(posedge gated_clk) begin
-        if (load_inputs) begin
-            job_coil       <= cal_coil;
-            job_accumulate <= coil_accumulate;
-            job_first      <= coil_first;
-        end
         if (busy && (step == 7'd0)) begin
             job_empty  <= coil_empty;
             job_valid  <= coil_valid;
@@ -564,10 +580,17 @@ module calibration_engine (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        if (read_returning) begin
-            store_read_data <= store_rdata;
-        end
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (job_enable && read_returning),
+        .test_enable (scan_enable),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        store_read_data <= store_rdata;
     end
 
     // -------------------------------------------------------------------------
@@ -578,6 +601,8 @@ module calibration_engine (
     // solve later reuses all seven for its scaled moments and numerators.
     logic signed [23:0] operand [7];
     logic        [7:0]  input_high [4];
+    logic signed [23:0] operand_read [7];
+    logic        [7:0]  input_high_read [4];
     logic        [22:0] inverse;
     logic signed [23:0] weight_re;
     logic signed [23:0] weight_im;
@@ -601,13 +626,19 @@ module calibration_engine (
         y_source <= decoded.y_source;
     end
 
-    assign x = operand[x_index];
+    // Both arrays are read through whole copies. Synthesis then keeps them
+    // as flops, where it would otherwise infer a memory with one write port
+    // for each of their gated clocks, which it cannot map.
+    assign operand_read    = operand;
+    assign input_high_read = input_high;
+
+    assign x = operand_read[x_index];
 
     always_comb begin
         case (y_source)
             FACTOR_WEIGHT_RE: y = weight_re;
             FACTOR_WEIGHT_IM: y = weight_im;
-            FACTOR_OPERAND:   y = operand[y_index];
+            FACTOR_OPERAND:   y = operand_read[y_index];
             FACTOR_INVERSE:   y = {1'b0, inverse};
             default:          y = '0;
         endcase
@@ -664,22 +695,51 @@ module calibration_engine (
     );
 
     logic [47:0] weight_word;
+    logic        sum_re_clk;
+    logic        sum_im_clk;
+    logic        store_data_clk;
 
-    always_ff @(posedge gated_clk) begin
+    clock_gate u_sum_re_gate (
+        .clk         (clk),
+        .enable      (job_enable && (adder.preload || adder.load_re)),
+        .test_enable (scan_enable),
+        .gclk        (sum_re_clk)
+    );
+
+    clock_gate u_sum_im_gate (
+        .clk         (clk),
+        .enable      (job_enable && (adder.preload || adder.load_im)),
+        .test_enable (scan_enable),
+        .gclk        (sum_im_clk)
+    );
+
+    clock_gate u_store_data_gate (
+        .clk         (clk),
+        .enable      (job_enable && (write_weight || adder.load_data)),
+        .test_enable (scan_enable),
+        .gclk        (store_data_clk)
+    );
+
+    always_ff @(posedge sum_re_clk) begin
         if (adder.preload) begin
             sum_re <= 51'($signed({operand[2], 18'h1_FFFF}));
+        end else begin
+            sum_re <= sum[50:0];
+        end
+    end
+
+    always_ff @(posedge sum_im_clk) begin
+        if (adder.preload) begin
             sum_im <= 51'($signed({operand[3], 18'h1_FFFF}));
         end else begin
-            if (adder.load_re) begin
-                sum_re <= sum[50:0];
-            end
-            if (adder.load_im) begin
-                sum_im <= sum[50:0];
-            end
+            sum_im <= sum[50:0];
         end
+    end
+
+    always_ff @(posedge store_data_clk) begin
         if (write_weight) begin
             store_data <= {16'd0, weight_word};
-        end else if (adder.load_data) begin
+        end else begin
             store_data <= sum;
         end
     end
@@ -703,12 +763,23 @@ module calibration_engine (
         end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    // Open in reset too, so that a simulation that starts in reset, with no
+    // falling edge of rst_n, still clears the result
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      ((busy && (step == 7'(RESULT))) || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_coil <= '0;
             res_re   <= '0;
             res_im   <= '0;
-        end else if (busy && (step == 7'(RESULT))) begin
+        end else begin
             res_coil <= job_coil;
             res_re   <= saturate(sum_re[50:18]);
             res_im   <= saturate(sum_im[50:18]);
@@ -791,7 +862,7 @@ module calibration_engine (
         shift_amount_q <= shift_amount_next;
     end
 
-    assign width_input = (64'($signed({input_high[0], operand[0]})) & {64{input_select[1]}})
+    assign width_input = (64'($signed({input_high_read[0], operand_read[0]})) & {64{input_select[1]}})
                        | (store_data & {64{input_select[2]}})
                        | ((64'(product) <<< 2) & {64{input_select[3]}})
                        | (solve_data & {64{input_select[0]}});
@@ -895,17 +966,66 @@ module calibration_engine (
         end
     end
 
-    always_ff @(posedge gated_clk) begin
-        for (int k = 0; k < 7; k++) begin
-            if (operand_load[k]) begin
-                operand[k] <= operand_next[k];
-            end
+    // Operands 0 to 2, operand 3 and operands 4 to 6 each share one load
+    // condition. The top of the raw sums shifts down with the inputs, and
+    // the last byte takes only the transfer.
+    logic operand_low_clk;
+    logic operand_middle_clk;
+    logic operand_high_clk;
+    logic input_high_clk;
+
+    clock_gate u_operand_low_gate (
+        .clk         (clk),
+        .enable      (job_enable && operand_load[0]),
+        .test_enable (scan_enable),
+        .gclk        (operand_low_clk)
+    );
+
+    clock_gate u_operand_middle_gate (
+        .clk         (clk),
+        .enable      (job_enable && operand_load[3]),
+        .test_enable (scan_enable),
+        .gclk        (operand_middle_clk)
+    );
+
+    clock_gate u_operand_high_gate (
+        .clk         (clk),
+        .enable      (job_enable && operand_load[4]),
+        .test_enable (scan_enable),
+        .gclk        (operand_high_clk)
+    );
+
+    clock_gate u_input_high_gate (
+        .clk         (clk),
+        .enable      (job_enable && (load_inputs || rotate_inputs)),
+        .test_enable (scan_enable),
+        .gclk        (input_high_clk)
+    );
+
+    always_ff @(posedge operand_low_clk) begin
+        for (int k = 0; k < 3; k++) begin
+            operand[k] <= operand_next[k];
         end
-        for (int k = 0; k < 4; k++) begin
-            if (load_inputs || ((k < 3) && rotate_inputs)) begin
-                input_high[k] <= input_high_next[k];
-            end
+    end
+
+    always_ff @(posedge operand_middle_clk) begin
+        operand[3] <= operand_next[3];
+    end
+
+    always_ff @(posedge operand_high_clk) begin
+        for (int k = 4; k < 7; k++) begin
+            operand[k] <= operand_next[k];
         end
+    end
+
+    always_ff @(posedge input_high_clk) begin
+        for (int k = 0; k < 3; k++) begin
+            input_high[k] <= input_high_next[k];
+        end
+    end
+
+    always_ff @(posedge transfer_clk) begin
+        input_high[3] <= input_high_next[3];
     end
 
     always_ff @(posedge gated_clk) begin
@@ -944,22 +1064,11 @@ module calibration_engine (
                 det_width <= width;
             end
 
-            // m + 1 = kS + e + 4 - kN - kP, with e = det_width - 1
-            if (step == 7'(SOLVE + EXPONENT)) begin
-                round_shift <= 8'(moment_shift) + 8'(det_width) + 8'sd4
-                               - 8'(numerator_shift) - 8'(cross_shift);
-            end
-
-            // Weights, rounded half up and range checked
+            // Weights range checked
             if (step == 7'(SOLVE)) begin
                 weights_ok <= 1'b1;
             end
             if (at(step, SOLVE + ROUND + 1, 4)) begin
-                if (round_high) begin
-                    weight_word[47:24] <= rounded;
-                end else begin
-                    weight_word[23:0] <= rounded;
-                end
                 if (!shifted_fits || (shifted == 25'sh0FF_FFFF)) begin
                     weights_ok <= 1'b0;
                 end
@@ -967,12 +1076,45 @@ module calibration_engine (
         end
     end
 
+    logic exponent_clk;
+    logic weight_clk;
+
+    clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (busy && (step == 7'(SOLVE + EXPONENT))),
+        .test_enable (scan_enable),
+        .gclk        (exponent_clk)
+    );
+
+    clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (busy && at(step, SOLVE + ROUND + 1, 4)),
+        .test_enable (scan_enable),
+        .gclk        (weight_clk)
+    );
+
+    // m + 1 = kS + e + 4 - kN - kP, with e = det_width - 1
+    always_ff @(posedge exponent_clk) begin
+        round_shift <= 8'(moment_shift) + 8'(det_width) + 8'sd4
+                       - 8'(numerator_shift) - 8'(cross_shift);
+    end
+
+    // Weights, rounded half up
+    always_ff @(posedge weight_clk) begin
+        if (round_high) begin
+            weight_word[47:24] <= rounded;
+        end else begin
+            weight_word[23:0] <= rounded;
+        end
+    end
+
     reciprocal u_reciprocal (
-        .clk      (gated_clk),
-        .load     (busy && (step == 7'(SOLVE + DIVIDE))),
-        .iterate  (busy && at(step, SOLVE + DIVIDE + 1, 23)),
-        .divisor  (shifted[23:0]),
-        .quotient (inverse)
+        .clk         (clk),
+        .scan_enable (scan_enable),
+        .load        (busy && (step == 7'(SOLVE + DIVIDE))),
+        .iterate     (busy && at(step, SOLVE + DIVIDE + 1, 23)),
+        .divisor     (shifted[23:0]),
+        .quotient    (inverse)
     );
 
 endmodule

@@ -4,6 +4,7 @@
 
 module reciprocal (
     input  logic        clk,
+    input  logic        scan_enable,
     input  logic        load,
     input  logic        iterate,
     input  logic [23:0] divisor,
@@ -21,16 +22,48 @@ module reciprocal (
     assign subtracts  = (trial >= {1'b0, divisor_q});
     assign difference = 24'(trial - {1'b0, divisor_q});
 
+    // Register clocks, the load taking precedence over an iteration
+    logic divisor_clk;
+    logic remainder_clk;
+    logic quotient_clk;
+
+    clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_enable),
+        .gclk        (divisor_clk)
+    );
+
+    clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (load || iterate),
+        .test_enable (scan_enable),
+        .gclk        (remainder_clk)
+    );
+
+    clock_gate u_quotient_gate (
+        .clk         (clk),
+        .enable      (iterate && !load),
+        .test_enable (scan_enable),
+        .gclk        (quotient_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+        divisor_q <= divisor;
+    end
+
     // The upper 23 dividend bits give no quotient bits for a divisor of at
     // least 2^23 and leave 2^23 - 1 as the remainder.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge remainder_clk) begin
         if (load) begin
-            divisor_q <= divisor;
             remainder <= 24'h7F_FFFF;
-        end else if (iterate) begin
+        end else begin
             remainder <= subtracts ? difference : trial[23:0];
-            quotient  <= {quotient[21:0], subtracts};
         end
+    end
+
+    always_ff @(posedge quotient_clk) begin
+        quotient <= {quotient[21:0], subtracts};
     end
 
 endmodule

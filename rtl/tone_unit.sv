@@ -480,12 +480,18 @@ module tone_unit #(
     // E3 reference register
     // -------------------------------------------------------------------------
 
+    logic        reference_word_clk;
     logic [31:0] reference_q;
 
-    always_ff @(posedge clk) begin
-        if (e2_reference_q) begin
-            reference_q <= {signed_data0, signed_data1};
-        end
+    clock_gate u_reference_word_gate (
+        .clk         (clk),
+        .enable      (e2_reference_q),
+        .test_enable (scan_enable),
+        .gclk        (reference_word_clk)
+    );
+
+    always_ff @(posedge reference_word_clk) begin
+        reference_q <= {signed_data0, signed_data1};
     end
 
     assign reference = reference_q;
@@ -494,22 +500,47 @@ module tone_unit #(
     // DAC mixer
     // -------------------------------------------------------------------------
 
-    // Sines of the next sample
+    // Sines of the next sample, one gate for each pair. Table 0 always
+    // gives the even tone of a pair and table 1 the odd one.
+    //
+    // The gates of registers with a reset stay open while rst_n is low. A
+    // simulation that starts in reset sees no falling edge of rst_n, and
+    // the reset then acts only at a clock edge.
+    logic        pair0_clk;
+    logic        pair1_clk;
     logic [15:0] tone_sine_q [4];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_pair0_gate (
+        .clk         (clk),
+        .enable      (e2_zero_q || (e2_dac_q && !e2_pair_q) || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (pair0_clk)
+    );
+
+    clock_gate u_pair1_gate (
+        .clk         (clk),
+        .enable      (e2_zero_q || (e2_dac_q && e2_pair_q) || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (pair1_clk)
+    );
+
+    always_ff @(posedge pair0_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int tone = 0; tone < 4; tone++) begin
-                tone_sine_q[tone] <= '0;
-            end
-        end else if (e2_zero_q) begin
+            tone_sine_q[0] <= '0;
+            tone_sine_q[1] <= '0;
+        end else begin
             tone_sine_q[0] <= signed_data0;
             tone_sine_q[1] <= signed_data1;
+        end
+    end
+
+    always_ff @(posedge pair1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tone_sine_q[2] <= '0;
+            tone_sine_q[3] <= '0;
+        end else begin
             tone_sine_q[2] <= signed_data0;
             tone_sine_q[3] <= signed_data1;
-        end else if (e2_dac_q) begin
-            tone_sine_q[{e2_pair_q, 1'b0}] <= signed_data0;
-            tone_sine_q[{e2_pair_q, 1'b1}] <= signed_data1;
         end
     end
 
@@ -582,12 +613,21 @@ module tone_unit #(
         .sum      (mix_total)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic mix_clk;
+
+    clock_gate u_mix_gate (
+        .clk         (clk),
+        .enable      (restart_q || dac_phase[2] || !rst_n),
+        .test_enable (scan_enable),
+        .gclk        (mix_clk)
+    );
+
+    always_ff @(posedge mix_clk or negedge rst_n) begin
         if (!rst_n) begin
             mix_sum_q <= '0;
         end else if (restart_q) begin
             mix_sum_q <= '0;
-        end else if (dac_phase[2]) begin
+        end else begin
             mix_sum_q <= signed'(mix_total);
         end
     end
