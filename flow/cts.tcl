@@ -189,6 +189,56 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # -----------------------------------------------------------------------------
+# Local clock roots
+# -----------------------------------------------------------------------------
+
+# The ADC and SPI clock pads each drive a root buffer 20 um inside the core
+# edge that faces them. The tree builder put these roots in the middle of
+# their sinks, up to 1 mm from the pad, and the pad's output edge then took
+# about 0.39 ns at the slow corner, against 0.21 ns at its smallest load.
+set local_roots [dict create]
+foreach port {adc0_clk adc1_clk spi_sclk} {
+    set port_net [pad_core_net $port]
+    set loads [lmap iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isPad]} continue
+        set iterm
+    }]
+
+    # Placement's repair leaves a buffer on some of these nets, up to 1 mm
+    # from the pad, which would stand between the root and its tree
+    while {[llength [set repair [lsearch -all -inline -glob [lmap iterm $loads {
+                [$iterm getInst] getName }] wire*]]] > 0} {
+        set buffer [$block findInst [lindex $repair 0]]
+        set below [output_of $buffer]
+        set loads [lmap iterm $loads {
+            if {[$iterm getInst] eq $buffer} continue
+            set iterm
+        }]
+        foreach iterm [$below getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                lappend loads $iterm
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+    }
+    foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            lassign [core_point [[$iterm getInst] getBBox]] pad_x pad_y
+        }
+    }
+    set x [expr {min(max($pad_x, 20.0), $core_side - 20.0)}]
+    set y [expr {min(max($pad_y, 20.0), $core_side - 20.0)}]
+    set local_net [add_buffer u_clock_root_$port $x $y $port_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $local_net
+    }
+    dict set local_roots $port $local_net
+}
+
+# -----------------------------------------------------------------------------
 # Sinks on taps
 # -----------------------------------------------------------------------------
 
@@ -402,8 +452,8 @@ foreach iterm $hung {
         lappend tree_nets [[output_of $inst] getName]
     }
 }
-foreach port {adc0_clk adc1_clk spi_sclk} {
-    lappend tree_nets [[pad_core_net $port] getName]
+foreach net [dict values $local_roots] {
+    lappend tree_nets [$net getName]
 }
 
 # Spare flops stay off the trees while they are built. The builder hangs a
@@ -417,10 +467,14 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Leaf and tree buffers are sized for 0.20 ns at the slow corner at every
+# pin below the root buffers (flow description, section 7.2)
+set leaf_buffer sg13g2_buf_4
+set tree_buffer sg13g2_buf_8
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -buf_list [list $leaf_buffer $tree_buffer] \
+    -root_buf $tree_buffer -tree_buf $tree_buffer -sink_clustering_buffer $leaf_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 200 \
     -apply_ndr none -dont_use_dummy_load \
@@ -430,6 +484,38 @@ foreach iterm $hung {
     $iterm disconnect
     $iterm connect [dict get $tap_nets $hung_tap($iterm)]
 }
+
+# An sg13g2_slgcp_1 reaches 0.15 ns at the slow corner with about 21 fF, so
+# every gate, and the inverter alike, must drive one buffer beside it, and
+# that buffer the tree. The tree builder's root buffer normally stands
+# there. Where it doesn't, one is put in.
+set gate_buffered 0
+set gate_given 0
+foreach iterm $hung {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [output_of $inst]
+    set loads [lmap load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+    }]
+    lassign [pin_point $iterm] x y
+    if {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        lassign [pin_point $load] load_x load_y
+        if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] &&
+            abs($load_x - $x) + abs($load_y - $y) <= 25.0} {
+            incr gate_buffered
+            continue
+        }
+    }
+    insert_buffer -buffer_cell $tree_buffer -net [get_nets [$net getName]] \
+        -load_pins [lmap load $loads { sta_pin $load }] \
+        -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+        -buffer_name u_clock_gate_$gate_given -net_name clock_gate_$gate_given
+    incr gate_given
+}
+puts "clock gates and inverters on one buffer beside them: $gate_buffered, given one: $gate_given"
 
 # Leaf nets below a root, through buffers only: loading flops and no buffer
 proc tree_leaves {root} {
@@ -456,12 +542,17 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# Each spare flop joins the nearest leaf of its own clock's ungated tree
-# that drives fewer than 8 pins within 100 um, and every tap tree is
-# clk_core's ungated tree. A flop with no such leaf gets a twin of the
-# nearest leaf buffer, beside that buffer and on its parent net, so that it
-# hangs at leaf level and the parent net gains no long wire.
+# Each spare flop joins the leaf of its own clock's ungated tree that has a
+# sink nearest to it, among those that drive fewer than 8 pins and have a
+# sink within 150 um, and every tap tree is clk_core's ungated tree. The
+# distance is taken to the leaf's sinks rather than to its buffer, because
+# that is the wire the flop adds. A leaf of 7 flops, its own 100 um of wire
+# and 150 um more to the spare stays near 0.12 ns at the slow corner with
+# the leaf buffer. A flop with no such leaf gets a twin of the nearest leaf
+# buffer, beside that buffer and on its parent net, so that it hangs at
+# leaf level and the parent net gains no long wire.
 set spare_leaf_count 0
+set spare_joined 0
 set tap_leaves {}
 foreach net [dict values $tap_nets] {
     lappend tap_leaves {*}[tree_leaves $net]
@@ -474,15 +565,20 @@ dict for {iterm root} $spare_roots {
     }
     lassign [pin_point $iterm] x y
     set by_distance [lsort -real -index 0 [lmap leaf $leaves {
-        lassign [pin_point [driver_of $leaf]] leaf_x leaf_y
-        list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
+        set reach [tcl::mathfunc::min {*}[lmap sink [$leaf getITerms] {
+            if {![$sink isInputSignal]} continue
+            lassign [pin_point $sink] sink_x sink_y
+            expr {abs($sink_x - $x) + abs($sink_y - $y)}
+        }]]
+        list $reach $leaf
     }]]
     set nearest ""
     foreach entry $by_distance {
         lassign $entry distance leaf
-        if {$distance > 100.0} break
+        if {$distance > 150.0} break
         if {[load_count $leaf] < 8} {
             set nearest $leaf
+            incr spare_joined
             break
         }
     }
@@ -510,6 +606,7 @@ dict for {iterm root} $spare_roots {
     puts [format "spare flop %-16s leaf %-40s %6.1f um" [[$iterm getInst] getName] \
         [$nearest getName] $distance]
 }
+puts "spare flops on a leaf of their tree: $spare_joined, on a leaf buffer of their own: $spare_leaf_count"
 
 # The tree builder can leave a top-level buffer of a tree driving 16 buffers
 # of the next level. Such a net's loads are split into groups of at most 8
@@ -542,7 +639,7 @@ foreach inst [$block getInsts] {
             set x [expr {$x + [lindex $entry 2 0] / [llength $group]}]
             set y [expr {$y + [lindex $entry 2 1] / [llength $group]}]
         }
-        set buffer [odb::dbInst_create $block $trunk_master u_clock_split_$split_count]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] u_clock_split_$split_count]
         $buffer setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + $y}]]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -557,6 +654,36 @@ foreach inst [$block getInsts] {
         incr split_count
     }
 }
+
+# A level of a tree can reach a cluster far from the others, such as ADC
+# clock flops that placement put in the north band, at the end of 1 mm of
+# wire, where a leaf buffer's input took 0.6 ns at the slow corner. Every
+# buffer below a root that stands more than 400 um from its driver gets a
+# repeater halfway, until none does.
+set repeater_count 0
+set drivers [lmap inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|u_clock_split_|u_clock_root_)} [$inst getName]]} continue
+    if {[$inst getName] eq "u_clock_root"} continue
+    set inst
+}]
+while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers inst]
+    set net [output_of $inst]
+    lassign [pin_point [driver_of $net]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [pin_point $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 400.0} continue
+        set pin [sta_pin $iterm]
+        insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$core_x + ($x + $driver_x) / 2.0}] [expr {$core_y + ($y + $driver_y) / 2.0}]] \
+            -buffer_name u_clock_repeater_$repeater_count -net_name clock_repeater_$repeater_count
+        lappend drivers [[driver_of [$iterm getNet]] getInst]
+        incr repeater_count
+    }
+}
+puts "clock repeaters halfway to far buffers: $repeater_count"
 
 # A register that placement put far from the rest of its tree, such as a
 # lane's readout register beside the frame builder, can be left on a net of

@@ -9,7 +9,7 @@ OWN_BAD_DIR   ?= $(OWN_BUILD)/own_checks/bad_inputs
 OWN_OPENROAD  := $(OPENROAD) -no_init -no_splash -exit -threads 4
 
 .PHONY: clock-report hold-buffers topmetal2-spacing scan-shift reset-x signal-layers spare-check
-.PHONY: spare-list spare-check-bad-inputs clock-report-spare-bad-input
+.PHONY: spare-list spare-check-bad-inputs clock-report-spare-bad-input clock-slew clock-slew-bad-inputs
 .PHONY: own-checks-bad-inputs clock-report-bad-input hold-buffers-bad-input \
         topmetal2-spacing-bad-input scan-shift-bad-input scan-shift-stall-input scan-shift-reset-input \
         reset-x-bad-input signal-layers-bad-input spare-list-bad-input
@@ -173,3 +173,37 @@ clock-report-spare-bad-input:
 	    CLOCK_REPORT_SPARES=$(CLOCK_SPARE_BAD_DIR)/spare_83_flop_missing.txt \
 	    $(OWN_OPENROAD) scripts/clock_report.tcl, \
 	    spare_83_flop is not in)
+
+# -----------------------------------------------------------------------------
+# Clock tree slew
+# -----------------------------------------------------------------------------
+
+# Sign-off's SPEF files, with the flow's beside the database for a corner
+# that sign-off has not extracted
+CLOCK_SLEW_PARASITICS ?= build/signoff/grackler/parasitics
+CLOCK_SLEW_DIR        ?= $(OWN_BUILD)/own_checks/clock_slew
+CLOCK_SLEW_BAD_DIR    := $(OWN_BAD_DIR)/clock_slew
+
+clock-slew:
+	CLOCK_SLEW_DB=$(OWN_FINAL) CLOCK_SLEW_PARASITICS=$(CLOCK_SLEW_PARASITICS) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) \
+	    $(OWN_OPENROAD) scripts/clock_slew.tcl
+
+# Both bad inputs start from the final database, so they run with make
+# signoff. The far sink is read with placement estimates, because the
+# extracted files know nothing of its new connection.
+clock-slew-bad-inputs:
+	@mkdir -p $(CLOCK_SLEW_BAD_DIR)
+	$(call expect_failure,clock_slew_tight_limit, \
+	    CLOCK_SLEW_DB=$(OWN_FINAL) CLOCK_SLEW_PARASITICS=$(CLOCK_SLEW_PARASITICS) CLOCK_SLEW_DIR=$(CLOCK_SLEW_BAD_DIR) \
+	    CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=typ CLOCK_SLEW_EXTRA_SDC=tests/cases/clock_slew/tight_limit.sdc \
+	    $(OWN_OPENROAD) scripts/clock_slew.tcl, \
+	    clock tree pins over 0.100 ns)
+	CLOCK_SLEW_BAD_DB=$(OWN_FINAL) CLOCK_SLEW_BAD_DIR=$(CLOCK_SLEW_BAD_DIR) \
+	    $(OWN_OPENROAD) tests/cases/clock_slew/far_sink.tcl > $(CLOCK_SLEW_BAD_DIR)/far_sink.log 2>&1
+	$(call expect_failure,clock_slew_far_sink, \
+	    CLOCK_SLEW_DB=$(CLOCK_SLEW_BAD_DIR)/far_sink.odb CLOCK_SLEW_PARASITICS=placement CLOCK_SLEW_DIR=$(CLOCK_SLEW_BAD_DIR) \
+	    CLOCK_SLEW_MODE=func CLOCK_SLEW_CORNER=slow $(OWN_OPENROAD) scripts/clock_slew.tcl, \
+	    clock tree pins over 0.250 ns)
+	@pin=$$(sed -n 's/^far_sink: \([^ ]*\) moved.*/\1/p' $(CLOCK_SLEW_BAD_DIR)/far_sink.log); \
+	grep -F -- "$$pin" $(OWN_BAD_DIR)/clock_slew_far_sink.log || { \
+	    echo "clock_slew_far_sink did not list the moved pin $$pin"; exit 1; }
