@@ -86,7 +86,7 @@ signoff: $(ANTENNA_STRICT_GDS) views
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) --out build/signoff/grackler || status=1; \
 	$(SUBMAKE) own-checks || status=1; \
 	$(SUBMAKE) -k views-readback views-readback-bad-input pad-list-check-bad-input spare-check-bad-inputs \
-	    clock-report-spare-bad-input || status=1; \
+	    clock-report-spare-bad-input clock-slew-bad-inputs || status=1; \
 	for index in $${!pids[@]}; do \
 	    wait $${pids[$$index]} || status=1; \
 	    echo "--- $${logs[$$index]}"; \

@@ -384,12 +384,18 @@ inputs and hangs on a tap of its own row. Without the copies, the tree
 builder put a gate's upper buffers over the macros, and its branches
 crossed them with runs of 400 to 500 um (run 13 record).
 
-clock_tree_synthesis then builds a tree below every tap net and every gated
-net, with sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, clusters of at most
-8 sinks within 100 um, and buffers at most 200 um apart. The tree builder
+The ADC and SPI clock pads each drive a root buffer (sg13g2_buf_16) placed
+20 um inside the core edge that faces the pad, and their trees are built
+below it. The tree builder had put these roots up to 1 mm from their pads,
+so that the pads' outputs took about 0.39 ns at the slow corner.
+
+clock_tree_synthesis then builds a tree below every tap net, every gated
+net and every local root, with sg13g2_buf_4 leaves, sg13g2_buf_8 for the
+root and every upper level, clusters of at most 8 sinks within 100 um, and
+buffers at most 200 um apart. The sizes are derived in section 7.5. The tree builder
 still leaves a few top-level buffers driving 16 buffers of the next level,
 so every clock net of more than 8 loads is then split into groups of at
-most 8 along its longer side, each behind a buffer of its own. That keeps
+most 8 along its longer side, each behind an sg13g2_buf_8 of its own. That keeps
 every clock driver within the kit's fanout limit of 8, and delays the whole
 level alike. The ADC and SPI clocks get trees of their own from their pads
 in the same run.
@@ -408,14 +414,28 @@ The spare flops stay off the trees while they are built. Each stands alone
 in its group, and the tree builder hung such a flop on an upper level,
 where spare_35_flop was the earliest pin of the chip in run 21 (2.347 ns
 against a mean of 2.544 ns). Once the trees are built, each spare flop
-joins the nearest leaf of its own clock's ungated tree that drives fewer
-than 8 pins within 100 um. Every tap tree belongs to clk_core's ungated
-tree. A spare flop with no such leaf gets a copy of the nearest leaf's
-buffer (``u_clock_spare_leaf_<n>``), placed beside that buffer on the same
-parent net, so that it still hangs at leaf level and the parent net takes
-no long wire. A leaf of a shallow tap tree is still early, so after the
+joins a leaf of its own clock's ungated tree that drives fewer than 8 pins
+and has a sink within 150 um of the flop, the nearest such leaf first.
+Every tap tree belongs to clk_core's ungated tree. The distance is taken to
+the leaf's sinks, since that is the wire the flop adds. A spare flop with
+no such leaf gets an sg13g2_buf_4 of its own (``u_clock_spare_leaf_<n>``)
+on the parent net of the nearest leaf, halfway between that leaf's buffer
+and the flop, so that it still hangs at leaf level. Release 1.4 gave 43
+spare flops a leaf buffer of their own, and the current netlist gives 17
+of its 86. A leaf of a shallow tap tree is still early, so after the
 balance below a clk_core spare flop that arrives more than half a chain
 stage before the median core flop gets a chain ahead of its own clock pin.
+
+The tree builder places a gate's root buffer in the middle of its flops,
+35 to 380 um from the gate, and only 1 of the 38 gates and inverters of
+the current netlist had a buffer beside it. Every clock gate and the
+falling-edge inverter therefore gets an sg13g2_buf_8 within 25 um
+(``u_clock_gate_<n>``) that drives the tree's root, unless the tree
+builder's root already stands there. A level of a tree can also reach a
+cluster far from the others. Every buffer below a root buffer that stands
+more than 400 um from its driver gets an sg13g2_buf_8 halfway
+(``u_clock_repeater_<n>``), until none does. The clk_adc1 tree, whose
+flops spread over 1.3 mm, takes most of them.
 
 The tree builder can leave a register that placement put far from the rest
 of its tree, such as a lane's readout register beside the frame builder, on
@@ -498,6 +518,82 @@ themselves, so that the flow and sign-off time them alike:
   1.6 ns of delay on a path whose functional setup has about 1.7 ns. The
   scan shift simulation toggles host_stall with every shifted bit and
   requires every chain to shift unchanged (section 10).
+
+7.5 Buffer sizes and clock slew
+-------------------------------
+
+Every pin below the root buffers is built for at most 0.20 ns of
+transition at the slow corner (1.08 V, 125 C). Transitions there are about
+1.55 times the typical ones, so the clock pins stay near 0.13 ns at the
+typical corner against sign-off's 0.15 ns. The trunk, branches and taps
+keep their sg13g2_buf_16. The figures below are read from the kit's
+Liberty (``sg13g2_stdcell_slow_1p08V_125C``) at an input transition of
+0.20 ns, the largest that the tree allows, as the worse of rise and fall.
+
+==================  ===============  ==========================
+Cell                Input cap (fF)   Load at 0.20 ns out (fF)
+==================  ===============  ==========================
+sg13g2_sdfrbpq_1    2.75 (CLK)
+SRAM clock pin      3.79
+sg13g2_slgcp_1      4.61 (CLK)       29.3 (21.1 at 0.15 ns)
+sg13g2_buf_2        2.45             59.2
+sg13g2_buf_4        3.46             115.3
+sg13g2_buf_8        8.00             235.6
+sg13g2_buf_16       15.92            468.5
+==================  ===============  ==========================
+
+Clock wires are estimated at 0.145 fF/um, and sign-off extracts 1.12 times
+the nominal capacitance at the slow corner, so 0.162 fF/um is used. Each
+kind of net then has the load and driver transition below, at the slow
+corner and, for the same net, at the typical one. These are the driver's
+own figures. The wire's resistance adds to them at the far pins, which the
+margin up to 0.20 ns covers and the own check measures.
+
+=============================  ===============  =========  =========  =========
+Net                            Driver           Load (fF)  Slow (ps)  Typ (ps)
+=============================  ===============  =========  =========  =========
+leaf, 8 registers, 175 um      sg13g2_buf_4     50.4       107        64
+leaf, 8 registers, 175 um      sg13g2_buf_2     50.4       173        102
+tree, 8 leaf buffers, 500 um   sg13g2_buf_8     108.8      107        64
+tree, 8 leaf buffers, 500 um   sg13g2_buf_4     108.8      190        112
+tree, 8 tree buffers, 500 um   sg13g2_buf_8     145.1      133        79
+gate, one buffer, 25 um        sg13g2_slgcp_1   12.1       98         58
+gate, 16 leaf buffers          sg13g2_slgcp_1   55.4       361        210
+repeater, 400 um               sg13g2_buf_8     72.9       82         49
+=============================  ===============  =========  =========  =========
+
+A leaf cluster of 8 sinks within 100 um has about 175 um of wire. An
+sg13g2_buf_2 leaf comes within 27 ps of the target before the wire's own
+delay, so the leaves are sg13g2_buf_4, and a cluster stays at 8 sinks,
+the kit's fanout limit. A tree net of 8 loads spans up to about 500 um
+with buffers 200 um apart, which an sg13g2_buf_4 meets only without its
+wire's resistance, so the root, the upper levels, the split buffers, the
+gate buffers and the repeaters are sg13g2_buf_8. A clock gate drives only
+its own buffer, because it reaches 0.15 ns at about 21 fF.
+
+The clock pads can't be sized. sg13g2_IOPadIn falls in 0.208 ns at the
+slow corner at its table's smallest load of 24 fF, whatever its input
+transition, and in 0.248 ns at 48 fF (``sg13g2_io_slow_1p08V_3p0V_125C``).
+A root buffer of 15.9 fF about 20 um from the pad's inner edge keeps the
+load near the first figure. Both constraint files therefore set
+``set_max_transition -clock_path 0.25`` on every clock, which admits the
+pads' outputs and leaves 0.05 ns above the tree's target for routed wires
+longer than their estimate. The nets of the clock ports themselves are
+driven by the board's driver that the constraints give, and are not part
+of the tree.
+
+OpenSTA keeps a clock-path limit but does not apply it to propagated
+clocks, so ``scripts/clock_slew.tcl`` measures it. On the final database,
+with sign-off's extracted SPEF of each corner (or the flow's own beside the
+database), it reads the transition at every pin of every clock net that
+the timer takes as a clock pin: pad outputs, buffers, inverters, delay
+cells, gates, multiplexers, and register and SRAM clock pins. It runs one
+session for each mode (func, shift) and corner (slow, typ, fast), takes
+the smallest limit that the mode's constraints set, prints the worst pins,
+and fails where any pin is over. ``make clock-slew`` runs it, and
+``make clock-slew-bad-inputs`` shows that it fails with a limit of
+0.10 ns read after the constraints and on a copy of the final database
+where one leaf buffer also drives the register farthest from it.
 
 8. Routing
 ==========

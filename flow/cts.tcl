@@ -468,7 +468,7 @@ foreach inst [$block getInsts] {
 }
 
 # Leaf and tree buffers are sized for 0.20 ns at the slow corner at every
-# pin below the root buffers (flow description, section 7.2)
+# pin below the root buffers (flow description, section 7.5)
 set leaf_buffer sg13g2_buf_4
 set tree_buffer sg13g2_buf_8
 estimate_parasitics -placement
@@ -548,9 +548,11 @@ proc tree_leaves {root} {
 # distance is taken to the leaf's sinks rather than to its buffer, because
 # that is the wire the flop adds. A leaf of 7 flops, its own 100 um of wire
 # and 150 um more to the spare stays near 0.12 ns at the slow corner with
-# the leaf buffer. A flop with no such leaf gets a twin of the nearest leaf
-# buffer, beside that buffer and on its parent net, so that it hangs at
-# leaf level and the parent net gains no long wire.
+# the leaf buffer. A flop with no such leaf gets a leaf buffer of its own
+# on the parent net of the nearest leaf, so that it hangs at leaf level.
+# The buffer stands halfway between that leaf's buffer and the flop, which
+# can be 600 um apart in a lane channel of gated flops, so that neither
+# wire takes the whole run.
 set spare_leaf_count 0
 set spare_joined 0
 set tap_leaves {}
@@ -588,8 +590,11 @@ dict for {iterm root} $spare_roots {
             set buffer [[driver_of $leaf] getInst]
             set parent [[$buffer findITerm A] getNet]
             if {[load_count $parent] >= 8} continue
-            set twin [odb::dbInst_create $block [$buffer getMaster] u_clock_spare_leaf_$spare_leaf_count]
-            $twin setLocation {*}[$buffer getLocation]
+            set twin [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] \
+                u_clock_spare_leaf_$spare_leaf_count]
+            lassign [pin_point [$buffer findITerm X]] buffer_x buffer_y
+            $twin setLocation [dbu [expr {$core_x + ($buffer_x + $x) / 2.0}]] \
+                [dbu [expr {$core_y + ($buffer_y + $y) / 2.0}]]
             $twin setPlacementStatus PLACED
             [$twin findITerm A] connect $parent
             set nearest [odb::dbNet_create $block clock_spare_leaf_$spare_leaf_count]

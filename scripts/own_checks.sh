@@ -66,16 +66,7 @@ check pad_list_check    scripts/pad_list_check.sh doc/pad_list.rst $final $logs
 # Clock slew
 # -----------------------------------------------------------------------------
 
-# No script measures clock-path slew, because no SDC limits it. A limit
-# added later must fail here until a measurement follows it.
-clock_slew_limit() {
-    if grep -n "set_max_transition.*-clock_path" constraints/*.sdc; then
-        echo "clock_slew: FAIL, the SDC limits the slew on clock paths and no script measures it"
-        return 1
-    fi
-    echo "clock_slew: PASS, no SDC sets set_max_transition -clock_path"
-}
-check clock_slew clock_slew_limit
+check clock_slew        env CLOCK_SLEW_DB=$final CLOCK_SLEW_DIR=$logs/clock_slew $openroad_run scripts/clock_slew.tcl
 
 # -----------------------------------------------------------------------------
 # Summary
