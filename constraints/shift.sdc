@@ -27,7 +27,7 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # about 0.21 ns at the slow corner, which the tree can't change. The tree
 # below the root buffers is built for 0.20 ns at the slow corner. OpenSTA
 # does not apply this limit to propagated clocks, so the project's own
-# clock slew check measures it (flow description, section 7.2).
+# clock slew check measures it (flow description, section 7.5).
 set_max_transition -clock_path 0.25 [all_clocks]
 
 # -----------------------------------------------------------------------------
