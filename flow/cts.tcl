@@ -381,10 +381,18 @@ while {[llength $work] > 0} {
 
 # A tap drives its leaf tree's root and at most 7 hung pins, within the
 # library's fanout limit of 8. A pin whose tap is full takes the nearest
-# tap of the same row with room.
+# tap of the same row with room. With the register-group gates a row can
+# hold more than its four taps take, so a row whose taps are full gets a
+# twin of its nearest tap, beside it on the same row net, up to four twins
+# a row, which keeps the row net at 8 loads. A twin drives hung pins only.
 set hung_load [dict create]
+set tap_twins [dict create]
+proc has_room {tap} {
+    return [expr {![dict exists $::hung_load $tap] || [dict get $::hung_load $tap] < 7}]
+}
+
 proc free_tap {tap x} {
-    if {![dict exists $::hung_load $tap] || [dict get $::hung_load $tap] < 7} {
+    if {[has_room $tap]} {
         return $tap
     }
     lassign [split $tap ,] row
@@ -392,12 +400,25 @@ proc free_tap {tap x} {
         list $column [expr {abs([lindex $::column_x $column] - $x)}]
     }]]
     foreach entry $columns {
-        set other $row,[lindex $entry 0]
-        if {![dict exists $::hung_load $other] || [dict get $::hung_load $other] < 7} {
-            return $other
+        set column [lindex $entry 0]
+        foreach other [lsort [dict keys $::tap_nets $row,$column*]] {
+            if {[has_room $other]} {
+                return $other
+            }
         }
     }
-    error "every tap of row $row drives 7 hung pins"
+    dict incr ::tap_twins $row
+    set twin [dict get $::tap_twins $row]
+    if {$twin > 4} {
+        error "every tap and twin of row $row drives 7 hung pins"
+    }
+    set column [lindex $columns 0 0]
+    set key $row,$column,$twin
+    set row_net [dict get $::branch_nets $row,$column]
+    dict set ::tap_nets $key [add_buffer u_clock_tap${row}_${column}_twin$twin \
+        [lindex $::column_x $column] [lindex $::row_y $row] $row_net]
+    dict set ::branch_nets $key $row_net
+    return $key
 }
 
 foreach iterm $sinks {
@@ -445,7 +466,10 @@ foreach net $trunk_nets {
 # Leaf trees
 # -----------------------------------------------------------------------------
 
-set tree_nets [lmap net [dict values $tap_nets] { $net getName }]
+set tree_nets [lmap {tap net} $tap_nets {
+    if {[llength [split $tap ,]] > 2} continue
+    $net getName
+}]
 foreach iterm $hung {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {

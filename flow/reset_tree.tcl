@@ -13,21 +13,39 @@ set reset_fanout 8
 # The pad's reset net, each synchronizer's reset net, which stage2 reaches
 # through the test-mode bypass gate, and the SPI clear. Where a unit's logic
 # reads the reset as well, synthesis builds the bypass as a short chain of
-# gates and buffers, so the search goes six levels deep.
+# gates, and buffer removal leaves the reset net with a generated name, so
+# the reset net is the one within three cells of stage2 that drives the
+# most reset pins.
+proc reset_pin_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc reset_nets {} {
     set nets [list [pad_core_net rst_n]]
     foreach stage [[ord::get_db_block] getInsts] {
         if {![string match *u_reset_*.stage2* [$stage getName]]} continue
         set found {}
+        set most 0
         set level [list [[$stage findITerm Q] getNet]]
-        for {set depth 0} {$depth < 6 && $found eq ""} {incr depth} {
+        for {set depth 0} {$depth < 3} {incr depth} {
             set next {}
             foreach net $level {
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
-                    set output [output_of [$iterm getInst]]
-                    if {[string match *_rst_n [$output getName]]} {
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] ||
+                        [[$iterm getMTerm] getName] eq "RESET_B"} continue
+                    set output [output_of $inst]
+                    set count [reset_pin_count $output]
+                    if {$count > $most} {
                         set found $output
+                        set most $count
                     }
                     lappend next $output
                 }
