@@ -217,6 +217,10 @@ module grackler_core (
     logic         lane_read_enable;
     logic [7:0]   lane_read_address;
     logic         first_product;
+    logic         operand_load;
+    logic         product_load;
+    logic         sum_read_load;
+    logic         sum_load;
     logic         lane_write_enable;
     logic [7:0]   lane_write_address;
     logic         readout_load;
@@ -239,6 +243,10 @@ module grackler_core (
         .read_enable       (lane_read_enable),
         .read_address      (lane_read_address),
         .first_product     (first_product),
+        .operand_load      (operand_load),
+        .product_load      (product_load),
+        .sum_read_load     (sum_read_load),
+        .sum_load          (sum_load),
         .write_enable      (lane_write_enable),
         .write_address     (lane_write_address),
         .readout_load      (readout_load),
@@ -271,6 +279,10 @@ module grackler_core (
             .read_enable         (lane_read_enable),
             .read_address        (lane_read_address),
             .first_product       (first_product),
+            .operand_load        (operand_load),
+            .product_load        (product_load),
+            .sum_read_load       (sum_read_load),
+            .sum_load            (sum_load),
             .write_enable        (lane_write_enable),
             .write_address       (lane_write_address),
             .readout_load        (readout_load),

@@ -16,6 +16,10 @@ module lane_sequencer #(
     output logic        read_enable,
     output logic [7:0]  read_address,
     output logic        first_product,
+    output logic        operand_load,
+    output logic        product_load,
+    output logic        sum_read_load,
+    output logic        sum_load,
     output logic        write_enable,
     output logic [7:0]  write_address,
     output logic        readout_load,
@@ -219,6 +223,12 @@ module lane_sequencer #(
     assign write_enable   = accumulate_stage_q[5];
     assign write_address  = address_stage_q[5];
     assign readout_load   = readout_stage_q[4];
+
+    // Lane stage loads, for the stage clock gates
+    assign operand_load  = accumulate_stage_q[2];
+    assign product_load  = accumulate_stage_q[3];
+    assign sum_read_load = accumulate_stage_q[3] || readout_stage_q[3];
+    assign sum_load      = accumulate_stage_q[4];
 
     // Lane clocks also run through demod_reset, or its port clears would not
     // reach the lanes.

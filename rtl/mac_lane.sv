@@ -16,6 +16,10 @@ module mac_lane (
     input  logic        read_enable,
     input  logic [7:0]  read_address,
     input  logic        first_product,
+    input  logic        operand_load,
+    input  logic        product_load,
+    input  logic        sum_read_load,
+    input  logic        sum_load,
     input  logic        write_enable,
     input  logic [7:0]  write_address,
     input  logic        readout_load,
@@ -48,6 +52,58 @@ module mac_lane (
         .enable      (reference_load),
         .test_enable (scan_enable),
         .gclk        (reference_clk)
+    );
+
+    // Stage and readout clocks sit beside the lane gate on clk, never behind
+    // it, so each enable repeats the lane enable. Outside their own loads the
+    // stages hold, which keeps the multiplier and adder still.
+    logic operand_clk;
+    logic product_clk;
+    logic sum_read_clk;
+    logic sum_clk;
+    logic write_data_clk;
+    logic readout_clk;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (clock_enable && operand_load),
+        .test_enable (scan_enable),
+        .gclk        (operand_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (clock_enable && product_load),
+        .test_enable (scan_enable),
+        .gclk        (product_clk)
+    );
+
+    clock_gate u_sum_read_gate (
+        .clk         (clk),
+        .enable      (clock_enable && sum_read_load),
+        .test_enable (scan_enable),
+        .gclk        (sum_read_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (clock_enable && sum_load),
+        .test_enable (scan_enable),
+        .gclk        (sum_clk)
+    );
+
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (clock_enable && write_enable),
+        .test_enable (scan_enable),
+        .gclk        (write_data_clk)
+    );
+
+    clock_gate u_readout_gate (
+        .clk         (clk),
+        .enable      (clock_enable && readout_load),
+        .test_enable (scan_enable),
+        .gclk        (readout_clk)
     );
 
     // -------------------------------------------------------------------------
@@ -104,7 +160,7 @@ module mac_lane (
     assign coil_held      = read_address_q[1] ? coil_q[1] : coil_q[0];
     assign reference_next = reference_load ? broadcast_reference : lane_reference_q;
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge operand_clk) begin
         coil_operand_q   <= tick_due ? coil_word : coil_held;
         factor_operand_q <= read_address_q[0] ? reference_next[31:16] : reference_next[15:0];
     end
@@ -137,7 +193,7 @@ module mac_lane (
     // Carry out of the fraction bits
     assign fraction_carry = 1'(({1'b0, product_sum[11:0]} + {1'b0, product_carry[11:0]}) >> 12);
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge product_clk) begin
         product_sum_q    <= product_sum[43:12];
         product_carry_q  <= product_carry[43:12];
         fraction_carry_q <= fraction_carry;
@@ -158,9 +214,12 @@ module mac_lane (
     logic [31:0] new_sum;
     logic [31:0] sum_q;
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge sum_read_clk) begin
         sum_read_q <= sum_read;
-        first_q    <= first_product;
+    end
+
+    always_ff @(posedge product_clk) begin
+        first_q <= first_product;
     end
 
     assign old_sum      = first_q ? 32'd0 : sum_read_q;
@@ -178,7 +237,7 @@ module mac_lane (
         .sum      (new_sum)
     );
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge sum_clk) begin
         sum_q <= new_sum;
     end
 
@@ -202,7 +261,7 @@ module mac_lane (
         end
     end
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge write_data_clk) begin
         write_data_q <= sum_q;
     end
 
@@ -233,10 +292,8 @@ module mac_lane (
 
     logic [31:0] readout_q;
 
-    always_ff @(posedge lane_clk) begin
-        if (readout_load) begin
-            readout_q <= sum_read_q;
-        end
+    always_ff @(posedge readout_clk) begin
+        readout_q <= sum_read_q;
     end
 
     assign readout_word = readout_q;

@@ -11,11 +11,19 @@ module sram_1p_256x64 (
     output logic [63:0] rdata
 );
 
+    // The macro's Liberty charges a clock edge with REN or WEN high even while
+    // MEN is low, so both follow the access.
+    logic read;
+    logic write;
+
+    assign read  = en && !we;
+    assign write = en && we;
+
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (en),
-        .A_WEN       (we),
-        .A_REN       (~we),
+        .A_WEN       (write),
+        .A_REN       (read),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

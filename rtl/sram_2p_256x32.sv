@@ -16,11 +16,23 @@ module sram_2p_256x32 (
     output logic [31:0] b_rdata
 );
 
+    // The macro's Liberty charges a clock edge with REN or WEN high even while
+    // MEN is low, so both follow the access.
+    logic a_read;
+    logic a_write;
+    logic b_read;
+    logic b_write;
+
+    assign a_read  = a_en && !a_we;
+    assign a_write = a_en && a_we;
+    assign b_read  = b_en && !b_we;
+    assign b_write = b_en && b_we;
+
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (a_en),
-        .A_WEN       (a_we),
-        .A_REN       (~a_we),
+        .A_WEN       (a_write),
+        .A_REN       (a_read),
         .A_ADDR      (a_addr),
         .A_DIN       (a_wdata),
         .A_DLY       (1'b1),
@@ -36,8 +48,8 @@ module sram_2p_256x32 (
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
         .B_MEN       (b_en),
-        .B_WEN       (b_we),
-        .B_REN       (~b_we),
+        .B_WEN       (b_write),
+        .B_REN       (b_read),
         .B_ADDR      (b_addr),
         .B_DIN       (b_wdata),
         .B_DLY       (1'b1),
