@@ -26,9 +26,9 @@ module mac_lane (
     output logic [31:0] readout_word
 );
 
-    // Lane clock, and clocks for the coil and reference registers that run
-    // only when these load, to keep the wide tick and reference_load nets off
-    // their enables
+    // Lane clock for the port registers, and clocks for the coil and
+    // reference registers that run only when these load, to keep the wide
+    // tick and reference_load nets off their enables
     logic lane_clk;
     logic coil_clk;
     logic reference_clk;
