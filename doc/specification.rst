@@ -973,8 +973,11 @@ frame buffer  RM_IHPSG13_2P_512x32_c2_bm_bist   1      685.49 x 219.77  6.56    
 
 Each macro sits behind a wrapper (sram_1p_1024x16, sram_1p_256x64,
 sram_2p_256x32 or sram_2p_512x32) that ties the BIST pins off, ties A_DLY and
-B_DLY high and enables every bit of the bit mask. Every macro is clocked by
-clk_core, and its ports are used as the table below gives.
+B_DLY high and enables every bit of the bit mask. Each port's MEN is its
+access enable, and REN and WEN are that enable with the write select, so a
+read is MEN with REN and a write MEN with WEN, and a port draws no clock
+power in a cycle without an access. Every macro is clocked by clk_core, and
+its ports are used as the table below gives.
 
 ============  ============================================  ==============================
 Macro         Port A                                        Port B
@@ -1271,6 +1274,62 @@ strings fanout buffers along them nor puts a hold delay cell on a trunk. The
 release of u_core.core_rst_n is timed by recovery and removal checks in
 clk_core in functional mode. In shift mode the same nets carry rst_n, which
 the tester holds high (section 15), so they have no removal check there.
+
+13.5 Clock gates
+----------------
+
+Every register group of 8 flops or more that loads only on a condition is
+clocked through its own clock gate (sg13g2_slgcp_1 in the clock_gate
+wrapper). The gate's enable is the group's whole load condition, so the
+group takes an edge only in the cycles in which it loads, and an edge in any
+other cycle would load the value it holds. Every gate is clocked by its
+unit's root clock (clk_core, or the ADC clock in the ADC receivers), so no
+clock pin has more than one gate above it. A group that belongs to a gated
+unit, such as a lane stage, has its own gate beside the unit's gate, with
+the unit's condition and its own in the enable. Enables are registers or a
+short decode of registers.
+
+The test enable of every gate is scan_enable. A gate whose registers have
+an asynchronous reset is also open while the unit's reset is asserted, so
+that a simulation that starts in reset, without a falling reset edge, still
+clears them. In the chip the reset acts on the registers asynchronously, and
+the open gate changes nothing.
+
+The 147 gates are listed by unit below. The clock report (integration notes,
+section 5) lists every gate with its registers.
+
+======================  =====  ============================================  ============================================
+Unit                    Gates  Groups                                        Enable
+======================  =====  ============================================  ============================================
+register file           14     each TONE_INC and TONE_AMP word, WINDOW,      the SPI write of the register's address,
+                               CAL_CONTROL, CAL_MIN_A, the fail clear,       the read request for read_data, a pending
+                               the table write, read_data                    fail clear
+ADC receivers           8      hold_word, by 32-bit quarter                  word_done
+sample capture          10     sample_q by quarter, slip_count_q             a new ADC flag, the hold, a slip or its clear
+frame builder           9      the four calibration operands, imag value,    the tag of the operand, write_real, the
+                               lane select, frame and drop counts,           counter's count, clear and frame reset,
+                               buffer write data                             the fill state
+DAC and host ports      4      dac_data_q, read address and word index,      the DAC step, the read issue or frame reset,
+                               next_word, current_word                       a landed read, a taken word
+tone unit               7      reference_q, tone_sine_q by pair, mix_sum_q,  the table read stage of each, the DAC phase,
+                               and as before the increments, the reference   the tick, the reference update and the step
+                               and the step
+calibration engine      23     job inputs, operands, store read data, both   the engine's job condition with the group's
+                               sums, store write data, results, weights,     own load, or a step of the solve; the
+                               shift, the reciprocal's three registers, the  control groups on start, accept, solve
+                               control unit's settings, window, valid,       done, a fail clear and cal_reset
+                               fail, passed, solved and fail count, and the
+                               engine's gate as before
+lane (each of 8)        9      operand, product, sum read, sum, write data,  the sequencer's stage schedule (16 cycles a
+                               readout, and as before the coils, the         tick), readout load, and as before the lane,
+                               reference and the lane's port registers       coil and reference conditions
+======================  =====  ============================================  ============================================
+
+Never gated are the flag, reset and sync synchronizers, the sample timer,
+the dac_clk and host_clk dividers, the falling-edge host outputs (host_data
+and host_valid, whose gate would latch its enable half a cycle before they
+load), the ADC shift registers, which shift on every ADC edge, and registers
+that load in every cycle, such as the macro read registers.
 
 14. Power grid
 ==============
