@@ -239,7 +239,12 @@ buffers its net to every scan flop.
 
 Before any repair, ``flow/reset_tree.tcl`` builds a buffer tree on each
 reset net as the specification gives in section 13.4 (Reset trees): rst_n
-behind its pad, the output of each reset synchronizer and the SPI clear. The loads are
+behind its pad, the output of each reset synchronizer and the SPI clear.
+Where the clock gates' enables read the core reset, synthesis builds the
+synchronizer's test-mode bypass as a short chain of gates, and buffer
+removal leaves the reset net with a generated name. The reset net is
+therefore found as the net within three cells of the synchronizer's second
+stage that drives the most reset pins. The loads are
 split by recursive bisection of their placed area into groups of at most 8,
 each behind a buffer at its centre, and the trees are marked dont_touch.
 Repair therefore leaves them whole, and no hold delay cell lands on a reset
@@ -373,7 +378,11 @@ gate, and a later legalization moved the calibration gate 160 um away from
 that buffer, which put 1.2 ns of wire delay on the gate's output (run 19).
 A tap takes at most 7 such pins beside its tree's root, within the fanout
 limit of 8, and a pin whose tap is full hangs on the nearest tap of the
-same row. While the leaf trees are built, these loads wait on the branch
+same row. With the register-group gates of release 2.0 a row can need more
+than the 28 places of its four taps, so a row whose taps are full gets a
+twin of the nearest tap (``u_clock_tap<row>_<column>_twin<n>``), a second
+sg13g2_buf_16 beside it on the same row net that drives hung pins only. A
+row takes at most four twins, which keeps the row net at 8 loads. While the leaf trees are built, these loads wait on the branch
 above their tap, and they return to the tap afterwards.
 
 Some lanes' flops spill over their macro into the next channel. A clock
