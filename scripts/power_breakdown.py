@@ -167,15 +167,49 @@ def macro_clock_energies(paths):
     return energies
 
 
-def port_power(states, duty, edges):
+def state_probability(terms, duty):
+    """Share of clock edges in one MEN, WEN, REN state of a port.
+
+    With WEN and REN each tied, the pins are independent and the product of
+    their duties is exact. Release 1.4's single-port wrappers drive REN as
+    the complement of WEN, whose joint state with MEN the duties don't give,
+    so the product stands there as an estimate. With WEN and REN each a part
+    of MEN, as release 2.0's wrappers drive them, a read and a write never
+    meet and MEN is high exactly when one of them is, so the states follow
+    from the duties.
+    """
+    state = {pin: not negated for negated, pin in terms}
+    tied = all(duty[pin] < 0.001 or duty[pin] > 0.999 for pin in ("WEN", "REN"))
+    complementary = abs(duty["WEN"] + duty["REN"] - 1) < 0.002
+    if tied or complementary:
+        probability = 1.0
+        for pin, high in state.items():
+            probability *= duty[pin] if high else 1 - duty[pin]
+        return probability
+    if abs(duty["MEN"] - duty["WEN"] - duty["REN"]) > 0.002:
+        raise Failure(f"enables of duty MEN {duty['MEN']:.4f}, WEN {duty['WEN']:.4f} and REN {duty['REN']:.4f} "
+                      "are neither tied, complementary nor parts of MEN, so their joint states are unknown")
+    shares = {(True, True, False): duty["WEN"], (True, False, True): duty["REN"],
+              (False, False, False): 1 - duty["MEN"]}
+    return sum(share for (men, wen, ren), share in shares.items()
+               if all(state.get(pin, value) == value for pin, value in (("MEN", men), ("WEN", wen), ("REN", ren))))
+
+
+def independent_probability(terms, duty):
+    """The same share with the pins taken as independent, as the timer's power
+    analysis takes them."""
+    probability = 1.0
+    for negated, pin in terms:
+        probability *= (1 - duty[pin]) if negated else duty[pin]
+    return probability
+
+
+def port_power(states, duty, edges, probability=state_probability):
     """Watts of a macro port's clock pin, split into cycles with and without an access."""
     access, idle = 0.0, 0.0
     for when, energy in states:
         terms = re.findall(r"(!?)\s*[AB]_(MEN|WEN|REN)", when)
-        probability = 1.0
-        for negated, pin in terms:
-            probability *= (1 - duty[pin]) if negated else duty[pin]
-        value = probability * energy * 1e-12 * edges
+        value = probability(terms, duty) * energy * 1e-12 * edges
         if any(pin == "MEN" and not negated for negated, pin in terms):
             access += value
         else:
@@ -354,7 +388,8 @@ def clock_category(netlist, network, name):
     prefixes = [("u_clock_root", "trunk"), ("u_clock_north", "trunk"), ("u_clock_spine", "trunk"),
                 ("u_clock_row", "branches"), ("u_clock_tap", "taps"), ("u_clock_delay", "balance chains"),
                 ("u_clock_split", "split buffers"), ("u_clock_spare_leaf", "spare flop leaves"),
-                ("u_clock_near", "far-sink buffers")]
+                ("u_clock_near", "far-sink buffers"), ("u_clock_gate_", "gate buffers"),
+                ("u_clock_repeater", "repeaters")]
     for prefix, category in prefixes:
         if name.startswith(prefix):
             return category
@@ -711,7 +746,8 @@ def main():
     for name in network.domain:
         levels[clock_category(netlist, network, name)].append(name)
     level_order = ["trunk", "branches", "taps", "balance chains", "split buffers", "tree buffers", "leaf buffers",
-                   "far-sink buffers", "spare flop leaves", "inverters", "clock gates", "gated tree buffers",
+                   "far-sink buffers", "repeaters", "spare flop leaves", "inverters", "clock gates", "gate buffers",
+                   "gated tree buffers",
                    "gated leaf buffers", "adc0 tree", "adc1 tree", "spi tree"]
     rows = []
     for level in level_order + sorted(set(levels) - set(level_order)):
@@ -972,7 +1008,7 @@ def main():
             raise Failure(f"{shown(args.lane_macro)} is no macro Liberty")
         alternative_name, alternative = found.popitem()
     rows = []
-    macro_total, idle_total, access_total, lane_now, lane_other, lane_other_access = [0.0] * 6
+    macro_total, idle_total, access_total, lane_now, lane_other, lane_other_access, timer_total = [0.0] * 7
     for name in sorted((name for name in netlist.cells if netlist.kind(name) == "BLOCK"),
                        key=lambda name: (not name.startswith("u_core.lanes"), name)):
         master = netlist.master(name)
@@ -984,6 +1020,7 @@ def main():
                 continue
             duty = {pin: activity.get(f"{name}.{port}_{pin}", (0, 0))[1] for pin in ("MEN", "WEN", "REN")}
             access, idle = port_power(states[f"{port}_CLK"], duty, clock[0] / 2)
+            timer_total += sum(port_power(states[f"{port}_CLK"], duty, clock[0] / 2, independent_probability))
             if alternative and name.startswith("u_core.lanes"):
                 other = port_power(alternative[f"{port}_CLK"], duty, clock[0] / 2)
                 lane_now += access + idle
@@ -1003,6 +1040,15 @@ def main():
                      ["l", "l", "r", "l", "l", "r", "r", "r"]) + "\n")
     out.append(f"The twelve macros draw {mw(macro_total):.3f} mW, of which {mw(access_total):.3f} mW in their "
                f"accesses and {mw(idle_total):.3f} mW in idle cycles.\n")
+    under = access_total + idle_total - timer_total
+    corrected = total_mw + mw(under)
+    out.append(f"The timer prices each clock pin state of a macro as if MEN, WEN and REN were independent. "
+               f"That is exact while WEN and REN are tied, and counts too few accesses where they are parts "
+               f"of MEN. Its clock pin power of the macros is {mw(timer_total):.3f} mW against "
+               f"{mw(access_total + idle_total):.3f} mW from the joint states above, so sign-off's total of "
+               f"{total_mw:.3f} mW stands for {corrected:.3f} mW.\n")
+    print(f"power_breakdown: macro clock pins {mw(under):.3f} mW above the timer's, total {corrected:.3f} mW "
+          f"against sign-off's {total_mw:.3f} mW")
     if alternative:
         out.append(f"The lane sums use 32 words of their 256. The same accesses, with the enables as they "
                    f"are, would draw {mw(lane_other):.3f} mW on the kit's {alternative_name}, "
