@@ -31,3 +31,5 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 29_release_1_4,2026-12-26,2443f2a,signoff,0.287,0.000,0.083,0,0,874534,"release 1.4: make signoff --release from a clean checkout in 8690 s; release 1.3 rebuilt with its committed digest b61b9753, then the ECO (7 spare cells, 0 cells added/removed/moved/resized, 20 nets rerouted, bound 20); SIGNOFF PASS grackler (30 passed) and grackler_eco2 (31 passed, frozen 11 of 11, record 19 of 19); own checks pass on both; strict deck 0 markers on both (bad inputs 480); ECO GDS digest 3d877611 as run 28"
 30_releases_1_4,2026-12-26,b495c4a (builds 2443f2a),releases,0.287,0.000,0.083,0,0,874534,"make releases-1.4 from a clean checkout in 9292 s: 2443f2a's make signoff --release with an empty HOME; SIGNOFF PASS grackler (29 passed) and grackler_eco2 (30 passed), lock not applicable outside the checkout; GDS digests of 1.3 (b61b9753) and 1.4 (3d877611) equal the committed ones; bad input of the comparison fails; hand-off files and the power instance table equal run 29's"
 31_power_breakdown,2026-12-26,2443f2a (run 29's sign-off and database),power,0.287,0.000,0.083,0,0,874534,"release 1.4 power by make power-breakdown: 104.156 mW = macros 34.73 (lane sums 31.69), pads 21.28 (board load 15.48), clock network 21.09 (945 buf_16 leaves 12.80), registers 20.16 (clock pins 18.0 est.), logic 6.89; steady window 109.57 mW by sign-off's power check on a copy; measures estimated at 34.8 mW, clock tree trial with buf_4 leaves and buf_8 tree 42% less clock power"
+32_clock_tree_slew,2026-12-27,eaf9918 and ddaac44,cts,,,,,,,"clock tree sized for 0.20 ns at the slow corner (buf_4 leaves, buf_8 tree, a buf_8 beside every gate, repeaters over 400 um, local roots at the ADC and SPI pads), SDC clock-path limit 0.25 ns, own clock slew check; release 1.4's RTL to the tree stage: insertion 3.299 ns, skew 0.379 ns (slow, placement estimate), clock network 12.407 mW against 21.373; 7 pins over 0.25 ns on the placement estimate (trunk row nets, spi_sclk pad output)"
+33_priced_trials,2026-12-27,9f12890 117cd9d d7de0c6 (flow e606d50),cts,-0.044,,0.080,,,,"measures priced at the tree stage over the steady window: tree 109.56 to 100.50 mW, register gates to 93.65, SRAM enables to 79.94 (timer's figure; 0.32 mW saved by the joint states), lane stage gates to 78.91; core logic 49.61, 40.59, 33.73, 33.93, 32.93 mW; the timer counts 13.59 mW of macro accesses too few once REN and WEN are parts of MEN"
