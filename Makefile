@@ -43,6 +43,39 @@ formal:
 	sby -f tests/formal/reference_latency.sby -d build/formal/cover cover
 
 # -----------------------------------------------------------------------------
+# Gating equivalence proof
+# -----------------------------------------------------------------------------
+
+.PHONY: equivalence equivalence-bad-inputs
+
+# Each unit against its release 1.4 module, for example on another tree with
+# make equivalence EQUIVALENCE_RTL=../other/rtl EQUIVALENCE_UNITS=tone_unit
+EQUIVALENCE         = python3 tests/formal/equivalence/equivalence.py
+EQUIVALENCE_UNITS  ?= register_file sample_capture adc_receiver dac_port host_port frame_builder \
+                      tone_unit calibration_engine calibration_control lane_column
+EQUIVALENCE_RTL    ?= rtl
+EQUIVALENCE_DIR    ?= build/equivalence
+EQUIVALENCE_JOBS   ?= 4
+EQUIVALENCE_LIMIT  ?= 900
+
+equivalence:
+	$(EQUIVALENCE) $(EQUIVALENCE_UNITS) --rtl $(EQUIVALENCE_RTL) --out $(EQUIVALENCE_DIR) \
+	    --jobs $(EQUIVALENCE_JOBS) --timeout $(EQUIVALENCE_LIMIT)
+
+# Copies of the lane column with the readout term dropped from the sum-read
+# gate enable and from the port A read enable
+equivalence-bad-inputs: OWN_BAD_DIR = $(EQUIVALENCE_DIR)/bad_inputs
+equivalence-bad-inputs:
+	$(call expect_failure,equivalence_gate_term, \
+	    $(EQUIVALENCE) lane_column --rtl tests/cases/equivalence/sum_read_gate_dropped \
+	    --out $(OWN_BAD_DIR)/sum_read_gate_dropped --timeout $(EQUIVALENCE_LIMIT), \
+	    EQUIVALENCE FAIL, 0 of 1 units proved)
+	$(call expect_failure,equivalence_macro_term, \
+	    $(EQUIVALENCE) lane_column --rtl tests/cases/equivalence/readout_read_dropped \
+	    --out $(OWN_BAD_DIR)/readout_read_dropped --timeout $(EQUIVALENCE_LIMIT), \
+	    failed: equivalence_lane_column: u_lane_u_sums_u_macro_A_read)
+
+# -----------------------------------------------------------------------------
 # Generated test vectors
 # -----------------------------------------------------------------------------
 
