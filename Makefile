@@ -50,17 +50,18 @@ formal:
 
 # Each unit against its release 1.4 module, for example on another tree with
 # make equivalence EQUIVALENCE_RTL=../other/rtl EQUIVALENCE_UNITS=tone_unit
-EQUIVALENCE         = python3 tests/formal/equivalence/equivalence.py
-EQUIVALENCE_UNITS  ?= register_file sample_capture adc_receiver dac_port host_port frame_builder \
-                      tone_unit calibration_engine calibration_control lane_column
-EQUIVALENCE_RTL    ?= rtl
-EQUIVALENCE_DIR    ?= build/equivalence
-EQUIVALENCE_JOBS   ?= 4
-EQUIVALENCE_LIMIT  ?= 900
+EQUIVALENCE            = python3 tests/formal/equivalence/equivalence.py
+EQUIVALENCE_UNITS     ?= register_file sample_capture adc_receiver dac_port host_port frame_builder \
+                         tone_unit calibration_engine calibration_control lane_column
+EQUIVALENCE_RTL       ?= rtl
+EQUIVALENCE_DIR       ?= build/equivalence
+EQUIVALENCE_JOBS      ?= 4
+EQUIVALENCE_LIMIT     ?= 900
+EQUIVALENCE_UNDEFINED ?= free
 
 equivalence:
 	$(EQUIVALENCE) $(EQUIVALENCE_UNITS) --rtl $(EQUIVALENCE_RTL) --out $(EQUIVALENCE_DIR) \
-	    --jobs $(EQUIVALENCE_JOBS) --timeout $(EQUIVALENCE_LIMIT)
+	    --jobs $(EQUIVALENCE_JOBS) --timeout $(EQUIVALENCE_LIMIT) --undefined $(EQUIVALENCE_UNDEFINED)
 
 # Copies of the lane column with the readout term dropped from the sum-read
 # gate enable and from the port A read enable

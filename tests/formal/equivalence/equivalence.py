@@ -54,7 +54,7 @@ class ProofError(Exception):
 # Netlists
 # -----------------------------------------------------------------------------
 
-def netlist(top, files, folder, name):
+def netlist(top, files, folder, name, undefined):
     script = folder / f"{name}.ys"
     output = folder / f"{name}.json"
     lines = [f"read_liberty -lib {lib}" for lib in MACRO_LIBS + [STDCELL_LIB]]
@@ -71,7 +71,7 @@ def netlist(top, files, folder, name):
         "chformal -remove",
         "dffunmap",
     ]
-    if os.environ.get("EQUIVALENCE_X_ZERO"):
+    if undefined == "zero":
         lines += ["setundef -undriven -zero", "setundef -zero"]
     lines += [
         f"write_json {output}",
@@ -405,6 +405,22 @@ def set_init(module, bits, value):
         "hide_name": 1, "bits": bits, "attributes": {"init": "".join(reversed(value))}}
 
 
+def register_names(module):
+    """Names from the flops themselves, so that an array element kept as a
+    memory word on one side and as part of a flat register on the other
+    still pairs up (operand[3][5] on both)."""
+    names = {}
+    unreset = set(unreset_bits(module))
+    for name, cell in module.cells.items():
+        if not is_flop(cell):
+            continue
+        stem = re.sub(r"\$\d+$", "", name.replace("$driver$", "").replace("$memory\\", "").lstrip("\\"))
+        for index, bit in enumerate(cell["connections"]["Q"]):
+            if bit in unreset:
+                names[f"{stem}[{index}]"] = bit
+    return names
+
+
 def reset_values_as_init(module):
     for cell in module.cells.values():
         kind = cell["type"]
@@ -720,7 +736,7 @@ def harness(unit, reference, revised, macros, datapath, matched, resets, clock, 
 # Proof
 # -----------------------------------------------------------------------------
 
-def prepare(unit, rtl, folder):
+def prepare(unit, rtl, folder, undefined):
     reference_files = sorted((HERE / "reference").glob("*.sv"))
     revised_files = sorted(path for path in pathlib.Path(rtl).glob("*.sv") if path.name not in SKIPPED)
     if not revised_files:
@@ -730,8 +746,8 @@ def prepare(unit, rtl, folder):
         reference_files.append(composite(unit, SUFFIX, reference_files, folder, "reference"))
         revised_files.append(composite(unit, "", revised_files, folder, "revised"))
 
-    reference_body, reference_modules = netlist(f"{unit}{SUFFIX}", reference_files, folder, "reference")
-    revised_body, revised_modules = netlist(unit, revised_files, folder, "revised")
+    reference_body, reference_modules = netlist(f"{unit}{SUFFIX}", reference_files, folder, "reference", undefined)
+    revised_body, revised_modules = netlist(unit, revised_files, folder, "revised", undefined)
     reference = Module("release 1.4", reference_body)
     revised = Module("revised", revised_body)
 
@@ -764,6 +780,8 @@ def prepare(unit, rtl, folder):
         for bit in unreset_bits(module):
             for name in public.get(bit, ()):
                 names[module.side][name] = bit
+        for name, bit in register_names(module).items():
+            names[module.side].setdefault(name, bit)
     common = sorted(set(names["release 1.4"]) & set(names["revised"]))
     matched = []
     taken = (set(), set())
@@ -878,7 +896,7 @@ def prove(unit, arguments):
     folder.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:
-        facts = prepare(unit, arguments.rtl, folder)
+        facts = prepare(unit, arguments.rtl, folder, arguments.undefined)
     except ProofError as error:
         line = f"{unit:<20} ERROR    {time.time() - start:7.1f} s  {error}"
         (folder / "result.txt").write_text(line + "\n")
@@ -893,14 +911,19 @@ def prove(unit, arguments):
 
     status = {0: "PASS", 2: "FAIL", 4: "UNKNOWN", 8: "TIMEOUT", 16: "ERROR"}.get(result.returncode, "ERROR")
     depth = depth_reached(work)
+    steps = [int(match.group(1)) for match in re.finditer(r"failed assertion .* step (\d+)", result.stdout)]
+    if status == "FAIL" and steps:
+        depth = min(steps)
     failed = sorted({line.split("Assert failed in")[-1].strip() for line in result.stdout.splitlines()
                      if "Assert failed in" in line})
     gates = facts["gates"]
-    line = (f"{unit:<20} {status:<8} {elapsed:7.1f} s  frame {depth if depth is not None else '-':>3}  "
+    reached = "step" if status == "FAIL" else "frame"
+    line = (f"{unit:<20} {status:<8} {elapsed:7.1f} s  {reached} {depth if depth is not None else '-':>3}  "
             f"gates {gates['release 1.4'][0]:>2}/{gates['revised'][0]:<2}  "
             f"gated flops {gates['release 1.4'][1]:>4}/{gates['revised'][1]:<4}  "
             f"equal start {facts['matched']:>4}  free start {facts['free_start']['release 1.4']}/"
-            f"{facts['free_start']['revised']}  macros {len(facts['macros'])}"
+            f"{facts['free_start']['revised']}  undriven {facts['undriven'][0]}/{facts['undriven'][1]}/"
+            f"{facts['undriven'][2]}  macros {len(facts['macros'])}"
             f"{'  multiclock' if facts['multiclock'] else ''}")
     line += "".join(f"\n    failed: {name}" for name in failed)
     (folder / "result.txt").write_text(line + "\n")
@@ -915,6 +938,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--engine", default="abc scorr; pdr")
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--undefined", choices=["free", "zero"], default="free")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -929,7 +953,8 @@ def main():
     failures = results.count(False)
     verdict = "PASS" if failures == 0 else "FAIL"
     print(f"EQUIVALENCE {verdict}, {len(results) - failures} of {len(results)} units proved in "
-          f"{time.time() - start:.0f} s with {arguments.engine} (time-out {arguments.timeout} s)")
+          f"{time.time() - start:.0f} s with {arguments.engine}, time-out {arguments.timeout} s, "
+          f"undefined values {arguments.undefined}")
     return 0 if failures == 0 else 1
 
 
