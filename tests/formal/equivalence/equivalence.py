@@ -73,6 +73,8 @@ def netlist(top, files, folder, name, undefined):
     ]
     if undefined == "zero":
         lines += ["setundef -undriven -zero", "setundef -zero"]
+    else:
+        lines += ["setundef -anyseq"]
     lines += [
         f"write_json {output}",
     ]
