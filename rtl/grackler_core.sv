@@ -238,6 +238,7 @@ module grackler_core (
     ) u_sequencer (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_enable       (scan_enable),
         .demod_reset       (demod_reset),
         .restart           (restart),
         .tick              (tick),

@@ -7,6 +7,7 @@ module lane_sequencer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        demod_reset,
     input  logic        restart,
     input  logic        tick,
@@ -77,21 +78,33 @@ module lane_sequencer #(
     logic        window_last;
     logic        first_tick_q;
     logic        last_tick_q;
+    logic        window_clk;
+    logic        length_clk;
 
     assign window_first = window_count_q == 13'd0;
     assign window_size  = window_first ? window : window_length_q;
     assign window_last  = window_count_q == window_size - 13'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gates of registers with a reset stay open while rst_n is low. A
+    // simulation that starts in reset sees no falling edge of rst_n, and
+    // the reset then acts only at a clock edge.
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (!rst_n || demod_reset || restart || tick),
+        .test_enable (scan_enable),
+        .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_count_q  <= '0;
-            first_tick_q    <= 1'b0;
-            last_tick_q     <= 1'b0;
+            window_count_q <= '0;
+            first_tick_q   <= 1'b0;
+            last_tick_q    <= 1'b0;
         end else if (demod_reset || restart) begin
             window_count_q <= '0;
             first_tick_q   <= 1'b0;
             last_tick_q    <= 1'b0;
-        end else if (tick) begin
+        end else begin
             window_count_q <= window_last ? 13'd0 : window_count_q + 13'd1;
             first_tick_q   <= window_first;
             last_tick_q    <= window_last;
@@ -101,10 +114,17 @@ module lane_sequencer #(
     // The length follows WINDOW while the count is 0 and is read only once
     // the count has left 0, which takes the tick that starts the window. So
     // it holds WINDOW as it stood at that tick, and the tick stays off it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_length_gate (
+        .clk         (clk),
+        .enable      (!rst_n || window_first),
+        .test_enable (scan_enable),
+        .gclk        (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_length_q <= '0;
-        end else if (window_first) begin
+        end else begin
             window_length_q <= window;
         end
     end

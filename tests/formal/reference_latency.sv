@@ -237,6 +237,7 @@ module reference_latency;
     ) u_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_enable       (1'b0),
         .demod_reset       (demod_reset),
         .restart           (restart),
         .tick              (tick),
