@@ -1295,7 +1295,7 @@ that a simulation that starts in reset, without a falling reset edge, still
 clears them. In the chip the reset acts on the registers asynchronously, and
 the open gate changes nothing.
 
-The 147 gates are listed by unit below. The clock report (integration notes,
+The 149 gates are listed by unit below. The clock report (integration notes,
 section 5) lists every gate with its registers.
 
 ======================  =====  ============================================  ============================================
@@ -1320,6 +1320,8 @@ calibration engine      23     job inputs, operands, store read data, both   the
                                control unit's settings, window, valid,       done, a fail clear and cal_reset
                                fail, passed, solved and fail count, and the
                                engine's gate as before
+lane sequencer          2      window count with its first and last tick     a tick, a restart, demod_reset, the first
+                               flags, window length                          window cycle
 lane (each of 8)        9      operand, product, sum read, sum, write data,  the sequencer's stage schedule (16 cycles a
                                readout, and as before the coils, the         tick), readout load, and as before the lane,
                                reference and the lane's port registers       coil and reference conditions
