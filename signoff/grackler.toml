@@ -132,3 +132,15 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains by l
 [[retimed]]
 registers = ["u_core.u_sequencer.address_stage_q*"]
 reason    = "Yosys maps the lane sequencer's unpacked address pipeline address_stage_q[2:5] to registers named by its own word indices, drops the bits that are always zero and names the last stage after the core's net lane_write_address, so the registers cannot be paired by name; equivalence with the synthesized netlist proves them, and the comparison with the RTL rests on the random runs"
+
+# -----------------------------------------------------------------------------
+# Extra bench: clock gate budgets (tests/bench/README.rst)
+# -----------------------------------------------------------------------------
+
+# The locked bench's workload with a probe bound to every clock gate cell,
+# which counts the gated clock's edges and holds the test pin low
+[[extra_bench]]
+top      = "grackler_tb"
+files    = ["tb/grackler_tb_pkg.sv", "tb/adc_source.sv", "tb/spi_master.sv", "tb/host_receiver.sv",
+            "tb/dac_monitor.sv", "tb/grackler_tb.sv", "tests/bench/gate_probe.sv", "tests/bench/gate_budget.sv"]
+plusargs = ["+test=workload"]
