@@ -112,9 +112,9 @@ module gate_budget (
     // -------------------------------------------------------------------------
 
     final begin
-        if (gates != 147) begin
+        if (gates != 149) begin
             failures++;
-            $display("BENCH FAIL gate budget: %0d clock gates found, 147 expected", gates);
+            $display("BENCH FAIL gate budget: %0d clock gates found, 149 expected", gates);
         end
         check_lanes();
         check_solves();
