@@ -38,7 +38,12 @@ spare check         scripts/spare_check.tcl             11_final.odb,    spare c
                                                                          tied, outputs open, 1% to 2% of the cell area
 pad list            scripts/pad_list_check.sh           11_final.odb     a fresh pad list equals doc/pad_list.rst but
                                                                          for the line that names the run
-clock slew          scripts/own_checks.sh               constraints      no SDC sets set_max_transition -clock_path
+clock slew          scripts/clock_slew.tcl              11_final.odb,    slew at every pin of every clock tree within
+                                                        extracted SPEF   the SDCs' clock-path limit (0.25 ns), at the
+                                                                         slow, typical and fast corner, in both modes
+gating equivalence  tests/formal/equivalence/           rtl/ and         each changed unit equal to its release 1.4
+                    equivalence.py                      release 1.4's    module at every output and macro access
+                                                        modules
 ==================  ==================================  ===============  ===============================================
 
 ``make own-checks`` runs them all through ``scripts/own_checks.sh``, and each
@@ -89,7 +94,14 @@ Lane flop groups  For each lane, the flops of ``u_core.lanes[L]`` with their
 Insertion delay   The latest arrival at any flop or macro clock pin, against 3.5 ns
 Skew              The spread of the flop arrivals and the macro sums together,
                   against 0.6 ns, with the earliest and latest pin
+Clock gates       Each clock gate with the number of register and macro clock
+                  pins below it, and in the hand-off file their RTL names
 ================  ==================================================================
+
+Each clock pin is traced up through buffers, inverters and gates to its pad.
+The report fails where a pin has more than one gate above it, because a gate
+behind a gate adds about 0.27 ns below the tap, and where a gate clocks no
+register.
 
 3. Hold buffers
 ===============
@@ -160,9 +172,18 @@ check fails on any unknown or floating bit.
 7. Clock slew
 =============
 
-No SDC of the project sets ``set_max_transition -clock_path``, so no script
-measures clock-path slew. The own checks fail if such a limit appears in
-``constraints/``, until a measurement is added for it.
+Both mode SDCs limit the slew on clock paths to 0.25 ns with
+``set_max_transition -clock_path`` (flow description, section 7.5). The
+timer keeps that limit but does not apply it to propagated clocks, so
+``scripts/clock_slew.tcl`` measures it. It reads the final database with
+sign-off's extracted SPEF of each corner, or the flow's own beside the
+database where sign-off's is missing, and runs one session for each mode and
+corner: func and shift at the slow, typical and fast corner. In each it reads
+the slew at every pin that the timer counts as a clock pin (buffer, inverter
+and gate pins and every register and macro clock pin) and fails where one is
+over the smallest limit that the mode's SDC sets. The worst pins of each
+session are printed. Port nets are left out, since the board's driver sets
+their slew.
 
 8. Signal layers
 ================
@@ -246,6 +267,15 @@ spare-check-bad-inputs        spare_check/remove_group.tcl on the   the last gro
 clock-report-spare-bad-input  the spare list without spare_83_flop  spare_83_flop is not in the list, so it is
                               on the final database                 in use, but it is no clocked clk_core
                                                                     register (it is on clk_spi)
+clock-report-stacked-bad-     clock_report/gate_behind_gate.tcl     clock pins have more than one gate above
+input                         on the final database                 them
+clock-slew-bad-inputs         clock_slew/tight_limit.sdc read       clock tree pins over 0.100 ns
+                              after the constraints
+                              clock_slew/far_sink.tcl on the final  clock tree pins over 0.250 ns
+                              database, one leaf also drives the
+                              farthest register
+equivalence-bad-inputs        equivalence/sum_read_gate_dropped     the lane column's readout word differs
+                              equivalence/readout_read_dropped      the lane sums' port A read differs
 releases-check-bad-input      release_digest/one_digest_changed     the rebuilt release 1.0 GDS differs from
                               .sha256                               the listed digest
 releases-1.4-check-bad-input  release_digest/release_1_3_changed    the rebuilt release 1.3 GDS differs from
@@ -268,9 +298,10 @@ diodes, on Metal3 to TopMetal2. The output of both runs stays in the folder
 ``antenna-strict.log`` and ``antenna-strict-bad-input.log``. The targets
 ``antenna-strict`` and ``antenna-strict-bad-input`` run them on their own.
 
-The pad-list comparison, the spare check and the clock report need the
-final database, so their bad inputs run with ``make signoff`` and not with
-``make own-checks-bad-inputs``. So does the read-back of the hand-off views
+The pad-list comparison, the spare check, the clock report and the clock
+slew check need the final database, so their bad inputs run with ``make
+signoff`` and not with ``make own-checks-bad-inputs``. The equivalence
+proof and its bad inputs run with ``make test``. So does the read-back of the hand-off views
 (Grackler-ECD chip integration notes, section 4), which ``make
 views-readback-bad-input`` shows failing on a truncated LEF. The spare list
 needs only the placed database, so its bad input runs with ``make test``.
