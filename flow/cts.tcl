@@ -238,6 +238,29 @@ foreach port {adc0_clk adc1_clk spi_sclk} {
     dict set local_roots $port $local_net
 }
 
+# The ADC receivers' hold gates hang on their local root. Each is moved to
+# the middle of its flops and gets a tree of its own below it, as a clk_core
+# gate does, since a gate that drives its 32 flops directly gave them over
+# 1.3 ns of slew at the slow corner.
+set domain_gates {}
+dict for {port net} $local_roots {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+        set points [lmap sink [[output_of $inst] getITerms] {
+            if {![$sink isInputSignal]} continue
+            pin_point $sink
+        }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        $inst setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + $y}]]
+        $inst setPlacementStatus PLACED
+        lappend domain_gates $iterm
+    }
+}
+puts "clock gates on the ADC and SPI clocks: [llength $domain_gates]"
+
 # -----------------------------------------------------------------------------
 # Sinks on taps
 # -----------------------------------------------------------------------------
@@ -450,7 +473,7 @@ foreach inst $trunk_insts {
 # tree's first buffer beside its gate. A later legalization in a crowded
 # spot moved the calibration gate 160 um away from that buffer and put
 # 1.2 ns of wire on its output.
-foreach iterm $hung {
+foreach iterm [concat $hung $domain_gates] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -470,7 +493,7 @@ set tree_nets [lmap {tap net} $tap_nets {
     if {[llength [split $tap ,]] > 2} continue
     $net getName
 }]
-foreach iterm $hung {
+foreach iterm [concat $hung $domain_gates] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
         lappend tree_nets [[output_of $inst] getName]
@@ -515,7 +538,7 @@ foreach iterm $hung {
 # there. Where it doesn't, one is put in.
 set gate_buffered 0
 set gate_given 0
-foreach iterm $hung {
+foreach iterm [concat $hung $domain_gates] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
     set net [output_of $inst]
