@@ -345,12 +345,13 @@ puts "clock gates cloned by channel: [llength $clones]"
 lappend sinks {*}$clones
 lappend hung {*}$clones
 
-# A gate of more than 150 flops, such as the calibration gate, built a
-# tree one level deeper and wider than the others, whose far leaves were
-# the latest pins of the chip (release 1.2 with 903 flops, and release
-# 2.0's candidate layout with 288). Such a gate is cloned, and each gate
+# A gate of more than 300 flops, the calibration gate of some 900, built a
+# tree one level deeper and twice as wide as the others, whose far leaves
+# were the latest pins of the chip. Such a gate is cloned, and each gate
 # drives the flops on one side of their median along the longer side of
 # their box, from the middle of its own half, until no gate drives more.
+# Release 2.0's calibration gate keeps 288 flops, and halving it put the
+# halves' far leaves 0.47 ns later at the tree stage.
 set split_count 0
 set work [lmap iterm $hung {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -364,7 +365,7 @@ while {[llength $work] > 0} {
         if {![$sink isInputSignal]} continue
         set sink
     }]
-    if {[llength $loads] <= 150} continue
+    if {[llength $loads] <= 300} continue
     set points [lmap sink $loads { pin_point $sink }]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
@@ -598,10 +599,11 @@ proc tree_leaves {root} {
 # and 150 um more to the spare stays near 0.12 ns at the slow corner with
 # the leaf buffer. A flop with no such leaf gets a leaf buffer of its own
 # on the parent net of the nearest leaf, so that it hangs at leaf level.
-# The buffer stands beside the flop. That leaf's buffer can be 600 um away
-# in a lane channel of gated flops, and the repeaters below split the long
-# input wire, where a buffer halfway left 0.31 ns at the flop at the slow
-# corner after routing.
+# The buffer is an sg13g2_buf_8 beside that leaf's buffer, which can be
+# 600 um from the flop in a lane channel of gated flops. An sg13g2_buf_4
+# halfway left 0.31 ns at the flop at the slow corner after routing and
+# made it the latest pin of the chip, and one beside the flop took
+# repeaters on its input wire and came later still.
 set spare_leaf_count 0
 set spare_joined 0
 set tap_leaves {}
@@ -639,9 +641,9 @@ dict for {iterm root} $spare_roots {
             set buffer [[driver_of $leaf] getInst]
             set parent [[$buffer findITerm A] getNet]
             if {[load_count $parent] >= 8} continue
-            set twin [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] \
+            set twin [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] \
                 u_clock_spare_leaf_$spare_leaf_count]
-            $twin setLocation [dbu [expr {$core_x + $x}]] [dbu [expr {$core_y + $y}]]
+            $twin setLocation {*}[$buffer getLocation]
             $twin setPlacementStatus PLACED
             [$twin findITerm A] connect $parent
             set nearest [odb::dbNet_create $block clock_spare_leaf_$spare_leaf_count]
