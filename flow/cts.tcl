@@ -350,8 +350,12 @@ lappend hung {*}$clones
 # were the latest pins of the chip. Such a gate is cloned, and each gate
 # drives the flops on one side of their median along the longer side of
 # their box, from the middle of its own half, until no gate drives more.
-# Release 2.0's calibration gate keeps 288 flops, and halving it put the
-# halves' far leaves 0.47 ns later at the tree stage.
+# A gate of 64 flops or more whose flops spread over more than 600 um is
+# split as well. Release 2.0's calibration gate (288 flops over about 690
+# um) and its store read gate (64 flops along 740 um of the macro's pin
+# edge) built trees five levels deep whose leaves were 0.5 ns after the
+# median flop at the tree stage. Smaller groups stay whole, since each
+# gate takes a place on a tap.
 set split_count 0
 set work [lmap iterm $hung {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -365,12 +369,14 @@ while {[llength $work] > 0} {
         if {![$sink isInputSignal]} continue
         set sink
     }]
-    if {[llength $loads] <= 300} continue
+    if {[llength $loads] < 64} continue
     set points [lmap sink $loads { pin_point $sink }]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
-    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 300 && max($width, $height) <= 600.0} continue
+    set along [expr {$width >= $height ? 0 : 1}]
     set order [lsort -real -index 0 [lmap sink $loads point $points {
         list [lindex $point $along] $sink
     }]]
