@@ -168,6 +168,15 @@ proc make_units {flops} {
     return $units
 }
 
+proc drives_pad {flop} {
+    foreach iterm [[output_net $flop] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc pad_y {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     foreach iterm [[$bterm getNet] getITerms] {
@@ -215,9 +224,13 @@ dict for {clock plan} $chain_plan {
         set order [concat [snake $falling_units] [snake $rising_units]]
 
         # Never end on a lone first stage. Spare flops, whose D is tied,
-        # count as such, and several may stand at the end.
+        # count as such, and several may stand at the end. Never end on a
+        # flop that drives a pad either, since the wire to the tail buffer
+        # loads its output. host_clk_q ended chain 7 once, and its 2 mm to
+        # the tail made the forwarded host clock 1.2 ns late.
         for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
             set unit [lindex $order $index]
+            if {[drives_pad [lindex $unit end]]} continue
             if {[llength $unit] > 1 || ![info exists first_stage($unit)]} {
                 set order [concat [lreplace $order $index $index] [list $unit]]
                 break
