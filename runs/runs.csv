@@ -33,3 +33,4 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 31_power_breakdown,2026-12-26,2443f2a (run 29's sign-off and database),power,0.287,0.000,0.083,0,0,874534,"release 1.4 power by make power-breakdown: 104.156 mW = macros 34.73 (lane sums 31.69), pads 21.28 (board load 15.48), clock network 21.09 (945 buf_16 leaves 12.80), registers 20.16 (clock pins 18.0 est.), logic 6.89; steady window 109.57 mW by sign-off's power check on a copy; measures estimated at 34.8 mW, clock tree trial with buf_4 leaves and buf_8 tree 42% less clock power"
 32_clock_tree_slew,2026-12-27,eaf9918 and ddaac44,cts,,,,,,,"clock tree sized for 0.20 ns at the slow corner (buf_4 leaves, buf_8 tree, a buf_8 beside every gate, repeaters over 400 um, local roots at the ADC and SPI pads), SDC clock-path limit 0.25 ns, own clock slew check; release 1.4's RTL to the tree stage: insertion 3.299 ns, skew 0.379 ns (slow, placement estimate), clock network 12.407 mW against 21.373; 7 pins over 0.25 ns on the placement estimate (trunk row nets, spi_sclk pad output)"
 33_priced_trials,2026-12-27,9f12890 117cd9d d7de0c6 (flow e606d50),cts,-0.044,,0.080,,,,"measures priced at the tree stage over the steady window: tree 109.56 to 100.50 mW, register gates to 93.65, SRAM enables to 79.94 (timer's figure; 0.32 mW saved by the joint states), lane stage gates to 78.91; core logic 49.61, 40.59, 33.73, 33.93, 32.93 mW; the timer counts 13.59 mW of macro accesses too few once REN and WEN are parts of MEN"
+34_release_2_0_candidate,2026-12-27,d7de0c6,signoff,0.109,0.000,0.080,0,0,840911,"first full build of release 2.0's sources by make signoff --release (stopped once at the GDS stage and resumed): SIGNOFF FAIL, 27 passed; electrical and clocks failed on the ADC hold gates driving 32 flops directly (848 ps at typical); own checks: skew 0.620 ns, spare share 2.023%, clock slew 1.353 ns, 10 strict antenna markers at one gate input; power 79.14 mW (timer), core logic 33.22 mW; mended in 9a42498, bb6bbd9, 596c07e, ea76a70 except the spare share and the antenna markers"
