@@ -302,12 +302,15 @@ clean:
 
 .PHONY: power-breakdown power-breakdown-bad-input
 
-# Sign-off's power run of release 1.4 and the database that it read, where
-# make releases-1.4 leaves them. POWER_RUN names the run in the tables'
-# header, for example POWER_RUN="run 30, commit 2443f2a". The database is
-# not a prerequisite, so that the target never starts a release build.
-POWER_SIGNOFF_DIR ?= $(RELEASES_1_4_SRC)/build/signoff/grackler_eco2
-POWER_DB          ?= $(RELEASES_1_4_SRC)/build/eco2/grackler/11_final.odb
+# Sign-off's power run of make signoff and the database that it read.
+# POWER_RUN names the run in the tables' header, for example
+# POWER_RUN="run 35, commit ea76a70". Release 1.4's tables come from the
+# folders that make releases-1.4 leaves, with
+# POWER_SIGNOFF_DIR=$(RELEASES_1_4_SRC)/build/signoff/grackler_eco2 and
+# POWER_DB=$(RELEASES_1_4_SRC)/build/eco2/grackler/11_final.odb. The
+# database is not a prerequisite, so that the target never starts a build.
+POWER_SIGNOFF_DIR ?= build/signoff/grackler
+POWER_DB          ?= $(OWN_FINAL)
 POWER_DIR         ?= build/power
 POWER_RUN         ?= not named
 POWER_VECTORS     ?= tests/cases/workload.hex
@@ -339,4 +342,4 @@ power-breakdown-bad-input: power-breakdown
 	    holds a power that is not a number)
 	$(call expect_failure,power_breakdown_raise, \
 	    $(POWER_BREAKDOWN) $(OWN_BAD_DIR)/raise $(POWER_DIR)/netlist.tsv $(OWN_BAD_DIR)/raise_tables, \
-	    adds up to 105.156 mW, not sign-off's 104.156 mW)
+	    mW, not sign-off's)
