@@ -1551,6 +1551,10 @@ Release  Change from the previous release
 1.4      CONTROL bit 5 selects an offset-binary DAC code (sections 4.2 and
          6.2), added by a metal-only ECO on the release 1.3 layout that
          connects spare cells and changes no cell and no top metal
+2.0      the function, pinout, outline and spare plan of release 1.4 in a
+         new implementation that draws less power: register-group clock
+         gates (section 13.5), SRAM read and write enables from the access
+         (section 11) and a clock tree sized for slew at the slow corner
 =======  ==================================================================
 
 A release is its commit and the GDS that ``make signoff`` builds from it.
