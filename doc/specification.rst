@@ -1205,10 +1205,13 @@ into the east regions. The branches are delay-matched at their tap nets.
 
 Every SRAM clock pin hangs directly on a tap net. Clock tree synthesis builds
 the leaf trees below the tap nets, with clusters of at most 8 sinks. Clock
-gates (sg13g2_slgcp_1 in the clock_gate wrapper) sit at the leaf level, one
-for each lane and one for each unit that is idle for long periods, such as
-the calibration engine. Their test enable is driven by scan_enable, so every
-gate is open while the chains shift.
+gates (sg13g2_slgcp_1 in the clock_gate wrapper) hang on the taps, one for
+each register group that loads on a condition (section 13.5). Each gate
+drives one buffer beside it, and that buffer the group's tree. Leaf buffers
+are sg13g2_buf_4 and tree buffers sg13g2_buf_8, sized for 0.20 ns of slew
+at the slow corner at every pin below the root buffers, and both mode
+constraints limit the clock-path slew to 0.25 ns. The gates' test enable is
+driven by scan_enable, so every gate is open while the chains shift.
 
 The ADC and SPI clocks have small local trees beside their pads. dac_clk and
 host_clk are register outputs in clk_core and belong to no tree.
