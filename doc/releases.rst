@@ -310,7 +310,60 @@ report with spare_83_flop left out of its spare list, and the spare check
 with an unused cell listed as used) run with ``make signoff``, and were
 seen to fail on run 29's release 1.3 database only.
 
-8. Open items and weaknesses
+8. Release 2.0
+==============
+
+8.1 Change
+----------
+
+Release 2.0 is release 1.4's function, pinout, outline, clocks, modes,
+memories and spare plan in a new implementation from synthesis that draws
+less power (specification, sections 11, 13 and 17). The locked bench and
+its vectors are release 1.4's, so the function is held cycle for cycle at
+every port and the workload that sets the activity is the same. The
+measures are listed below.
+
+=======================================  =============================================================
+Measure                                  Implementation
+=======================================  =============================================================
+register-group clock gates               149 gates, each opened by its group's whole load condition,
+                                         with no gate behind another (specification, section 13.5)
+tighter gates in the lanes and the       each lane stage clocked in its 16 cycles of a tick, readout
+calibration engine                       registers and the engine's groups on gates of their own
+SRAM read and write enables              REN and WEN from each port's access enable in the wrappers
+clock tree sized for slew                buf_4 leaves, buf_8 tree buffers, a buffer beside every gate,
+                                         0.25 ns clock-path limit in both modes (flow description,
+                                         section 7.5)
+spare flops on leaf clusters             a spare flop joins a leaf of its region's ungated tree within
+                                         150 um, else a buf_8 beside the nearest leaf's buffer
+=======================================  =============================================================
+
+8.2 Verification
+----------------
+
+The locked bench passes on the RTL (12 of 12 runs) and in sign-off's
+gate-level simulation. Coverage is 99.08% of lines and 97.67% of
+branches. The bench alone catches 26 of 30 mutants and 18 of 20 in control
+logic, against bars of 26 and 14. The extra bench in ``tests/bench``,
+which counts every gate's edges against its load budget, brings that to 29
+of 30 and 19 of 20; the two survivors left are shown equivalent (bench
+notes). ``make equivalence`` proves each changed unit equal to its release
+1.4 module with the gates as load enables and the macros cut at their
+pins, and fails on its two bad inputs (``tests/formal/equivalence``). The
+calibration engine's proof finishes only with undefined values taken as 0
+on both sides (section 9).
+
+8.3 Sign-off
+------------
+
+@SIGNOFF@
+
+8.4 Power
+---------
+
+@POWER@
+
+9. Open items and weaknesses
 ============================
 
 Every check of ``make signoff`` passed for releases 1.3 and 1.4 in runs
@@ -396,8 +449,8 @@ does not exist. The items below are weaknesses, figures that moved against relea
   ``eco/eco2_slack.tcl`` repeats the timing set-up of
   ``flow/corner_report.tcl``.
 
-9. RTL freeze
-=============
+10. RTL freeze
+==============
 
 The RTL was frozen at commit cc8966c, and runs 10 to 16 were made from it.
 From there on an RTL change needs a reason from a report, a review finding
@@ -406,3 +459,10 @@ since, each a release's function applied to the sources: release 1.1's
 counter clear in commit 2a1626d, and release 1.4's DAC code select in
 commit 253a926. The reset distribution and the SPI clear are built by the
 flow (``flow/reset_tree.tcl``).
+
+Release 2.0 changed the RTL for its power measures, with the function
+held by the locked bench and the equivalence proof: the register-group
+gates of the register file, sample capture, ADC receivers, ports and frame
+builder (commit 91ee3f4), of the tone unit and calibration engine
+(38f56fa), of the lanes, with the SRAM enables (875a34f), and of the lane
+sequencer (f8cfb54).
