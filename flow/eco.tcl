@@ -160,12 +160,29 @@ proc size_up_drivers {file} {
 # picoseconds of zero has nothing for sign-off's extraction to take.
 set setup_margin 0.05
 
+# The reset trees are dont_touch, so hold repair leaves a removal miss at a
+# reset pin as it is. The tree buffer that drives each reset pin with less
+# than 20 ps of removal slack on the extracted wires gets a delay cell ahead
+# of it in the repair below. The SPI clear missed by 3 ps at the fast corner
+# in run 35, where the slew-sized SPI clock tree put its flops' clock later.
+set late_resets {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 100 \
+                      -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin lib_pin_name] ne "RESET_B"} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend late_resets [get_full_name [get_cells -of_objects $driver]]
+    }
+}
+set late_resets [lsort -unique $late_resets]
+
 set rerouted 0
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 set drv_misses  [core_drv_pins]
 write_drv_misses $reports/${to}_drv_before.txt $drv_misses
-if {$setup_slack < $setup_margin || $hold_slack < 0 || [llength $drv_misses] > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0 || [llength $drv_misses] > 0 ||
+    [llength $late_resets] > 0} {
     set rerouted 1
     set before [cell_places]
     remove_fillers
@@ -179,6 +196,34 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || [llength $drv_misses] > 0
     # lack (RSZ-0074), so each miss is mended by sizing its driver up.
     size_up_drivers $reports/${to}_sized.txt
     repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+
+    set removal_count 0
+    foreach name $late_resets {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        $net setDoNotTouch 0
+        $buffer setDoNotTouch 0
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [sta_name [$net getName]]] \
+            -load_pins [get_pins [sta_name $name]/A] -location [lmap value [$buffer getLocation] { microns $value }] \
+            -buffer_name u_eco_removal_$removal_count -net_name eco_removal_$removal_count
+        # insert_buffer appends a number to the names it is given, so the
+        # delay cell is found as the new driver of the buffer's input
+        set delay_net [[$buffer findITerm A] getNet]
+        foreach iterm [$delay_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set delay [$iterm getInst]
+            }
+        }
+        # The delay cell itself stays free, since global_connect skips a
+        # dont_touch cell and would leave its supply pins open
+        foreach object [list $net $buffer $delay_net] {
+            $object setDoNotTouch 1
+        }
+        incr removal_count
+    }
+    puts "reset tree buffers behind a delay cell for removal: $removal_count"
 
     # Only new and resized cells may move, so that the rest of the routing
     # stands
