@@ -12,7 +12,8 @@ Grackler-ECD release notes
 
 Grackler-ECD has five signed-off releases. Releases 1.0, 1.2 and 1.3 were
 implemented from synthesis, and releases 1.1 and 1.4 are metal-only changes
-on the layout of 1.0 and 1.3. Each release is built from its own commit,
+on the layout of 1.0 and 1.3. Release 2.0, a lower-power implementation of
+release 1.4's function, was built but not signed off (section 8). Each release is built from its own commit,
 and its GDS is held to the digest in ``runs/release_gds.sha256``, which
 ``scripts/gds_digest.py`` computes with the record timestamps zeroed.
 
@@ -34,6 +35,9 @@ Release  Commit   Change                                             Sign-off   
                   setup repair at global route
 1.4      2443f2a  CONTROL bit 5 selects offset binary on dac_data,   runs 28 and 29  3d877611...f170ccd
                   by an ECO on release 1.3's spare cells
+2.0      ea76a70  release 1.4's function at lower power, from        not signed off  8a89b387...f00a6ddd
+                  synthesis (section 8)                              (run 35)        (run 35, not a
+                                                                                     release)
 =======  =======  =================================================  ==============  ==================
 
 2. Building a release
@@ -64,10 +68,10 @@ Release 1.2's layout cannot be rebuilt exactly from its commit (section
 4). A checkout of a release commit also builds that release alone with
 ``make signoff``.
 
-Main's sources hold release 1.4's function since commit 253a926 (section
-7). They are the base of the next revision and are not a release, so main
-builds no signed-off layout, and the hand-off files in ``doc/`` are
-release 1.4's.
+Main's sources are release 2.0's (section 8), which builds with ``make
+signoff`` but is not signed off. The pad list, spare list and clock
+report in ``doc/`` are written from run 35's database of commit ea76a70,
+and release 1.4's hand-off stays with its commit (section 6.3).
 
 3. Releases 1.0 and 1.1
 =======================
@@ -356,12 +360,39 @@ on both sides (section 9).
 8.3 Sign-off
 ------------
 
-@SIGNOFF@
+Commit ea76a70 was built twice from fresh clones by its ``make signoff
+SIGNOFF_ARGS=--release`` and ``make gds`` (run 35), and both GDS files
+have the digest 8a89b387...f00a6ddd. Sign-off gave SIGNOFF FAIL with 27
+checks passed: removal at the SPI clear missed by 3.4 ps at the fast
+corner, and three ADC 1 clock pins had 166 ps of slew at the typical
+corner against 150 ps. Every other check passed, among them timing with
++0.939 ns of setup slack, equivalence, gate-level simulation, power with
+both goals, IR drop, DRC and LVS. Four own checks failed: skew 0.789 ns
+against 0.6 ns, 12 clock tree pins over the 0.25 ns clock-path limit at
+the slow corner, the spare cells at 2.022% of the cell area against 2%,
+and 12 strict antenna markers at one gate input. Release 2.0 is therefore
+not signed off, and no digest of it joins ``runs/release_gds.sha256``.
+
+Commit 35baeda adds a removal repair to the routed repair stage, which
+gave +0.028 ns on run 35's routed database in the flow's report. No
+sign-off was run with it. The causes of the other failures and the mends
+that they need are in the run 35 record (section 4).
 
 8.4 Power
 ---------
 
-@POWER@
+Sign-off measured 78.57 mW over the steady window, of which 32.65 mW of
+core logic, against the goals of 95 mW and 35 mW and release 1.4's 109.57
+mW and 49.68 mW (run 36). The timer prices a macro's clock pin states as
+if MEN, WEN and REN were independent, which counts too few accesses once
+REN and WEN are parts of MEN. With the joint states the macros draw 13.59
+mW more and the total is 92.16 mW, still under 95 mW.
+
+The measures were priced one after another at the tree stage (run 33):
+the tree's resize saved 9.02 mW, the register-group gates 6.86 mW, the
+SRAM enables 0.32 mW and the lane stage gates 1.00 mW, 17.20 mW in all
+against run 31's estimate of 24.38 mW. The final layout saves 17.37 mW of
+core logic and macro power against release 1.4.
 
 9. Open items and weaknesses
 ============================

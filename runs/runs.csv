@@ -34,3 +34,5 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 32_clock_tree_slew,2026-12-27,eaf9918 and ddaac44,cts,,,,,,,"clock tree sized for 0.20 ns at the slow corner (buf_4 leaves, buf_8 tree, a buf_8 beside every gate, repeaters over 400 um, local roots at the ADC and SPI pads), SDC clock-path limit 0.25 ns, own clock slew check; release 1.4's RTL to the tree stage: insertion 3.299 ns, skew 0.379 ns (slow, placement estimate), clock network 12.407 mW against 21.373; 7 pins over 0.25 ns on the placement estimate (trunk row nets, spi_sclk pad output)"
 33_priced_trials,2026-12-27,9f12890 117cd9d d7de0c6 (flow e606d50),cts,-0.044,,0.080,,,,"measures priced at the tree stage over the steady window: tree 109.56 to 100.50 mW, register gates to 93.65, SRAM enables to 79.94 (timer's figure; 0.32 mW saved by the joint states), lane stage gates to 78.91; core logic 49.61, 40.59, 33.73, 33.93, 32.93 mW; the timer counts 13.59 mW of macro accesses too few once REN and WEN are parts of MEN"
 34_release_2_0_candidate,2026-12-27,d7de0c6,signoff,0.109,0.000,0.080,0,0,840911,"first full build of release 2.0's sources by make signoff --release (stopped once at the GDS stage and resumed): SIGNOFF FAIL, 27 passed; electrical and clocks failed on the ADC hold gates driving 32 flops directly (848 ps at typical); own checks: skew 0.620 ns, spare share 2.023%, clock slew 1.353 ns, 10 strict antenna markers at one gate input; power 79.14 mW (timer), core logic 33.22 mW; mended in 9a42498, bb6bbd9, 596c07e, ea76a70 except the spare share and the antenna markers"
+35_release_2_0_build,2026-12-27,ea76a70,signoff,0.939,0.000,-0.003,0,0,841031,"release 2.0 built twice from clean clones (make signoff --release and make gds), GDS digests equal (8a89b387...f00a6ddd); SIGNOFF FAIL, 27 passed: removal -3.4 ps at the SPI clear (fast), 3 ADC1 clock pins 166 ps at typical; power 78.57 mW, core logic 32.65 mW (goals met); own checks: skew 0.789 ns, 12 clock pins over 0.25 ns, spare share 2.022%, 12 strict antenna markers (ratio 200.3); removal repair 35baeda gave +0.028 ns on the routed database, sign-off not run on it"
+36_power_2_0,2026-12-27,ea76a70 (run 35's sign-off and database),power,0.939,0.000,-0.003,0,0,841031,"make power-breakdown of run 35 over the steady window: 78.569 mW by the timer, 92.163 mW with the macros' joint enable states; clock network 11.47 (21.11 in release 1.4), registers 13.44 (20.49), logic 7.72 (8.08), macros 20.89 timer / 34.48 joint (34.83), pads 25.03; core logic 32.65 mW against 49.68"
