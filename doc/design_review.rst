@@ -318,13 +318,13 @@ ID   Failing case                            Severity  Fix                      
 P1   A new clock gate could not drive its    Serious   Each gate drives one sg13g2_buf_8       own clock slew check at every
      group's leaf buffers. A 128-bit                   beside it, which drives the group's     corner and mode on the final
      capture register needs 16 leaves, a               tree (flow description, section         layout, sign-off electrical
-     fanout of 16 against the limit of 8               7.2), and the 128-bit groups have       (run 34)
+     fanout of 16 against the limit of 8               7.2), and the 128-bit groups have       (runs 34 and 35, both failed)
      and about 0.36 ns of slew at the slow             one gate for each 32-bit quarter.
      corner.
 P2   The tree was sized for slew at the      Serious   Leaf, tree and gate buffers are         own clock slew check at each
      typical corner only. A buf_2 leaf                 derived at the slow corner for 0.20     corner and mode and its two bad
      with 8 clock pins gives 182 ps at                 ns at every pin (flow description,      inputs, sign-off clocks (runs
-     the slow corner.                                  section 7.5). Both SDCs limit the       32 and 34)
+     the slow corner.                                  section 7.5). Both SDCs limit the       32 and 35; both failed in 35)
                                                        clock path to 0.25 ns, which admits
                                                        the clock pads' own outputs.
 P3   The equivalence proof could not see     Serious   Each port's effective access (MEN       gating equivalence proof
@@ -336,13 +336,13 @@ P4   A gate behind an existing gate added    Serious   No gate stands behind ano
      about 0.27 ns below the tap, which                tighter group has its own gate at the   a clock pin has two gates above
      broke the insertion and skew limits               unit gate's level, with the unit's      it, and its bad input; own
      at the far lanes.                                 condition in its enable                 insertion and skew checks (run
-                                                       (specification, section 13.5).          34)
+                                                       (specification, section 13.5).          35; skew failed)
 P5   Gating the falling-edge host outputs    Minor     Those registers are never gated.        locked bench run
      would move a byte, because the gate                                                       ``stall_positions`` on the RTL
      latches its enable half a cycle                                                           and in gate-level simulation
-     before they load.                                                                         (run 34)
+     before they load.                                                                         (run 35)
 P6   The spare-flop saving was priced at     Minor     Each measure is priced once, after      priced trials (run 33) and
      buf_16 and counted twice.                         the tree's resize.                      release 2.0's power breakdown
-                                                                                               (run 35)
+                                                                                               (run 36)
 ===  ======================================  ========  ======================================  ================================
 
