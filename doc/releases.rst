@@ -397,14 +397,45 @@ core logic and macro power against release 1.4.
 9. Open items and weaknesses
 ============================
 
-Every check of ``make signoff`` passed for releases 1.3 and 1.4 in runs
-29 and 30, the stricter antenna deck among them, so ``signoff/pending``
-does not exist. The items below are weaknesses, figures that moved against release
-1.2, and checks that were not run.
+Release 2.0 is not signed off. Its open items come first below, then the
+weaknesses of the signed-off releases and the checks that were not run.
+``signoff/pending`` does not exist, because the locked ``tb/pending`` is
+the list of open items that sign-off reads.
 
-* Main's folded sources went through synthesis, the front checks and
-  placement with the spare groups (``make test``), not through routing and
-  sign-off.
+* Sign-off of run 35 failed on removal at the SPI clear (-3.4 ps at the
+  fast corner) and on 166 ps of clock slew at three ADC 1 pins at the
+  typical corner (run 35 record, section 4). The removal repair of commit
+  35baeda was run on the routed database only; the slew is not mended.
+* The skew of run 35 is 0.789 ns against the limit of 0.6 ns and the
+  plan's 0.45 ns at the slow corner, because the tree stage balances the
+  gated trees on the placement's wire estimate. A balance on the routed
+  database is needed.
+* Twelve clock tree pins exceed the 0.25 ns clock-path limit at the slow
+  corner: calibration gates on one heavily loaded tap, the spi_sclk pad
+  output and the DAC data gate.
+* The spare cells take 2.022% of the cell area against the bound of 2%,
+  since release 1.4's spare plan is kept on a 3.8% smaller cell area.
+* The stricter antenna deck finds 12 markers at one gate input, with a
+  cumulative ratio of 200.3 against 200. The kit's deck passes.
+* The kit's extra DRC rules did not run on release 2.0's GDS.
+* The calibration engine's equivalence proof finishes only with undefined
+  values taken as 0 on both sides; with free values it reached pdr frame
+  160 in 600 s. The other nine proofs take undefined values as free.
+* The timer counts 13.59 mW too few macro accesses in release 2.0, since
+  it takes REN and WEN as independent of MEN. ``make power-breakdown``
+  gives the corrected figure, 92.16 mW, beside sign-off's 78.57 mW.
+* Mutants: the bench alone catches 26 of 30 and 18 of 20, at the bar of 26
+  for the first draw. The extra bench catches 29 of 30 and 19 of 20, but
+  sign-off does not count it at a release. Two survivors are shown
+  equivalent outside sign-off, one by a SAT run and one by reasoning.
+* The equivalence proof's bad inputs are whole copies of the lane column's
+  sources rather than patches, and the reference modules are generated
+  copies of release 1.4's.
+* A gate whose registers have an asynchronous reset has the unit's reset
+  in its enable, only so that a simulation that starts in reset clears
+  them. It costs a few gates on the core reset net.
+* The lane sequencer's stage registers, the ADC shift registers and the
+  macro read registers load in every cycle and stay ungated.
 * The ECO's routing may use Metal1, because a held Metal2 wire beside a
   pin can leave no legal via onto it. Release 1.4 has 3.8 um of Metal1
   wire, where release 1.3 has none. The first routing round on release
@@ -425,19 +456,19 @@ does not exist. The items below are weaknesses, figures that moved against relea
   stored in another order. Their DEF, netlist, SPEF and GDS are equal, so
   the masks are the same, but a byte comparison of these databases is no
   test of a rebuild. The GDS digest is the test.
-* The cell area is 874,534 um2 against release 1.2's 868,350 um2, and the
+* Release 1.3's cell area is 874,534 um2 against release 1.2's 868,350 um2, and the
   power 104.15 mW against 103.78 mW. The 1,513 diodes of the antenna mend
   take about 8,200 um2, the hold buffers about 4,900 um2 less, and the
   setup repair at global route added 829 buffers (run 26 record, section
   5).
-* The skew of 0.396 ns meets release 1.1's 0.410 ns and the limit of
+* Release 1.3's skew of 0.396 ns meets release 1.1's 0.410 ns and the limit of
   0.6 ns, but not the plan's target of 0.3 ns. Its ends are a sample
   capture flop (2.323 ns) and a lane's sum read register (2.719 ns).
-* The worst clock slew at the typical corner, 137 ps against 150 ps, is at
+* Release 1.3's worst clock slew at the typical corner, 137 ps against 150 ps, is at
   a spare flop (spare_31_flop), which hangs on the nearest leaf with room
   within 100 um.
 * There are 86 spare groups, above the plan's estimate of 55 to 65, and
-  they take 1.94% of the standard-cell area, near the bound of 2%. The
+  in release 1.3 they take 1.94% of the standard-cell area, near the bound of 2%. The
   narrow ADC column and spine and the rule that counts only a cell's own
   region set the count. A drop of the cell area by 2.8% would put the
   share over the bound.
