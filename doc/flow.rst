@@ -208,7 +208,10 @@ order of their scan input pads from north to south. Within a band the
 falling-edge flops come first, and every group is ordered along a snake of
 40 um stripes that runs from its west end to its east end. The scan output
 of a chain is the kept buffer ``u_core.u_scan_tail<N>``, whose input is moved
-from its tie cell to the chain's last flop.
+from its tie cell to the chain's last flop. No chain ends on a flop that drives a pad, because the
+wire to the tail buffer would load its output. In run 35's first start
+host_clk_q ended chain 7, and its 2 mm to the tail made the forwarded
+host clock 1.2 ns late.
 
 The chains are listed below with their scan pins, as the specification gives
 them in section 15 (Test).
@@ -395,7 +398,10 @@ crossed them with runs of 400 to 500 um (run 13 record).
 
 The ADC and SPI clock pads each drive a root buffer (sg13g2_buf_16) placed
 20 um inside the core edge that faces the pad, and their trees are built
-below it. The tree builder had put these roots up to 1 mm from their pads,
+below it. The ADC receivers' hold gates hang on these roots. Each is
+moved to the middle of its flops and gets a tree below it and a buffer
+beside it like a clk_core gate, since a gate that drove its 32 flops
+directly gave them 1.35 ns of slew at the slow corner (run 34). The tree builder had put these roots up to 1 mm from their pads,
 so that the pads' outputs took about 0.39 ns at the slow corner.
 
 clock_tree_synthesis then builds a tree below every tap net, every gated
@@ -409,8 +415,12 @@ every clock driver within the kit's fanout limit of 8, and delays the whole
 level alike. The ADC and SPI clocks get trees of their own from their pads
 in the same run.
 
-A clock gate of more than 300 flops is split before the trees are built,
-in halves and halves again until no gate drives more. Only the
+A clock gate of more than 300 flops, or of 64 flops or more spread over
+more than 600 um, is split before the trees are built, in halves and
+halves again until no gate is left of either kind. In release 2.0 the
+calibration gate (288 flops over about 690 um) and its store read gate (64
+flops along 740 um of the macro's pin edge) are split, since their five
+levels deep trees came 0.5 ns after the median flop (run 34). Only the
 calibration gate, with 903 flops, is that large, and it becomes four gates
 of 225 and 226 flops. Its single tree was one level deeper and twice as
 wide as the others, and its far leaves were the latest clock pins of the
@@ -427,11 +437,11 @@ joins a leaf of its own clock's ungated tree that drives fewer than 8 pins
 and has a sink within 150 um of the flop, the nearest such leaf first.
 Every tap tree belongs to clk_core's ungated tree. The distance is taken to
 the leaf's sinks, since that is the wire the flop adds. A spare flop with
-no such leaf gets an sg13g2_buf_4 of its own (``u_clock_spare_leaf_<n>``)
-on the parent net of the nearest leaf, halfway between that leaf's buffer
-and the flop, so that it still hangs at leaf level. Release 1.4 gave 43
-spare flops a leaf buffer of their own, and the current netlist gives 17
-of its 86. A leaf of a shallow tap tree is still early, so after the
+no such leaf gets an sg13g2_buf_8 of its own (``u_clock_spare_leaf_<n>``)
+beside the nearest leaf's buffer on that leaf's parent net, so that it
+still hangs at leaf level. A buffer halfway to the flop left 0.31 ns at
+the flop at the slow corner after routing (run 34). Release 1.4 gave 43
+spare flops a leaf buffer of their own, and run 35 gives 26 of its 86. A leaf of a shallow tap tree is still early, so after the
 balance below a clk_core spare flop that arrives more than half a chain
 stage before the median core flop gets a chain ahead of its own clock pin.
 
@@ -676,7 +686,13 @@ larger drive (sg13g2_a22oi_1, sg13g2_o21ai_1) gets a sg13g2_buf_8 beside it
 that drives the net. The pads' board-facing pins are not counted, because
 sign-off holds them to their delay tables. ``reports/<stage>_sized.txt``
 lists every change. A dont_touch cell, or the driver of a dont_touch net
-(a reset tree, a spare tie), is left as built and listed. Every net on a new, resized or moved cell loses its
+(a reset tree, a spare tie), is left as built and listed. Because the
+reset trees are dont_touch, hold repair leaves a removal miss at a reset
+pin as it is. The tree buffer that drives each reset pin with less than
+20 ps of removal slack on the extracted wires therefore gets an
+sg13g2_dlygate4sd3_1 ahead of it (``u_eco_removal_<n>``); on run 35's
+routed database three such cells took the SPI clear from -0.003 ns to
++0.028 ns at the fast corner. Every net on a new, resized or moved cell loses its
 wires, and these nets alone are routed again, globally and then in detail.
 Fill cells are placed again afterwards. A round that finds nothing to
 repair leaves the routing as it is.
