@@ -14,7 +14,7 @@ Commit ea76a70 was built twice from fresh clones in folders of different
 names, each with an empty build folder and an empty HOME: once by ``make
 signoff SIGNOFF_ARGS=--release`` and once by ``make gds``, side by side at
 4 threads for placement and 8 for routing. The flow took 69 minutes to the
-GDS in each. Three earlier starts of the same pair (commits 9a42498,
+GDS in each, and ``make signoff`` exited 1 after 7,325 s. Three earlier starts of the same pair (commits 9a42498,
 17fa498 and bb6bbd9) were stopped at the tree stage, when its report
 showed a fault that the next commit mended (run 34 record, section 3).
 
