@@ -71,17 +71,24 @@ equivalence:
 	$(EQUIVALENCE) $(EQUIVALENCE_ZERO) --rtl $(EQUIVALENCE_RTL) --out $(EQUIVALENCE_DIR)/zero \
 	    --jobs $(EQUIVALENCE_JOBS) --timeout $(EQUIVALENCE_LIMIT) --undefined zero
 
-# Copies of the lane column with the readout term dropped from the sum-read
-# gate enable and from the port A read enable
+# The sources with the readout term dropped from the sum-read gate enable
+# and from the port A read enable, each made by a patch on a copy of rtl/
+EQUIVALENCE_BAD_CASES = sum_read_gate_dropped readout_read_dropped
+
 equivalence-bad-inputs: OWN_BAD_DIR = $(EQUIVALENCE_DIR)/bad_inputs
 equivalence-bad-inputs:
+	@for case in $(EQUIVALENCE_BAD_CASES); do \
+	    rm -rf $(OWN_BAD_DIR)/$$case/rtl && mkdir -p $(OWN_BAD_DIR)/$$case && \
+	    cp -r rtl $(OWN_BAD_DIR)/$$case/rtl && \
+	    patch -s -d $(OWN_BAD_DIR)/$$case/rtl -p0 < tests/cases/equivalence/$$case.patch || exit 1; \
+	done
 	$(call expect_failure,equivalence_gate_term, \
-	    $(EQUIVALENCE) lane_column --rtl tests/cases/equivalence/sum_read_gate_dropped \
-	    --out $(OWN_BAD_DIR)/sum_read_gate_dropped --timeout $(EQUIVALENCE_LIMIT), \
+	    $(EQUIVALENCE) lane_column --rtl $(OWN_BAD_DIR)/sum_read_gate_dropped/rtl \
+	    --out $(OWN_BAD_DIR)/sum_read_gate_dropped/proof --timeout $(EQUIVALENCE_LIMIT), \
 	    EQUIVALENCE FAIL, 0 of 1 units proved)
 	$(call expect_failure,equivalence_macro_term, \
-	    $(EQUIVALENCE) lane_column --rtl tests/cases/equivalence/readout_read_dropped \
-	    --out $(OWN_BAD_DIR)/readout_read_dropped --timeout $(EQUIVALENCE_LIMIT), \
+	    $(EQUIVALENCE) lane_column --rtl $(OWN_BAD_DIR)/readout_read_dropped/rtl \
+	    --out $(OWN_BAD_DIR)/readout_read_dropped/proof --timeout $(EQUIVALENCE_LIMIT), \
 	    failed: equivalence_lane_column: u_lane_u_sums_u_macro_A_read)
 
 # -----------------------------------------------------------------------------

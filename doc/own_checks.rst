@@ -275,7 +275,9 @@ clock-slew-bad-inputs         clock_slew/tight_limit.sdc read       clock tree p
                               database, one leaf also drives the
                               farthest register
 equivalence-bad-inputs        equivalence/sum_read_gate_dropped     the lane column's readout word differs
+                              .patch on a copy of rtl/
                               equivalence/readout_read_dropped      the lane sums' port A read differs
+                              .patch on a copy of rtl/
 releases-check-bad-input      release_digest/one_digest_changed     the rebuilt release 1.0 GDS differs from
                               .sha256                               the listed digest
 releases-1.4-check-bad-input  release_digest/release_1_3_changed    the rebuilt release 1.3 GDS differs from

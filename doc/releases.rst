@@ -428,9 +428,9 @@ the list of open items that sign-off reads.
   for the first draw. The extra bench catches 29 of 30 and 19 of 20, but
   sign-off does not count it at a release. Two survivors are shown
   equivalent outside sign-off, one by a SAT run and one by reasoning.
-* The equivalence proof's bad inputs are whole copies of the lane column's
-  sources rather than patches, and the reference modules are generated
-  copies of release 1.4's.
+* The equivalence proof's reference modules are generated copies of
+  release 1.4's sources, renamed so that both releases can be read
+  together.
 * A gate whose registers have an asynchronous reset has the unit's reset
   in its enable, only so that a simulation that starts in reset clears
   them. It costs a few gates on the core reset net.
