@@ -19,35 +19,13 @@ foreach variable {POWER_ESTIMATE_DB POWER_ESTIMATE_ACTIVITY POWER_ESTIMATE_SIGNO
     }
 }
 set signoff $::env(POWER_ESTIMATE_SIGNOFF)
-set activity $::env(POWER_ESTIMATE_ACTIVITY)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach file [list $activity $signoff/power/ports.sdc] {
-    if {![file exists $file]} {
-        fail "no file $file"
-    }
-}
 
 # -----------------------------------------------------------------------------
 # Session
 # -----------------------------------------------------------------------------
 
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-set macro_libs [glob -nocomplain $signoff/power/macro*.lib]
-if {[llength $macro_libs] == 0} {
-    fail "no macro views in $signoff/power"
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
-source [file join [file dirname [info script]] open_design.tcl]
-open_design POWER_ESTIMATE_DB
-source $platform/setRC.tcl
-estimate_parasitics -placement
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $signoff/power/ports.sdc
-namespace eval ::so {}
-source $activity
+source [file join [file dirname [info script]] power_session.tcl]
+open_power_session $signoff POWER_ESTIMATE_DB $::env(POWER_ESTIMATE_ACTIVITY)
 
 # -----------------------------------------------------------------------------
 # Unannotated pins

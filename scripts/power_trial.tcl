@@ -17,25 +17,13 @@ foreach variable {POWER_TRIAL_DB POWER_TRIAL_SIGNOFF} {
     }
 }
 set signoff $::env(POWER_TRIAL_SIGNOFF)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # -----------------------------------------------------------------------------
 # Session
 # -----------------------------------------------------------------------------
 
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach lib [glob $signoff/power/macro*.lib] {
-    read_liberty $lib
-}
-source [file join [file dirname [info script]] open_design.tcl]
-open_design POWER_TRIAL_DB
-source $platform/setRC.tcl
-estimate_parasitics -placement
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $signoff/power/ports.sdc
-namespace eval ::so {}
-source $signoff/activity/activity.tcl
+source [file join [file dirname [info script]] power_session.tcl]
+open_power_session $signoff POWER_TRIAL_DB $signoff/activity/activity.tcl
 
 # -----------------------------------------------------------------------------
 # Clock cells
