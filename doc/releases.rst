@@ -399,8 +399,8 @@ core logic and macro power against release 1.4.
 
 Release 2.0 is not signed off. Its open items come first below, then the
 weaknesses of the signed-off releases and the checks that were not run.
-``signoff/pending`` does not exist, because the locked ``tb/pending`` is
-the list of open items that sign-off reads.
+Each open item stands in ``tb/pending`` with its figure, the list of open
+items that sign-off reads (``signoff/pending`` cannot stand beside it).
 
 * Sign-off of run 35 failed on removal at the SPI clear (-3.4 ps at the
   fast corner) and on 166 ps of clock slew at three ADC 1 pins at the

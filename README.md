@@ -110,8 +110,9 @@ platform in `$FLOW_HOME`.
 ## Open items
 
 Release 2.0 is not signed off, and every release before it is. The
-items below are open; the release notes (section 9) give each in full,
-with the weaknesses of the earlier releases.
+items below are open; each miss of run 35 stands in `tb/pending` with its
+figure, and the release notes (section 9) give each in full, with the
+weaknesses of the earlier releases.
 
 - Sign-off of run 35 fails removal at the SPI clear by 3.4 ps (repair in 35baeda, shown +0.028 ns on the routed database, not signed off) and clock slew at three ADC 1 pins (166 ps against 150 ps).
 - Skew is 0.789 ns against 0.6 ns, since the gated trees are balanced on the placement estimate; a balance on the routed database is needed.
