@@ -126,4 +126,4 @@ weaknesses of the earlier releases.
 - Only the bench's `chip_reset` run is made for a random start, and a read in the first cycle after a write-clear cannot be made through the SPI port.
 - Sign-off treats SRAMs, pads and bond pads as black boxes; pad input antennas are not checked.
 - Global placement is wirelength-driven; timing-driven placement failed or lost 0.78 ns.
-- Duplicated code remains in the formal harnesses, the ADC paths of the core, the spare check and the power scripts' sessions.
+- Duplicated code remains in the reference-latency harness, the ADC paths of the core and the spare check.
