@@ -67,7 +67,7 @@ locked limits set.
 | Power, steady window | at most 95 mW | 109.57 mW | 78.57 mW (92.16 mW with the macros' joint enable states) | 35, 36 | sign-off power, power breakdown | met |
 | Core logic power, steady window | at most 35 mW | 49.68 mW | 32.65 mW | 35, 36 | sign-off power | met |
 | Fixed reference latency | at most 4 cycles | proved | proved on f8cfb54, whose RTL ea76a70 keeps | f8cfb54 | `make formal`, bit-exact bench | met |
-| Gating equivalence with release 1.4 | proved | - | 10 of 10 units (calibration engine with undefined values 0) | make test | `make equivalence` | met with one assumption |
+| Gating equivalence with release 1.4 | proved | - | 10 of 10 units (calibration engine with undefined values 0) | CI on 5a015f7 | `make equivalence` | met with one assumption |
 | Throughput | 25.0 frame bytes per us | 25.60 | 25.60 | 35 | sign-off goals | met |
 | Die area | at most 7,243,419 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | 35 | sign-off goals | met |
 | Size | about 32,000 cells | 37,143 logic cells | 33,961 logic cells | 35 | sign-off size | 6% over |
@@ -87,7 +87,7 @@ locked limits set.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 693 s on 15 cores for commit e945412 in a clean clone with an empty HOME |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 775 s on 15 cores for commit 5a015f7 in a clean clone with an empty HOME |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
