@@ -32,16 +32,27 @@ early: $(BUILD_DIR)/6_place.odb
 floorplan-check: $(BUILD_DIR)/6_place.odb
 	openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-test: front equivalence equivalence-bad-inputs place early check-floorplan-bad-input floorplan-check \
+test: front equivalence equivalence-bad-inputs dac-relation place early check-floorplan-bad-input floorplan-check \
       own-checks-bad-inputs
 
 # -----------------------------------------------------------------------------
 # Reference latency proof
 # -----------------------------------------------------------------------------
 
-formal:
+formal: dac-relation
 	sby -f tests/formal/reference_latency.sby -d build/formal/prove prove
 	sby -f tests/formal/reference_latency.sby -d build/formal/cover cover
+
+# Shortest dac_data to dac_clk relation, which the DAC multicycle path
+# assumes. The same proof one cycle tighter must fail.
+.PHONY: dac-relation
+dac-relation: OWN_BAD_DIR = build/formal/bad_inputs
+dac-relation:
+	sby -f tests/formal/dac_relation.sby -d build/formal/dac_prove prove
+	sby -f tests/formal/dac_relation.sby -d build/formal/dac_cover cover
+	$(call expect_failure,dac_relation_tight, \
+	    sby -f tests/formal/dac_relation.sby -d build/formal/dac_tight tight, \
+	    failed assertion dac_relation)
 
 # -----------------------------------------------------------------------------
 # Gating equivalence proof

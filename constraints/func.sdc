@@ -94,12 +94,14 @@ set dac_outputs [get_ports {dac_data[*]}]
 set_output_delay -clock clk_dac -max [expr {0.45 * 76.92}] $dac_outputs
 set_output_delay -clock clk_dac -min 0.0                   $dac_outputs
 
-# DAC data is registered one core cycle after the edge that raises dac_clk,
-# so it is launched seven core cycles before the next dac_clk rise and held
-# one core cycle past the current one. The testbench asserts that dac_data
-# changes only on the core edge that follows a rising edge of dac_clk.
-set_multicycle_path 7 -setup -start -from [get_clocks clk_core] -to $dac_outputs
-set_multicycle_path 7 -hold  -start -from [get_clocks clk_core] -to $dac_outputs
+# DAC data is registered one core cycle after the edge that raises dac_clk
+# and is taken at the next rise, seven core cycles later, or four to six when
+# a restart finds the divider at 4 to 6 and raises dac_clk early. Setup is
+# timed at the shortest relation of four cycles, and hold one core cycle past
+# the rise. The proof in tests/formal/dac_relation.sby shows that no load
+# comes less than four cycles before a rise or at a rise.
+set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $dac_outputs
+set_multicycle_path 4 -hold  -start -from [get_clocks clk_core] -to $dac_outputs
 
 # -----------------------------------------------------------------------------
 # Host interface

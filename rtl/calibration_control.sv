@@ -30,7 +30,7 @@ module calibration_control (
     input  logic        solve_done,
     input  logic        solve_pass,
 
-    output logic [3:0]  shift_next,
+    output logic [3:0]  shift_used,
     output logic [31:0] min_a_used,
     output logic        accumulating,
     output logic        solving,
@@ -57,7 +57,6 @@ module calibration_control (
     logic [15:0] fresh;
     logic [15:0] solved;
     logic [15:0] passed;
-    logic [3:0]  shift_used;
 
     phase_t      phase_next;
     logic        window_open_next;
@@ -70,6 +69,7 @@ module calibration_control (
     logic [31:0] fail_count_next;
     logic [15:0] valid_next;
     logic [15:0] active_next;
+    logic [3:0]  shift_next;
     logic [31:0] min_a_next;
 
     logic [15:0] accept_bit;

@@ -107,7 +107,8 @@ module calibration_engine (
     logic        coil_valid;
     logic        coil_active;
     logic        coil_solve;
-    logic [3:0]  shift_next;
+    logic [3:0]  shift_used;
+    logic [3:0]  job_shift;
     logic [31:0] min_a_used;
     logic        solve_done;
     logic        solve_pass;
@@ -148,7 +149,7 @@ module calibration_engine (
         .solve_done      (solve_done),
         .job_coil        (job_coil),
         .solve_pass      (solve_pass),
-        .shift_next      (shift_next),
+        .shift_used      (shift_used),
         .min_a_used      (min_a_used),
         .accumulating    (accumulating),
         .solving         (solving),
@@ -215,11 +216,20 @@ module calibration_engine (
         .gclk        (transfer_clk)
     );
 
+    // The scale shift is the one that stands at the transfer, so that a
+    // start in the transfer cycle or during the input scaling reaches only
+    // later coils.
     always_ff @(posedge transfer_clk) begin
         job_coil       <= cal_coil;
         job_accumulate <= coil_accumulate;
         job_first      <= coil_first;
+        job_shift      <= shift_used;
     end
+
+    // CAL_MIN_A is read late in a solve job straight from the control. That
+    // is safe because such a job runs only while solving, and a start, the
+    // only write of the setting, is ignored then.
+    solve_only_while_solving: assert property (@(posedge clk) !(busy && job_solve && !solving));
 
     // The coil's flags after the transfer's own updates are read from the
     // control registers one edge later, at step 0.
@@ -828,14 +838,13 @@ module calibration_engine (
 
 
     // The shift amount is registered a step ahead too. Its sources are
-    // stable for a step before each use, and the scale shift is taken as it
-    // will stand. Only the det's amount depends on the width of the cycle
-    // before and is formed here.
+    // stable for a step before each use. Only the det's amount depends on
+    // the width of the cycle before and is formed here.
     always_comb begin
         case (decoded.amount_source)
             AMOUNT_CROSS:     shift_amount_next = cross_shift;
             AMOUNT_NUMERATOR: shift_amount_next = numerator_shift;
-            AMOUNT_INPUT:     shift_amount_next = 6'(shift_next);
+            AMOUNT_INPUT:     shift_amount_next = 6'(load_inputs ? shift_used : job_shift);
             AMOUNT_DET:       shift_amount_next = '0;
             AMOUNT_ROUND:     begin
                 if (round_shift < 0) begin

@@ -97,6 +97,8 @@ module frame_builder (
     // -------------------------------------------------------------------------
 
     logic       readout_offered;
+    logic       offered_before;
+    logic       readout_withdrawn;
     logic       step_match;
     logic       readout_restarted;
     logic       copy_word;
@@ -113,11 +115,24 @@ module frame_builder (
     // The acknowledged step is still shown while readout_ack is high
     assign readout_offered = readout_valid && !readout_ack;
     assign step_match      = readout_offered && (readout_step == step);
-    assign copy_word       = (state == FILL) && (copying || step_match);
+    assign copy_word       = (state == FILL) && !readout_withdrawn && (copying || step_match);
 
     // A step 0 out of turn means that the lanes finished another window
     // before this one was drained, and that readout now starts afresh.
     assign readout_restarted = readout_offered && (readout_step == 4'd0) && (step != 4'd0);
+
+    // A step that falls without its acknowledge was withdrawn by a newer
+    // window's swap or by demod_reset. Its copy stops there, because the
+    // lanes may load the newer window's step 0 before the copy would end.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offered_before <= 1'b0;
+        end else begin
+            offered_before <= readout_offered;
+        end
+    end
+
+    assign readout_withdrawn = offered_before && !readout_valid;
 
     // Residual words take port A ahead of operand reads
     assign write_real   = (state == CALIBRATE) && res_valid;
@@ -146,7 +161,7 @@ module frame_builder (
     assign window_refused  = (state == IDLE) && readout_offered && !demod_reset
                              && (readout_step == 4'd0) && ((stored_slots == 2'd3) || cal_reset);
     assign frame_discarded = (((state == FILL) || (state == CALIBRATE)) && (demod_reset || cal_reset))
-                             || ((state == FILL) && !copying && readout_restarted);
+                             || ((state == FILL) && (readout_withdrawn || (!copying && readout_restarted)));
     assign frame_stored    = frame_complete && !demod_reset && !cal_reset;
 
     // -------------------------------------------------------------------------
@@ -193,6 +208,10 @@ module frame_builder (
                         state   <= DRAIN;
                         lane    <= 3'd0;
                         copying <= 1'b0;
+                    end else if (readout_withdrawn) begin
+                        state   <= IDLE;
+                        lane    <= 3'd0;
+                        copying <= 1'b0;
                     end else if (!copying && readout_restarted) begin
                         state <= IDLE;
                     end else if (copy_word) begin
@@ -210,7 +229,7 @@ module frame_builder (
 
                 // Refused or discarded window, acknowledged unread
                 DRAIN: begin
-                    if (demod_reset || readout_restarted) begin
+                    if (demod_reset || readout_withdrawn || readout_restarted) begin
                         state <= IDLE;
                     end else if (step_match) begin
                         readout_ack <= 1'b1;
@@ -335,7 +354,8 @@ module frame_builder (
     assign lane_select_load = !rst_n
                               || frame_reset
                               || ((state == FILL)
-                                  && (demod_reset || cal_reset || (copy_word && (copying || !readout_restarted))));
+                                  && (demod_reset || cal_reset || readout_withdrawn
+                                      || (copy_word && (copying || !readout_restarted))));
 
     clock_gate u_lane_select_gate (
         .clk         (clk),
@@ -347,7 +367,7 @@ module frame_builder (
     always_ff @(posedge lane_select_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_select <= 8'b0000_0001;
-        end else if (frame_reset || demod_reset || cal_reset) begin
+        end else if (frame_reset || demod_reset || cal_reset || readout_withdrawn) begin
             lane_select <= 8'b0000_0001;
         end else begin
             lane_select <= {lane_select[6:0], lane_select[7]};

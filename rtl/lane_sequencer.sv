@@ -163,9 +163,11 @@ module lane_sequencer #(
     logic [4:1] readout_stage_q;
     logic       readout_issue;
 
-    // Readout reads in cycles without a step
+    // Readout reads in cycles without a step. None is issued in the swap
+    // cycle, because it would read the old bank and land as the new window's
+    // step 0.
     assign readout_issue = readout_active_q && !readout_valid_q && readout_stage_q == 4'b0000
-                        && !accumulate;
+                        && !accumulate && !swap;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
