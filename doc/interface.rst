@@ -362,7 +362,9 @@ of a finished window and the frames in the buffer go on and are sent.
 
 The DAC divider restarts at 0 whatever its value, so one dac_clk high phase
 can last up to eight core cycles, or one low phase can be as short as one
-core cycle. dac_data holds 0 for one DAC period after each restart
+core cycle. The DAC then takes dac_data at least four core cycles after it
+last changed, and the chip meets the DAC's setup time at that relation
+(specification, section 16.3, Margins). dac_data holds 0 for one DAC period after each restart
 (specification, section 6.2, Excitation and DAC), so the DAC takes one zero
 sample at each sync and then sample 0.
 

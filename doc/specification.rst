@@ -403,7 +403,11 @@ TONE_AMP[t] x sin(E[t])`` as a signed integer and outputs
 
 Sample ``n`` appears on dac_data one core cycle after the dac_clk rising
 edge of step ``n + 1`` and stays for eight core cycles, so the DAC takes it
-at the next dac_clk rising edge. dac_data is 0 from rst_n until sample 0
+at the next dac_clk rising edge, seven core cycles after it appears. A
+restart that finds the divider at 4 to 6 raises dac_clk at the end of the
+restart cycle, so the DAC then takes the value loaded in the cut step only
+4 to 6 core cycles after it appears. Four core cycles is the shortest
+relation, and section 16.3 budgets it. dac_data is 0 from rst_n until sample 0
 appears. After a restart it is 0 from the second cycle of step 0 until
 sample 0 appears, so the DAC takes 0 at the rising edge of step 1 and
 sample 0 at the rising edge of step 2.
@@ -547,7 +551,10 @@ is acknowledged.
 
 The readout of a window normally ends long before the next window ends. If
 the next window finishes first, the readout restarts at step 0 on the newer
-window, and frame_builder treats the older one as section 8.2 gives.
+window. The swap withdraws a step that is valid, so readout_valid falls
+without an acknowledge, and no read of the older bank is issued in the swap
+cycle. Every step of the newer window therefore holds its own words.
+frame_builder treats the older window as section 8.2 gives.
 
 8. Frames and host port
 =======================
@@ -580,6 +587,12 @@ these windows, which contribute nothing to the calibration:
 - a window whose frame is being filled when the readout restarts at step 0
   (section 7.2)
 - a frame discarded by demod_reset or cal_reset (section 3.2).
+
+frame_builder sees a restart either as readout_valid falling without its
+acknowledge or as step 0 offered while it expects a later step. It then
+stops any copy at once and takes the newer window's step 0 as the start of a
+new readout. It never acknowledges a step that it has not copied, so no
+frame holds the sums of two windows.
 
 A readout that frame_builder first sees past step 0 after frame_reset is
 released is drained and not counted.
@@ -663,7 +676,9 @@ Each 32-bit component of P and S is scaled to 24 bits as
 
 for the real and imaginary parts alike. ``sh`` is the scale shift of
 CAL_CONTROL (0 to 8) taken at the last start, or 1 after rst_n. The same
-``p`` and ``s`` are used for the moments and the residual.
+``p`` and ``s`` are used for the moments and the residual. A coil is scaled
+with the shift that stands at its transfer, so a start reaches only the
+coils transferred after it (section 9.4).
 
 9.3 Moments
 -----------
@@ -1477,7 +1492,7 @@ spi_miso, func                  100 - 40 (40%) - 3.0                            
 spi_miso, shift                 40 - 16 (40%) - 1.2                             22.8
 host_data, host_valid           19.23 - 4.81 (falling-edge launch) - 9.615      4.2
                                 (50%) - 0.58
-dac_data                        7 x 9.615 - 34.61 (45%) - 2.31                  30.4
+dac_data                        4 x 9.615 - 34.61 (45%) - 2.31                  1.54
 host_stall                      2 x 9.615 - 9.615 (50%) - 0.29                  9.3
 ADC inputs                      15.625 - 6.25 (40%) - 0.47                      8.9
 ==============================  ==============================================  ===========
@@ -1488,22 +1503,28 @@ placement. The spi_miso margin covers the sclk pad, the SPI clock tree, the
 flop and the output pad, which alone takes about 6 ns at 10 pF. The host
 output margin covers the difference between the host_data and host_clk
 paths, which leave through the same pad type, and the host sees about 4.8 ns
-of hold. The DAC margin covers the same difference for dac_data and dac_clk.
+of hold. The DAC margin covers the same difference for dac_data and dac_clk,
+at the relation of four core cycles that a restart can give (section 6.2).
+The ordinary relation of seven cycles leaves 30.4 ns.
 
 16.4 Exceptions
 ---------------
 
 The functional constraints hold the exceptions below, each with its reason.
-The testbench asserts every multicycle relation (sections 6.2 and 8.3). The
-shift constraints have no multicycle path and no clock group (section 15).
+The testbench asserts the host port's multicycle relations (section 8.3),
+and a formal proof on dac_port shows that no load of dac_data comes less
+than four core cycles before a rise of dac_clk or at a rise. The shift
+constraints have no multicycle path and no clock group (section 15).
 
 =================================  ======================  ================================================
 Paths                              Exception               Reason
 =================================  ======================  ================================================
-clk_core to dac_data               multicycle 7 setup, 7   dac_data changes one core cycle after dac_clk
+clk_core to dac_data               multicycle 4 setup, 4   dac_data changes one core cycle after dac_clk
                                    hold, from the launch   rises and is taken at the next rise, seven core
-                                   edge                    cycles later, so the hold check is against the
-                                                           rise one core cycle before the launch
+                                   edge                    cycles later, or four to six after a restart
+                                                           (section 6.2), so setup is timed at four and
+                                                           the hold check is against the rise one core
+                                                           cycle before the launch
 clk_core to host_data, host_valid  multicycle 2 setup, 1   launched on the falling core edge half a cycle
                                    hold                    after host_clk rises, taken at the next rise of
                                                            host_clk
