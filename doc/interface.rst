@@ -60,8 +60,8 @@ every CONTROL write of this order, writing 0x0000_0030 in step 2 and
 
 Each complete window gives one frame of 160 words, sent as 640 bytes with
 each word MSB first (specification, section 8.1, Frame contents). Counting
-from the release of rst_n or frame_reset, every 640 bytes close a frame. Frames can follow one another with no idle host_clk edge
-between them. Inside a frame host_valid falls only in answer to host_stall,
+from the release of rst_n or frame_reset, every 640 bytes close a frame. A frame that is complete when the previous
+one ends follows it with no idle host_clk edge, unless host_stall holds it. Inside a frame host_valid falls only in answer to host_stall,
 because a frame is complete in the buffer before its first byte is sent.
 With WINDOW at 100 the chip sends 40,000 frames a second, or 25.6 bytes per
 us, and the host port can carry 52 bytes per us.
@@ -441,11 +441,15 @@ minimum lengths and the port states are given in the specification, section
 |              |                        | 5.2, so each tick before the first new word adds one.    |
 +--------------+------------------------+----------------------------------------------------------+
 | demod_reset  | window being           | Discarded and not read out. No drop is counted.          |
-|              | accumulated            |                                                          |
+|              | accumulated, or        | frame_builder, when idle, takes a finished window's      |
+|              | finished and not yet   | readout at the end of the 24th cycle after the window's  |
+|              | taken by frame_builder | last tick, so demod_reset in effect by that cycle        |
+|              |                        | discards the window in this way.                         |
 +--------------+------------------------+----------------------------------------------------------+
 |              | frame being filled, or | The slot is discarded and one drop is counted            |
-|              | waiting for residuals  | (specification, section 3.2). Complete slots are still   |
-|              |                        | sent.                                                    |
+|              | waiting for residuals  | (specification, section 3.2). A finished window is in    |
+|              |                        | this state from the 25th cycle after its last tick.      |
+|              |                        | Complete slots are still sent.                           |
 +--------------+------------------------+----------------------------------------------------------+
 | cal_reset    | accumulation or solve  | Ended, with the engine state cleared (specification,     |
 |              |                        | section 9.9).                                            |
@@ -544,9 +548,10 @@ map). The clear meets events, resets and reads with the outcomes below.
 |                             | hold is still counted, unless the write of SLIP_COUNTn is      |
 |                             | performed in the cycle after that tick (first row).            |
 +-----------------------------+----------------------------------------------------------------+
-| End of the ADC n hold       | Never in cycle t-1, t or t+1. The core side is released eight  |
-|                             | cycles after the CONTROL write that clears adcN_reset, far     |
-|                             | less than the distance between two writes.                     |
+| End of the ADC n hold       | Never in cycle t-1, t or t+1. The core side is released nine   |
+|                             | cycles after the CONTROL write that clears adcN_reset, eight   |
+|                             | after the bit clears, far less than the distance between two   |
+|                             | writes.                                                        |
 +-----------------------------+----------------------------------------------------------------+
 | Read performed in cycle t+1 | Returns 0, whatever events fall in cycles t-1 to t+1.          |
 +-----------------------------+----------------------------------------------------------------+

@@ -339,7 +339,8 @@ clocks (4 MSPS), MSB first, with adcN_frame high during the MSB. The
 receiver samples data and frame on rising adcN_clk edges. The bit sampled
 with frame high starts a new sample. After the 16th bit the receiver copies
 all eight channels into the 128-bit hold register (channel ``n`` in bits
-``16n+15`` to ``16n``) and toggles its flag. The hold register then stays
+``16n+15`` to ``16n``) and toggles its flag. The hold register and the flag
+load at the rising adcN_clk edge after the one that samples bit 16. The hold register then stays
 stable for 16 bit clocks (250 ns). A frame pulse that arrives early restarts
 the sample and discards the partial bits. After the 16th bit the receiver
 waits for the next bit sampled with frame high and never starts a sample on
@@ -350,7 +351,9 @@ its own.
 
 sample_capture synchronizes each ADC flag with two stages and captures that
 ADC's hold register into a core register when the synchronized flag differs
-from the last-seen flag. The sample timer counts core cycles 0 to 25 and
+from the last-seen flag. The word is captured at the third rising clk edge
+after the flag changes, or at the fourth when the change falls too close to
+a clk edge for the first synchronizer stage. The sample timer counts core cycles 0 to 25 and
 wraps. The tick is the cycle in which the timer equals TICK_OFFSET.
 
 sync passes a two-stage synchronizer. The restart cycle is the cycle in
@@ -598,8 +601,12 @@ A readout that frame_builder first sees past step 0 after frame_reset is
 released is drained and not counted.
 
 A window that ends while frame_reset is set keeps its readout waiting at
-step 0. If a later window ends before the release, its readout replaces the
-waiting one. After the release, the waiting window is stored and sent as an
+step 0. So does a window that ended shortly before, if frame_reset takes
+effect no later than the 32nd cycle after its last tick, because
+frame_builder, when idle, acknowledges the first readout step in the 33rd
+cycle. When frame_reset takes effect from the 33rd cycle on, a readout that
+is still going is drained after the release. If a later window ends before
+the release, its readout replaces the waiting one. After the release, the waiting window is stored and sent as an
 ordinary frame, so at most one frame follows from the windows that ended
 during frame_reset.
 
@@ -625,7 +632,8 @@ lowers host_stall again. After the host lowers host_stall following edge
 ==============
 
 For each coil, P is the window sum of the primary tone and S that of the
-secondary tone. The calibration engine fits P to a widely linear combination
+secondary tone. The I sum (part 0 of section 8.1) is the real part and the Q
+sum (part 1) the imaginary part, for P and S alike. The calibration engine fits P to a widely linear combination
 of S over a support-plate window, ``P = w1 S + w2 conj(S)``, with a 2x2 complex
 least-squares solve for each coil. Every frame then carries the residual of
 each coil after the fit. All arithmetic is on integers and is exact unless a rounding,
