@@ -84,7 +84,9 @@
       "+test=cal_partial",
       "+test=stall_positions",
       "+test=unit_resets",
-      "+test=chip_reset +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=chip_reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=readout_restart",
+      "+test=cal_shift_start"
     ]
   },
   "spec": "doc/specification.rst",

@@ -330,7 +330,8 @@ def residual(weights, p, s):
 class Calibration:
     """Calibration engine at window granularity.
 
-    start() and stop() are taken between the transfers of two stored windows.
+    start() and stop() are taken between the transfers of two stored windows,
+    and window() can also take a start between two coils of its own.
     """
 
     def __init__(self):
@@ -392,13 +393,20 @@ class Calibration:
                 self.fail_count = (self.fail_count + 1) & MASK32
         self.solving = False
 
-    def window(self, sums):
-        """Residual words of one stored window."""
+    def window(self, sums, start=None):
+        """Residual words of one stored window.
+
+        start is (coil, cal_control, min_a) for a start taken after the
+        transfer of that coil. Later coils of the window take its scale shift
+        and are not accumulated, because the accumulation begins at the next
+        coil 0.
+        """
         if self.solving and all(result is not None for result in self.solved):
             self.apply()
         if self.accumulating:
             self.begun = True
             self.windows += 1
+        in_progress = self.accumulating
         words = []
         for coil in range(COILS):
             base = 8 * coil
@@ -414,7 +422,7 @@ class Calibration:
                 rr, ri = p
             words += [rr & MASK32, ri & MASK32]
 
-            if self.accumulating:
+            if self.accumulating and in_progress:
                 sr, si = s
                 pr, pi = p
                 terms = [sr * sr + si * si, sr * sr - si * si, 2 * sr * si,
@@ -426,4 +434,8 @@ class Calibration:
                 inactive = 1 - ((self.active >> coil) & 1)
                 self.sets[coil][inactive] = weights
                 self.solved[coil] = (weights, passed)
+
+            if start is not None and coil == start[0]:
+                self.start(start[1], start[2])
+                in_progress = False
         return words

@@ -123,6 +123,29 @@ DROP_SWEEP = range(20, 29)
 # two writes are 72 steps apart, more than one SPI write.
 SELECT_CYCLES = [8 * (66 + 72 * k) + k for k in range(8)]
 
+# Core cycles counted from a window's last tick. The bank swaps at the end of
+# cycle 18 (specification, section 7.2), and in sign-off the engine takes coil
+# c of the window's frame in cycle 428 + 31 c.
+SWAP_CYCLE = 18
+TRANSFER_FIRST = 428
+TRANSFER_SPACING = 31
+
+# frame_reset is set on this tick of a window, after the frame of the window
+# before has left the host port
+RESET_TICK = 95
+
+# Cycles of the CONTROL write that releases frame_reset, counted from the last
+# tick of the window after the one waiting at step 0. In sign-off a write in
+# cycle 15 has the waiting step 0 taken 2 cycles before the swap and its
+# acknowledge fall on the newer step 0, writes from cycle 7 back leave a read
+# of the older bank issued in the swap cycle, and a write in cycle 8 puts the
+# acknowledge in the swap cycle.
+RESTART_CLEARS = [15, 13, 14, 16, 17, 18, 7, 8, -150, -141]
+
+# Starts taken after the transfer of a coil, as (coil, cycle of the start
+# from that transfer, new scale shift), one window each
+SHIFT_STARTS = [(0, 0, 2), (6, 1, 0), (11, 2, 1), (15, 3, 3)]
+
 # Tones at multiples of 406.25 kHz (increments on the 2^27 grid) put the
 # reference phases on multiples of 2^25, which read only 64 table entries, so
 # most runs load just those. Their references are 0.1 turn apart per tick.
@@ -207,8 +230,8 @@ class Case:
         rows = [self.sample_row(tick) for tick in range(first, first + self.window)]
         return model.window_sums(self.table, self.increments, rows, first)
 
-    def store(self, sums, optional=False):
-        self.frames.append(([sums + self.cal.window(sums)], optional))
+    def store(self, sums, optional=False, start=None):
+        self.frames.append(([sums + self.cal.window(sums, start)], optional))
         self.stored += 1
         if optional:
             self.counters.forget(REG_FRAME_COUNT)
@@ -232,6 +255,14 @@ class Case:
     def write_at(self, tick, cycles, address, value, kind=ACT_WRITE_AT):
         self.action(kind, tick, address | ((cycles & 0xFFFF) << 16), value)
         self.register_write(address, value)
+
+    def start_after(self, tick, cycles, coil, value):
+        """A CAL_CONTROL start written in the cycle given as in write_at,
+        which the engine takes after the transfer of coil. The result goes to
+        store() with the window whose coils are transferred then."""
+        assert value & CAL_START
+        self.action(ACT_WRITE_AT, tick, REG_CAL_CONTROL | ((cycles & 0xFFFF) << 16), value)
+        return (coil, value, self.min_a)
 
     def register_write(self, address, value):
         self.counters.write(address, value)
@@ -894,6 +925,71 @@ def case_cal_degenerate():
     case.write_file()
 
 
+def readout_restart_episode(case, cycle):
+    """frame_reset set late in window A, so its readout waits at step 0, and
+    cleared by a write performed in the given core cycle counted from the
+    last tick of window B. A is never sent, and B is sent whole."""
+    w = case.window
+    case.write(case.first + RESET_TICK, REG_CONTROL, FRAME_RESET)
+    case.skip_window()
+    last = case.first + w - 1
+    case.write_at(last, cycle, REG_CONTROL, 0)
+
+    # A released before the swap of B is discarded and counted once, and B
+    # replaces it without a count when the release comes later. How soon
+    # after the release the waiting step 0 is taken is not specified, so a
+    # release in the cycle before the swap cycle or in it may give either.
+    release = cycle + 1 - SWAP_CYCLE
+    if release <= -2:
+        case.counters.count(REG_DROP_COUNT)
+    elif release <= 0:
+        case.counters.forget(REG_DROP_COUNT)
+    case.windows(1)
+    if case.counters.registers()[REG_DROP_COUNT] is None:
+        case.action(ACT_EXPECT_RANGE, case.first + 40, REG_DROP_COUNT, 0 | (1 << 16))
+    else:
+        case.expect(case.first + 40, REG_DROP_COUNT)
+
+
+def case_readout_restart():
+    case = Case("readout_restart", seed=13)
+    w = case.window
+    case.restart()
+    case.windows(1)
+    for cycle in RESTART_CLEARS:
+        readout_restart_episode(case, cycle)
+
+    # DROP_COUNT must read 0 at the end of the run
+    case.windows(2)
+    case.write(case.first - w + 70, REG_DROP_COUNT, 0xFFFF_FFFF)
+    case.expect(case.first - w + 75, REG_DROP_COUNT)
+    case.write_file()
+
+
+def case_cal_shift_start():
+    case = Case("cal_shift_start", seed=14)
+    w = case.window
+    case.restart()
+    calibrate(case, 1, 5)
+    case.windows(2)
+    assert case.cal.valid == 0xFFFF
+
+    # Starts inside the coil transfers of a window
+    for coil, delay, shift in SHIFT_STARTS:
+        value = 0x0000_0004 | (shift << 4) | CAL_START
+        last = case.first + w - 1
+        cycle = TRANSFER_FIRST + TRANSFER_SPACING * coil + delay - 1
+        start = case.start_after(last, cycle, coil, value)
+        case.store(case.window_sums(case.first), start=start)
+        case.first += w
+
+    # Accumulation from the coil 0 after the last start
+    case.windows(1)
+    case.cal_registers(case.first - 60)
+    case.windows(2)
+    case.write_file()
+
+
 def case_spi(name):
     case = Case(name, seed=10)
     case.write_file()
@@ -921,6 +1017,8 @@ def main():
     case_spi("spi_cs_release")
     case_spi("spi_read")
     case_chip_reset()
+    case_readout_restart()
+    case_cal_shift_start()
 
 
 if __name__ == "__main__":
