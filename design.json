@@ -84,9 +84,7 @@
       "+test=cal_partial",
       "+test=stall_positions",
       "+test=unit_resets",
-      "+test=chip_reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=readout_restart",
-      "+test=cal_shift_start"
+      "+test=chip_reset +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -228,8 +228,10 @@ module calibration_engine (
 
     // CAL_MIN_A is read late in a solve job straight from the control. That
     // is safe because such a job runs only while solving, and a start, the
-    // only write of the setting, is ignored then.
-    solve_only_while_solving: assert property (@(posedge clk) !(busy && job_solve && !solving));
+    // only write of the setting, is ignored then. job_solve still holds the
+    // previous job's flag at step 0.
+    solve_only_while_solving: assert property (@(posedge clk)
+                                               !(busy && (step != 7'd0) && job_solve && !solving));
 
     // The coil's flags after the transfer's own updates are read from the
     // control registers one edge later, at step 0.

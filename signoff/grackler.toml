@@ -144,3 +144,17 @@ top      = "grackler_tb"
 files    = ["tb/grackler_tb_pkg.sv", "tb/adc_source.sv", "tb/spi_master.sv", "tb/host_receiver.sv",
             "tb/dac_monitor.sv", "tb/grackler_tb.sv", "tests/bench/gate_probe.sv", "tests/bench/gate_budget.sv"]
 plusargs = ["+test=workload"]
+
+# -----------------------------------------------------------------------------
+# Extra bench: readout restart and scale shift runs (tb/README.rst)
+# -----------------------------------------------------------------------------
+
+# The chip bench with two runs that design.json cannot hold, because it
+# already has the twelve runs of the locked bench, the most that a bench may
+# have. Sign-off runs them in the coverage and mutants checks, where each must
+# pass with no mutant, but not in bench or gatesim and not at a release.
+[[extra_bench]]
+top      = "grackler_tb"
+files    = ["tb/grackler_tb_pkg.sv", "tb/adc_source.sv", "tb/spi_master.sv", "tb/host_receiver.sv",
+            "tb/dac_monitor.sv", "tb/grackler_tb.sv"]
+plusargs = ["+test=readout_restart", "+test=cal_shift_start"]
