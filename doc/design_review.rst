@@ -346,3 +346,34 @@ P6   The spare-flop saving was priced at     Minor     Each measure is priced on
                                                                                                (run 36)
 ===  ======================================  ========  ======================================  ================================
 
+
+10. Release 2.1
+===============
+
+Release 2.1 mends two faults that put wrong data in frames and times a DAC
+relation that no check covered. Each finding below is covered by a run that
+failed before its mend.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+R1   A readout restart while frame_builder   Serious   lane_sequencer issues no readout read   extra bench run
+     copied the older window's step 0                  in the swap cycle. frame_builder takes  ``readout_restart`` (fails on
+     sent one frame with sums of two                   a step that falls without its           release 2.0's RTL, passes on
+     windows and counted no drop, and a                acknowledge as a restart, stops the     release 2.1's), gating
+     readout read issued in the swap cycle             copy and counts one drop                equivalence against release 1.4
+     loaded the older window's step as the             (specification, sections 7.2 and        with the same mends
+     newer window's step 0.                            8.2).
+R2   A calibration start in the four         Serious   Every input of a coil is scaled with    extra bench run
+     cycles from a coil's transfer scaled              the shift loaded with the coil at its   ``cal_shift_start`` (fails on
+     that coil's p and s with different                transfer (specification, section        release 2.0's RTL, passes on
+     shifts, and a start in the transfer               9.2). CAL_MIN_A, the other setting      release 2.1's), and the RTL
+     cycle itself reached that coil.                   read after a transfer, is read only     assertion
+                                                       while solving, when no start is         solve_only_while_solving in
+                                                       taken.                                  every simulation
+R3   A restart that finds the DAC divider    Serious   The functional constraints time         ``make dac-relation`` (proof,
+     at 4 to 6 gives the DAC a relation of             clk_core to dac_data at four core       cover, and the same proof at
+     4 to 6 core cycles, which the                     cycles, the shortest relation           five cycles, which fails),
+     multicycle path of seven left                     (specification, sections 16.3 and       sign-off slack at every corner
+     untimed.                                          16.4).                                  (run 38)
+===  ======================================  ========  ======================================  ================================

@@ -1587,6 +1587,10 @@ Release  Change from the previous release
          new implementation that draws less power: register-group clock
          gates (section 13.5), SRAM read and write enables from the access
          (section 11) and a clock tree sized for slew at the slow corner
+2.1      release 2.0 with a readout restart that never mixes two windows
+         (sections 7.2 and 8.2), each coil scaled with the shift that
+         stands at its transfer (section 9.2), and the DAC relation after
+         a restart timed (sections 6.2, 16.3 and 16.4)
 =======  ==================================================================
 
 A release is its commit and the GDS that ``make signoff`` builds from it.

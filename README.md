@@ -87,7 +87,7 @@ locked limits set.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 775 s on 15 cores for commit 5a015f7 in a clean clone with an empty HOME |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 775 s on 15 cores for commit 5a015f7 in a clean clone with an empty HOME |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
@@ -95,7 +95,7 @@ locked limits set.
 | `make power-breakdown` | the power tables of a sign-off power run and its database by kind, unit, clock level and register group (run 36) |
 | `make picture`, `make congestion` | the layout picture with the spare groups, and the global-route congestion map |
 | `make pad-list`, `make spare-list`, `make clock-report-file` | the hand-off lists and clock report |
-| `make formal`, `make vectors` | the reference-latency proof, and the bench vectors from the model |
+| `make formal`, `make dac-relation`, `make vectors` | the reference-latency proof with the DAC relation proof, the DAC relation proof alone with its bad input (a bound of five cycles, which must fail), and the bench vectors from the model |
 
 The test command is `make test`.
 
