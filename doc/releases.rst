@@ -13,7 +13,10 @@ Grackler-ECD release notes
 Grackler-ECD has five signed-off releases. Releases 1.0, 1.2 and 1.3 were
 implemented from synthesis, and releases 1.1 and 1.4 are metal-only changes
 on the layout of 1.0 and 1.3. Release 2.0, a lower-power implementation of
-release 1.4's function, was built but not signed off (section 8). Each release is built from its own commit,
+release 1.4's function, was built but not signed off (section 8), and so was
+release 2.1, release 2.0 with two faults in the frames mended and the DAC
+relation after a restart timed (section 9). Each release is built from its
+own commit,
 and its GDS is held to the digest in ``runs/release_gds.sha256``, which
 ``scripts/gds_digest.py`` computes with the record timestamps zeroed.
 
@@ -38,6 +41,9 @@ Release  Commit   Change                                             Sign-off   
 2.0      ea76a70  release 1.4's function at lower power, from        not signed off  8a89b387...f00a6ddd
                   synthesis (section 8)                              (run 35)        (run 35, not a
                                                                                      release)
+2.1      183cf6d  release 2.0 with the readout restart and the       not signed off  9618367c...6060499c
+                  scale shift at a transfer mended and the DAC       (run 38)        (run 38, not a
+                  relation after a restart timed (section 9)                         release)
 =======  =======  =================================================  ==============  ==================
 
 2. Building a release
@@ -68,10 +74,11 @@ Release 1.2's layout cannot be rebuilt exactly from its commit (section
 4). A checkout of a release commit also builds that release alone with
 ``make signoff``.
 
-Main's sources are release 2.0's (section 8), which builds with ``make
-signoff`` but is not signed off. The pad list, spare list and clock
-report in ``doc/`` are written from run 35's database of commit ea76a70,
-and release 1.4's hand-off stays with its commit (section 6.3).
+Main's sources are release 2.1's (section 9), which builds with ``make
+signoff`` but is not signed off. Release 2.0 builds from its own commit
+ea76a70. The pad list, spare list and clock report in ``doc/`` are written
+from run 38's database of commit 183cf6d, and release 1.4's hand-off stays
+with its commit (section 6.3).
 
 3. Releases 1.0 and 1.1
 =======================
@@ -355,7 +362,7 @@ notes). ``make equivalence`` proves each changed unit equal to its release
 1.4 module with the gates as load enables and the macros cut at their
 pins, and fails on its two bad inputs (``tests/formal/equivalence``). The
 calibration engine's proof finishes only with undefined values taken as 0
-on both sides (section 9).
+on both sides (section 10).
 
 8.3 Sign-off
 ------------
@@ -394,40 +401,147 @@ SRAM enables 0.32 mW and the lane stage gates 1.00 mW, 17.20 mW in all
 against run 31's estimate of 24.38 mW. The final layout saves 17.37 mW of
 core logic and macro power against release 1.4.
 
-9. Open items and weaknesses
-============================
+9. Release 2.1
+==============
 
-Release 2.0 is not signed off. Its open items come first below, then the
-weaknesses of the signed-off releases and the checks that were not run.
-Each open item stands in ``tb/pending`` with its figure, the list of open
-items that sign-off reads (``signoff/pending`` cannot stand beside it).
+9.1 Change
+----------
 
-* Sign-off of run 35 failed on removal at the SPI clear (-3.4 ps at the
-  fast corner) and on 166 ps of clock slew at three ADC 1 pins at the
-  typical corner (run 35 record, section 4). The removal repair of commit
-  35baeda was run on the routed database only; the slew is not mended.
-* The skew of run 35 is 0.789 ns against the limit of 0.6 ns and the
-  plan's 0.45 ns at the slow corner, because the tree stage balances the
-  gated trees on the placement's wire estimate. A balance on the routed
-  database is needed.
-* Twelve clock tree pins exceed the 0.25 ns clock-path limit at the slow
-  corner: calibration gates on one heavily loaded tap, the spi_sclk pad
-  output and the DAC data gate.
-* The spare cells take 2.022% of the cell area against the bound of 2%,
-  since release 1.4's spare plan is kept on a 3.8% smaller cell area.
-* The stricter antenna deck finds 12 markers at one gate input, with a
-  cumulative ratio of 200.3 against 200. The kit's deck passes.
-* The kit's extra DRC rules did not run on release 2.0's GDS.
+Release 2.1 is release 2.0 with two faults mended that sent wrong data to
+the host, and with the DAC relation after a restart timed. Its pinout,
+outline, clocks, memories, spare plan and power measures are release
+2.0's. Both faults were present in every release since 1.0. The changes are
+listed below.
+
+==========================  ===================================================  =============
+Change                      Implementation                                       Specification
+==========================  ===================================================  =============
+readout restart             lane_sequencer issues no readout read in the swap    7.2, 8.2
+                            cycle. frame_builder takes a step that falls
+                            without its acknowledge as a restart, stops its
+                            copy, counts one drop and takes the newer window's
+                            step 0 afresh, so no frame mixes two windows.
+scale shift at a transfer   the calibration engine scales all four inputs of a   9.2
+                            coil with the shift that stood at its transfer, so
+                            a start reaches only later coils
+DAC relation                the functional constraints time clk_core to          6.2, 16.3,
+                            dac_data at four core cycles, the shortest relation  16.4
+                            that a restart gives, in place of seven
+==========================  ===================================================  =============
+
+9.2 Verification
+----------------
+
+The locked bench passes 12 of 12 runs on the RTL and 24 of 24 in gate-level
+simulation (run 38). Two new runs, ``readout_restart`` and
+``cal_shift_start`` (testbench notes, section 3), fail on release 2.0's RTL
+and pass on release 2.1's. On release 2.0's RTL they stop as below.
+
+.. code-block:: text
+
+   BENCH FAIL readout_restart: tick 340: register 0x0013 read 0x00000000, expected 0x00000001
+   frame 7 word 128: got 0x00002e50, expected 0x00005c9f
+   BENCH FAIL cal_shift_start: frame 7 differs from the model
+
+Sign-off allows a bench twelve runs, which the locked bench already has, so
+the two runs form an extra bench in the sign-off configuration. Sign-off
+runs them in its coverage and mutants checks, where each must pass with no
+mutant, but not in its bench and gate-level checks and not at a release.
+With the extra benches, coverage is 99.22% of lines and 98.00% of branches,
+and the mutants are caught at 30 of 30 and 19 of 20 (27 of 30 and 18 of 20
+by the locked bench alone, against bars of 26 and 14).
+
+The gating equivalence proof compares each unit with release 1.4's module
+with the same two mends applied (``tests/formal/equivalence/mends``). All
+ten units prove, the calibration engine with undefined values taken as 0,
+and the proofs of frame_builder, lane_column and calibration_control fail
+without the mends. ``make dac-relation`` proves that no load of dac_data
+comes less than four core cycles before a rise of dac_clk or at a rise, and
+the same proof with a bound of five fails.
+
+9.3 Sign-off
+------------
+
+Commit 183cf6d was built once by ``make signoff`` from a fresh clone (run
+38), with the GDS digest 9618367c...6060499c. Its sign-off gave SIGNOFF
+FAIL with 27 checks passed. Every timing item passed, the removal miss of
+release 2.0 among them (+0.147 ns at the fast corner), and slack failed
+only because ``tb/pending`` still held that miss. The record check failed
+because ``runs/signoff.csv`` still held release 1.4's figures, and clocks
+was open on 7 clock pins over 150 ps at the typical corner, worst 219.26 ps
+at a spare flop. dac_data met its budget at four core cycles with +0.479 ns
+at the slow corner.
+
+``tb/pending`` was then cut to rows that each name one item and state its
+figure, and sign-off ran again on the same build with ``--record``, which
+wrote release 2.1's figures to ``runs/signoff.csv``. It gave SIGNOFF OPEN
+with 28 checks passed. Every check passed but clocks, whose two items, the
+typical corner in each mode, stand in ``tb/pending``.
+
+The own checks passed the clock report with a skew of 0.573 ns against 0.6
+ns at the slow corner, where release 2.0 missed it, and failed on three
+items: 24 clock tree pins over the 0.25 ns clock-path limit at the slow
+corner (worst 0.376 ns at the spi_sclk pad output), the spare cells at
+2.020% of the cell area against 2%, and 10 strict antenna markers at one
+gate input (ratio 200.54 against 200). DRC ran with the kit's main and
+extra rules and found nothing. Release 2.1 is therefore not signed off,
+and no digest of it joins ``runs/release_gds.sha256``.
+
+9.4 Power
+---------
+
+Sign-off measured 79.255 mW over the steady window, of which 33.321 mW of
+core logic, against the goals of 95 mW and 35 mW (release 2.0: 78.57 mW and
+32.65 mW). With the macros' joint enable states the total is 92.85 mW
+(``make power-breakdown``).
+
+10. Open items and weaknesses
+=============================
+
+Releases 2.0 and 2.1 are not signed off. The open items of release 2.1
+come first below, then the weaknesses of the earlier releases and the
+checks that were not run. Each open item stands in ``tb/pending`` with its
+figure, the list of open items that sign-off reads (``signoff/pending``
+cannot stand beside it). Every row names one item of a check.
+
+* Seven clock pins exceed 150 ps at the typical corner in run 38, worst
+  219.26 ps at spare_18_flop/CLK. Spare flops 17, 18 and 31 hang on their
+  own buf_8 leaves, placed beside the nearest register leaf buffer, which
+  lies up to 834 um away in this placement. Four calibration multiplier
+  flops are at 150.7 to 151.3 ps. The tree stage needs a leaf buffer placed
+  near each far spare flop.
+* Twenty-four clock tree pins exceed the 0.25 ns clock-path limit at the
+  slow corner in run 38, worst 0.376 ns at the spi_sclk pad output, and the
+  calibration store's clock pin is at 0.297 ns at the typical corner.
+* The spare cells take 2.020% of the cell area against the bound of 2%,
+  since release 1.4's spare plan is kept on a smaller cell area.
+* The stricter antenna deck finds 10 markers at one gate input in run 38,
+  with a cumulative ratio of 200.54 against 200. The kit's deck passes.
+* The skew met with 27 ps to spare in run 38 (0.573 ns against 0.6 ns),
+  where run 35 missed it at 0.789 ns with the same tree stage. The gated
+  trees are still balanced on the placement's wire estimate.
+* The removal repair of commit 35baeda inserted no delay cell in runs 37
+  and 38, where removal met without it, so it has not been seen to act on a
+  full build.
+* Release 2.1 was built once, so its digest is not confirmed by a second
+  build.
+* The runs ``readout_restart`` and ``cal_shift_start`` stand in an extra
+  bench, which sign-off runs in coverage and mutants but not in its bench
+  and gate-level checks and not at a release, since the locked bench
+  already has the twelve runs that a bench may have. ``cal_shift_start``
+  places its starts on the coil transfers that the RTL gives 428 + 31 c
+  cycles after a window's last tick, which the specification does not fix.
 * The calibration engine's equivalence proof finishes only with undefined
   values taken as 0 on both sides; with free values it reached pdr frame
   160 in 600 s. The other nine proofs take undefined values as free.
-* The timer counts 13.59 mW too few macro accesses in release 2.0, since
-  it takes REN and WEN as independent of MEN. ``make power-breakdown``
-  gives the corrected figure, 92.16 mW, beside sign-off's 78.57 mW.
-* Mutants: the bench alone catches 26 of 30 and 18 of 20, at the bar of 26
-  for the first draw. The extra bench catches 29 of 30 and 19 of 20, but
-  sign-off does not count it at a release. Two survivors are shown
-  equivalent outside sign-off, one by a SAT run and one by reasoning.
+* The timer counts 13.59 mW too few macro accesses in releases 2.0 and
+  2.1, since it takes REN and WEN as independent of MEN. ``make
+  power-breakdown`` gives the corrected figure, 92.85 mW for release 2.1,
+  beside sign-off's 79.255 mW.
+* Mutants: in run 38 the locked bench alone catches 27 of 30 and 18 of 20,
+  against bars of 26 and 14. The extra benches bring that to 30 of 30 and
+  19 of 20, but sign-off does not count them at a release. In release 2.0
+  the bench alone caught 26 of 30, at the bar.
 * The equivalence proof's reference modules are generated copies of
   release 1.4's sources, renamed so that both releases can be read
   together.
@@ -511,7 +625,7 @@ items that sign-off reads (``signoff/pending`` cannot stand beside it).
   ``eco/eco2_slack.tcl`` repeats the timing set-up of
   ``flow/corner_report.tcl``.
 
-10. RTL freeze
+11. RTL freeze
 ==============
 
 The RTL was frozen at commit cc8966c, and runs 10 to 16 were made from it.

@@ -50,7 +50,11 @@ built again.
 
 The checks that ran gave the figures below. Timing passed every item
 except the pending row of run 35's removal miss, under which nothing failed
-any more, so the removal repair of commit 35baeda holds on a full build.
+any more. The removal repair of commit 35baeda inserted no delay cell
+(``reset tree buffers behind a delay cell for removal: 0`` in both rounds),
+since no reset pin was within 20 ps of a removal miss on the routed
+database. Removal met on this layout without it, so the repair is still
+unproved on a full build.
 
 =================================  ==========  ==========
 Figure                             Run 35      Run 37

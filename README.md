@@ -11,22 +11,26 @@ The specification, interface notes, flow description, own checks,
 integration notes and release notes are in `doc/`, the RTL in `rtl/`, the
 testbench in `tb/`, the flow in `flow/` and the run records in `runs/`.
 
-![Release 2.0 (run 35): pad ring and seal ring, the lane column of eight SRAMs in the west, the tables, calibration and frame buffer macros in the east, and the 86 spare cell groups in magenta](runs/layout.png)
+![Release 2.1 (run 38): pad ring and seal ring, the lane column of eight SRAMs in the west, the tables, calibration and frame buffer macros in the east, and the 86 spare cell groups in magenta](runs/layout.png)
 
 ## Releases
 
-Release 2.0 is release 1.4's function in a new implementation that draws
-less power, with 149 register-group clock gates, SRAM read and write
-enables from the access and a clock tree sized for slew. Commit ea76a70
-was built by `make signoff` twice from clean clones with equal GDS
-digests (run 35), and meets both power goals, but sign-off fails on two
-checks and four own checks fail, so release 2.0 is not signed off. Main
-is at its sources with a removal repair added to the flow. Every earlier
-release is built from its own commit, and `make releases` rebuilds them
-and compares their GDS with the digests in `runs/release_gds.sha256`. The
-release notes (`doc/releases.rst`) give each release's change, sign-off
-runs, hand-off and the weaknesses in full. The figures below come from
-commit ea76a70.
+Release 2.1 is release 2.0 with two faults mended that sent wrong data to
+the host, a readout restart that could mix two windows in one frame and a
+calibration start that could scale one coil with two shifts, and with the
+DAC relation after a restart timed at four core cycles. Commit 183cf6d was
+built by `make signoff` from a clean clone (run 38) and meets every timing
+item and both power goals. Sign-off, run again on that build once
+`tb/pending` named each open item, gives SIGNOFF OPEN with 28 checks passed
+and clocks open on 7 clock pins over 150 ps at the typical corner. Three own
+checks fail (clock-path slew, spare share, strict antennas), so release 2.1
+is not signed off, and neither is release 2.0 (run 35). Main is at release
+2.1's sources. Every earlier release is built from its own commit, and `make
+releases` rebuilds releases 1.0, 1.1, 1.3 and 1.4 and compares their GDS
+with the digests in `runs/release_gds.sha256`. The release notes
+(`doc/releases.rst`) give each release's change, sign-off runs, hand-off and
+the weaknesses in full. The figures below come from commit 183cf6d (run 38)
+unless a column says otherwise.
 
 | Release | Commit | Change | Signed off | How to build it |
 |---|---|---|---|---|
@@ -36,58 +40,61 @@ commit ea76a70.
 | 1.3 | 14476e0 | 1.2's function by a flow that repeats its layout exactly | runs 26, 27 | `make releases-1.4` (from 2443f2a) |
 | 1.4 | 2443f2a | CONTROL bit 5 selects offset binary on dac_data (ECO on 1.3's spare cells) | runs 29, 30 | `make releases-1.4` |
 | 2.0 | ea76a70 | 1.4's function at lower power, from synthesis | not signed off (runs 35, 36) | `make signoff` at ea76a70 |
+| 2.1 | 183cf6d | 2.0 with the readout restart and the scale shift at a transfer mended, the DAC relation after a restart timed | not signed off (run 38) | `make signoff` at 183cf6d or main |
 
 `make releases` runs `releases-1.1` and `releases-1.4`; each clones the
 checkout, runs the release commit's own `make signoff
 SIGNOFF_ARGS=--release` with an empty HOME, and compares both GDS files
 (run 30 for 1.3 and 1.4, 9,292 s; run 20 for 1.0 and 1.1, 6,200 s). Its
-recipe did not change for release 2.0, so it was not run again.
+recipe did not change for releases 2.0 and 2.1, so it was not run again.
 
 ## Targets and results
 
-The targets of the specification are listed with release 1.4's and
-release 2.0's values. A run number refers to `runs/runs.csv` and its
-record in `runs/`; run 35 is `make signoff SIGNOFF_ARGS=--release` of
-ea76a70 from a clean checkout, and run 29 that of release 1.4's 2443f2a.
-Power is measured over the bench workload's steady window, which the
-locked limits set.
+The targets of the specification are listed with the values of releases
+1.4, 2.0 and 2.1. A run number refers to `runs/runs.csv` and its record in
+`runs/`. Run 38 is `make signoff` of 183cf6d from a clean checkout, with
+sign-off run again on its build once `tb/pending` named each open item; run
+35 is `make signoff SIGNOFF_ARGS=--release` of ea76a70 and run 29 that of
+release 1.4's 2443f2a. Power is measured over the bench workload's steady
+window, which the locked limits set. The state is release 2.1's.
 
-| Target | Limit | Release 1.4 | Release 2.0 | Run | Source | State |
+| Target | Limit | Release 1.4 (run 29) | Release 2.0 (run 35) | Release 2.1 (run 38) | Source | State |
 |---|---|---|---|---|---|---|
-| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.287 ns | +0.939 ns (functional, slow) | 35 | sign-off slack | met |
-| Hold and removal, every mode and corner | WNS >= 0 | +0.083 ns | -0.003 ns (removal at the SPI clear, fast) | 35 | sign-off slack | missed by 3.4 ps; repair in 35baeda not signed off |
-| Port budgets (ADC 40%, DAC 45%, host 50%, SPI 40%) | as specified | met | met at every corner | 35 | sign-off sdc, constrained, slack | met |
-| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 2.719 ns | 3.036 ns slow, 1.419 ns fast | 35 | own clock report | met |
-| Skew with SRAM internal latency | 0.6 ns | 0.396 ns | 0.789 ns slow, 0.368 ns fast | 35 | own clock report | missed at slow |
-| Clock slew at register clock pins, typical | 150 ps | 137 ps | 166 ps (3 ADC 1 pins) | 35 | sign-off clocks | missed |
-| Clock-path slew, every tree pin, corner and mode | 0.25 ns (SDC) | not set | 0.407 ns slow (12 pins) | 35 | own clock slew check | missed |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 | 19 of 19 | 35 | sign-off electrical | met |
-| Hold buffers | under 10% of cell area | 0.77% | 2.13% | 35 | own hold-buffer report | met |
-| Static IR drop | 3% per rail | 0.58% | 0.40% | 35 | sign-off ir | met |
-| Power, steady window | at most 95 mW | 109.57 mW | 78.57 mW (92.16 mW with the macros' joint enable states) | 35, 36 | sign-off power, power breakdown | met |
-| Core logic power, steady window | at most 35 mW | 49.68 mW | 32.65 mW | 35, 36 | sign-off power | met |
-| Fixed reference latency | at most 4 cycles | proved | proved on f8cfb54, whose RTL ea76a70 keeps | f8cfb54 | `make formal`, bit-exact bench | met |
-| Gating equivalence with release 1.4 | proved | - | 10 of 10 units (calibration engine with undefined values 0) | CI on 5a015f7 | `make equivalence` | met with one assumption |
-| Throughput | 25.0 frame bytes per us | 25.60 | 25.60 | 35 | sign-off goals | met |
-| Die area | at most 7,243,419 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | 35 | sign-off goals | met |
-| Size | about 32,000 cells | 37,143 logic cells | 33,961 logic cells | 35 | sign-off size | 6% over |
-| Spare cells | within 200 um, 1% to 2% of cell area | 1.94% | 2.022% | 35 | own spare check | share missed |
-| Router violations, antennas | 0 | 0, 0 | 0, 0 | 35 | sign-off routing, antenna | met |
-| DRC and LVS | clean | 0, 27 of 27 | DRC 0 (main rules), LVS 27 of 27; extra rules not run | 35 | sign-off drc, lvs | met for the main rules |
-| Antennas, strict deck | none over 200 | 0 markers | 12 markers at one gate input, ratio 200.3 | 35 | own strict deck | missed |
-| Signal layers | Metal1 to Metal5 | 3.8 um on Metal1 | none on Metal1, none above Metal5 | 35 | own signal-layer check | met |
-| Equivalence and RTL match | proved | 6 of 6 each | 6 of 6, 7 of 7 | 35 | sign-off equiv, rtl | met |
-| Gate-level simulation | every run | 24 of 24 | 24 of 24 | 35 | sign-off gatesim | met |
-| Bench, coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 | 12 of 12, 99.05%, 97.76%, 29 of 30, 18 of 20 | 12 of 12, 99.08%, 97.67%, 26 of 30, 18 of 20 (29, 19 with the extra bench) | 35 | sign-off bench, coverage, mutants | met |
-| Scan shift, four-state reset | every chain, no unknown output | 11 of 11, known | 11 of 11, known | 35 | own scan and reset runs | met |
-| Pad list | equal to release 1.0's | equal | equal | 35 | own pad-list comparison | met |
-| Exact rebuild | equal GDS | equal | 8a89b387...f00a6ddd in both builds | 35 | `scripts/gds_digest.py` | met |
+| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.287 ns | +0.939 ns | +0.258 ns (functional, slow) | sign-off slack | met |
+| Hold and removal, every mode and corner | WNS >= 0 | +0.083 ns | -0.003 ns (removal) | hold +0.061 ns, removal +0.147 ns (fast) | sign-off slack | met |
+| Port budgets (ADC 40%, DAC 45%, host 50%, SPI 40%) | as specified | met | met, DAC at seven cycles | met at every corner, DAC at four cycles with +0.479 ns (slow) | sign-off sdc, constrained, slack | met |
+| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 2.719 ns | 3.036 ns | 2.934 ns slow, 1.342 ns fast | own clock report | met |
+| Skew with SRAM internal latency | 0.6 ns | 0.396 ns | 0.789 ns | 0.573 ns slow, 0.274 ns fast | own clock report | met, 27 ps to spare |
+| Clock slew at register clock pins, typical | 150 ps | 137 ps | 166 ps | 219.26 ps (7 pins: 3 spare flops, 4 multiplier flops) | sign-off clocks | missed |
+| Clock-path slew, every tree pin, corner and mode | 0.25 ns (SDC) | not set | 0.407 ns (12 pins) | 0.376 ns slow (24 pins, worst the spi_sclk pad output) | own clock slew check | missed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical | met |
+| Hold buffers | under 10% of cell area | 0.77% | 2.13% | 2.20% | own hold-buffer report | met |
+| Static IR drop | 3% per rail | 0.58% | 0.40% | 0.41% | sign-off ir | met |
+| Power, steady window | at most 95 mW | 109.57 mW | 78.57 mW | 79.255 mW (92.85 mW with the macros' joint enable states) | sign-off power, power breakdown | met |
+| Core logic power, steady window | at most 35 mW | 49.68 mW | 32.65 mW | 33.321 mW | sign-off power | met |
+| Fixed reference latency | at most 4 cycles | proved | proved | proved on 183cf6d's RTL (`make formal`, 6.5 min) | `make formal`, bit-exact bench | met |
+| DAC relation after a restart | timed and met | not timed | not timed | four cycles proved shortest (`make dac-relation`) and met at every corner | proof, sign-off slack | met |
+| Gating equivalence with release 1.4 | proved | - | 10 of 10 units | 10 of 10 units against release 1.4 with the same mends (calibration engine with undefined values 0) | `make equivalence` | met with one assumption |
+| Throughput | 25.0 frame bytes per us | 25.60 | 25.60 | 25.60 | sign-off goals | met |
+| Die area | at most 7,243,419 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | sign-off goals | met |
+| Size | about 32,000 cells | 37,143 logic cells | 33,961 logic cells | 34,007 logic cells | sign-off size | 6% over |
+| Spare cells | within 200 um, 1% to 2% of cell area | 1.94% | 2.022% | 2.020% | own spare check | share missed |
+| Router violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna | met |
+| DRC and LVS | clean | 0, 27 of 27 | 0 (main rules), 27 of 27 | 0 with the main and extra rules, 27 of 27 | sign-off drc, lvs | met |
+| Antennas, strict deck | none over 200 | 0 markers | 12 markers, ratio 200.3 | 10 markers at one gate input, ratio 200.54 | own strict deck | missed |
+| Signal layers | Metal1 to Metal5 | 3.8 um on Metal1 | none on Metal1, none above Metal5 | none on Metal1, none above Metal5 | own signal-layer check | met |
+| Equivalence and RTL match | proved | 6 of 6 each | 6 of 6, 7 of 7 | 6 of 6, 7 of 7 | sign-off equiv, rtl | met |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim | met |
+| Bench, coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 | 12 of 12, 99.05%, 97.76%, 29 of 30, 18 of 20 | 12 of 12, 99.08%, 97.67%, 26 of 30, 18 of 20 | 12 of 12 and 2 extra runs, 99.22%, 98.00%, 30 of 30, 19 of 20 (27 and 18 by the locked bench alone) | sign-off bench, coverage, mutants | met |
+| Scan shift, four-state reset | every chain, no unknown output | 11 of 11, known | 11 of 11, known | 11 of 11, known | own scan and reset runs | met |
+| Pad list | equal to release 1.0's | equal | equal | equal | own pad-list comparison | met |
+| Exact rebuild | equal GDS | equal | 8a89b387...f00a6ddd in both builds | 9618367c...6060499c, built once | `scripts/gds_digest.py` | not repeated |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 775 s on 15 cores for commit 5a015f7 in a clean clone with an empty HOME |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 663 s on 15 cores for commit 8e71260 in a clean clone with an empty HOME, beside a running sign-off |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
@@ -109,20 +116,20 @@ platform in `$FLOW_HOME`.
 
 ## Open items
 
-Release 2.0 is not signed off, and every release before it is. The
-items below are open; each miss of run 35 stands in `tb/pending` with its
-figure, and the release notes (section 9) give each in full, with the
-weaknesses of the earlier releases.
+Releases 2.0 and 2.1 are not signed off, and every release before them is.
+The items below are open. Each miss of run 38 stands in `tb/pending` with
+its item and figure, and the release notes (section 10) give each in full,
+with the weaknesses of the earlier releases.
 
-- Sign-off of run 35 fails removal at the SPI clear by 3.4 ps (repair in 35baeda, shown +0.028 ns on the routed database, not signed off) and clock slew at three ADC 1 pins (166 ps against 150 ps).
-- Skew is 0.789 ns against 0.6 ns, since the gated trees are balanced on the placement estimate; a balance on the routed database is needed.
-- Twelve clock tree pins exceed the 0.25 ns clock-path limit (calibration gates on one tap, the spi_sclk pad output, the DAC data gate).
-- The spare cells take 2.022% of the cell area against 2%, release 1.4's spare plan on a smaller design.
-- The stricter antenna deck finds 12 markers at one gate input (ratio 200.3); the kit's extra DRC rules did not run on release 2.0's GDS.
-- The timer counts 13.59 mW too few macro accesses once REN and WEN are parts of MEN; the power breakdown gives 92.16 mW.
+- Clock slew at the typical corner: 219.26 ps against 150 ps at spare_18_flop/CLK, 7 of 6,193 pins (spare flops whose own leaf buffers stand up to 834 um away, and four calibration multiplier flops at 151 ps); sign-off clocks is open on it.
+- Twenty-four clock tree pins exceed the 0.25 ns clock-path limit at the slow corner (worst the spi_sclk pad output, 0.376 ns).
+- The spare cells take 2.020% of the cell area against 2%, release 1.4's spare plan on a smaller design.
+- The stricter antenna deck finds 10 markers at one gate input (ratio 200.54); the kit's deck passes.
+- Release 2.1 was built once; its digest is not confirmed by a second build, and the removal repair has not been seen to act on a full build.
+- The runs that show the readout restart and scale shift faults stand in an extra bench, because the locked bench already has the twelve runs that sign-off allows; sign-off runs them in coverage and mutants only, and not at a release.
+- The timer counts 13.59 mW too few macro accesses once REN and WEN are parts of MEN; the power breakdown gives 92.85 mW.
 - The calibration engine's equivalence proof needs undefined values taken as 0; with free values it does not finish.
-- The extra bench that catches three of four gate mutants does not count at a release; two survivors are shown equivalent outside sign-off.
-- The kit's extra DRC rules were not run on runs 29 and 30 either; they passed on an equal GDS in run 28.
+- The skew met with 27 ps to spare on a tree stage that balances the gated trees on the placement estimate; run 35 missed it with the same stage.
 - Only the bench's `chip_reset` run is made for a random start, and a read in the first cycle after a write-clear cannot be made through the SPI port.
 - Sign-off treats SRAMs, pads and bond pads as black boxes; pad input antennas are not checked.
 - Global placement is wirelength-driven; timing-driven placement failed or lost 0.78 ns.
