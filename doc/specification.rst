@@ -594,8 +594,8 @@ these windows, which contribute nothing to the calibration:
 frame_builder sees a restart either as readout_valid falling without its
 acknowledge or as step 0 offered while it expects a later step. It then
 stops any copy at once and takes the newer window's step 0 as the start of a
-new readout. It never acknowledges a step that it has not copied, so no
-frame holds the sums of two windows.
+new readout. An acknowledge therefore always answers the step that
+frame_builder took, and no frame holds the sums of two windows.
 
 A readout that frame_builder first sees past step 0 after frame_reset is
 released is drained and not counted.
