@@ -462,8 +462,9 @@ the same proof with a bound of five fails.
 9.3 Sign-off
 ------------
 
-Commit 183cf6d was built once by ``make signoff`` from a fresh clone (run
-38), with the GDS digest 9618367c...6060499c. Its sign-off gave SIGNOFF
+Commit 183cf6d was built by ``make signoff`` from a fresh clone (run 38),
+and again by ``make gds`` from a fresh clone of bb9e660, which has the same
+sources and flow. Both GDS files have the digest 9618367c...6060499c. Its sign-off gave SIGNOFF
 FAIL with 27 checks passed. Every timing item passed, the removal miss of
 release 2.0 among them (+0.147 ns at the fast corner), and slack failed
 only because ``tb/pending`` still held that miss. The record check failed
@@ -523,8 +524,6 @@ cannot stand beside it). Every row names one item of a check.
 * The removal repair of commit 35baeda inserted no delay cell in runs 37
   and 38, where removal met without it, so it has not been seen to act on a
   full build.
-* Release 2.1 was built once, so its digest is not confirmed by a second
-  build.
 * The runs ``readout_restart`` and ``cal_shift_start`` stand in an extra
   bench, which sign-off runs in coverage and mutants but not in its bench
   and gate-level checks and not at a release, since the locked bench

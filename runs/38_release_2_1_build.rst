@@ -15,8 +15,10 @@ the DAC relation timed at four core cycles and the corrected solve
 assertion, was built by ``make signoff`` from a fresh clone with an empty
 build folder and an empty HOME, at 4 threads for placement and 8 for
 routing. The flow took 44 minutes to the GDS and the whole target 6,105 s.
-It exited 2 on the failures below. The GDS digest (``scripts/gds_digest.py``)
-is given below. The layout was built once, so no second build confirms it.
+It exited 2 on the failures below. A second build by ``make gds`` from a
+fresh clone of bb9e660, whose sources and flow are 183cf6d's, in a folder of
+another name took 1,775 s, and both GDS files have the digest below
+(``scripts/gds_digest.py``).
 
 .. code-block:: text
 
@@ -144,5 +146,4 @@ as expected. Power by the macros' joint enable states
 ===========
 
 The clock slew misses, the spare share and the strict antenna marker are
-not mended, and stand in ``tb/pending`` with their figures. The layout was
-not built a second time to confirm its digest.
+not mended, and stand in ``tb/pending`` with their figures.

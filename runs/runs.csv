@@ -37,5 +37,5 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 35_release_2_0_build,2026-12-27,ea76a70,signoff,0.939,0.000,-0.003,0,0,841031,"release 2.0 built twice from clean clones (make signoff --release and make gds), GDS digests equal (8a89b387...f00a6ddd); SIGNOFF FAIL, 27 passed: removal -3.4 ps at the SPI clear (fast), 3 ADC1 clock pins 166 ps at typical; power 78.57 mW, core logic 32.65 mW (goals met); own checks: skew 0.789 ns, 12 clock pins over 0.25 ns, spare share 2.022%, 12 strict antenna markers (ratio 200.3); removal repair 35baeda gave +0.028 ns on the routed database, sign-off not run on it"
 36_power_2_0,2026-12-27,ea76a70 (run 35's sign-off and database),power,0.939,0.000,-0.003,0,0,841031,"make power-breakdown of run 35 over the steady window: 78.569 mW by the timer, 92.163 mW with the macros' joint enable states; clock network 11.47 (21.11 in release 1.4), registers 13.44 (20.49), logic 7.72 (8.08), macros 20.89 timer / 34.48 joint (34.83), pads 25.03; core logic 32.65 mW against 49.68"
 37_mends_first_build,2026-12-27,80139fd,signoff,0.564,0.000,0.079,0,,,"first build of the readout restart, scale shift and DAC relation mends by make signoff; stopped after 20 of 33 sign-off checks, because five locked runs stopped on the new solve assertion (mended in 183cf6d, which changes the netlist); timing met at every item (removal +0.156 ns, dac_data +0.647 ns at four cycles, slow), the old removal row empty; clocks 372.81 ps at typical on spare flops whose own leaf buffers stand about 920 um away"
-38_release_2_1_build,2026-12-27,183cf6d,signoff,0.258,0.000,0.061,0,0,841843,"release 2.1 built once by make signoff from a clean clone (GDS digest 9618367c...6060499c): SIGNOFF FAIL, 27 passed; slack failed only on run 35's removal row, under which nothing failed; record held release 1.4's figures; clocks open at 219.26 ps on spare_18_flop/CLK (7 of 6,193 pins, typical); dac_data +0.479 ns at four cycles (slow); power 79.255 mW, core logic 33.321 mW (92.85 mW with the macros' joint states); own checks: skew 0.573 ns (met), clock slew 24 tree pins over 0.25 ns (spi_sclk pad output 0.376 ns), spare share 2.020%, 10 strict antenna markers (ratio 200.54); DRC 0 with the extra rules, LVS 27 of 27"
+38_release_2_1_build,2026-12-27,183cf6d,signoff,0.258,0.000,0.061,0,0,841843,"release 2.1 built by make signoff from a clean clone and by make gds from a clean clone of bb9e660 (same sources and flow), GDS digests equal (9618367c...6060499c): SIGNOFF FAIL, 27 passed; slack failed only on run 35's removal row, under which nothing failed; record held release 1.4's figures; clocks open at 219.26 ps on spare_18_flop/CLK (7 of 6,193 pins, typical); dac_data +0.479 ns at four cycles (slow); power 79.255 mW, core logic 33.321 mW (92.85 mW with the macros' joint states); own checks: skew 0.573 ns (met), clock slew 24 tree pins over 0.25 ns (spi_sclk pad output 0.376 ns), spare share 2.020%, 10 strict antenna markers (ratio 200.54); DRC 0 with the extra rules, LVS 27 of 27"
 38_release_2_1_signoff_rows,2026-12-27,183cf6d (checked out at the records commit),signoff,0.258,0.000,0.061,0,0,841843,"sign-off run again on run 38's build with tb/pending cut to rows that each name one item, and --record: SIGNOFF OPEN, 28 passed, open: clocks (slew at the typical corner in each mode, 219.26 ps at spare_18_flop/CLK); runs/signoff.csv renewed with release 2.1's figures; 53 minutes"

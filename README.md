@@ -88,13 +88,13 @@ window, which the locked limits set. The state is release 2.1's.
 | Bench, coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 | 12 of 12, 99.05%, 97.76%, 29 of 30, 18 of 20 | 12 of 12, 99.08%, 97.67%, 26 of 30, 18 of 20 | 12 of 12 and 2 extra runs, 99.22%, 98.00%, 30 of 30, 19 of 20 (27 and 18 by the locked bench alone) | sign-off bench, coverage, mutants | met |
 | Scan shift, four-state reset | every chain, no unknown output | 11 of 11, known | 11 of 11, known | 11 of 11, known | own scan and reset runs | met |
 | Pad list | equal to release 1.0's | equal | equal | equal | own pad-list comparison | met |
-| Exact rebuild | equal GDS | equal | 8a89b387...f00a6ddd in both builds | 9618367c...6060499c, built once | `scripts/gds_digest.py` | not repeated |
+| Exact rebuild | equal GDS | equal | 8a89b387...f00a6ddd in both builds | 9618367c...6060499c in both builds | `scripts/gds_digest.py` | met |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; 663 s on 15 cores for commit 8e71260 in a clean clone with an empty HOME, beside a running sign-off |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; `.ci/run` passed in 427 s on 15 cores for commit bb9e660 in a clean clone with an empty HOME, beside a running layout build |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
@@ -125,7 +125,7 @@ with the weaknesses of the earlier releases.
 - Twenty-four clock tree pins exceed the 0.25 ns clock-path limit at the slow corner (worst the spi_sclk pad output, 0.376 ns).
 - The spare cells take 2.020% of the cell area against 2%, release 1.4's spare plan on a smaller design.
 - The stricter antenna deck finds 10 markers at one gate input (ratio 200.54); the kit's deck passes.
-- Release 2.1 was built once; its digest is not confirmed by a second build, and the removal repair has not been seen to act on a full build.
+- The removal repair has not been seen to act on a full build; removal met without it in runs 37 and 38.
 - The runs that show the readout restart and scale shift faults stand in an extra bench, because the locked bench already has the twelve runs that sign-off allows; sign-off runs them in coverage and mutants only, and not at a release.
 - The timer counts 13.59 mW too few macro accesses once REN and WEN are parts of MEN; the power breakdown gives 92.85 mW.
 - The calibration engine's equivalence proof needs undefined values taken as 0; with free values it does not finish.
