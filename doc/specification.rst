@@ -603,9 +603,11 @@ released is drained and not counted.
 A window that ends while frame_reset is set keeps its readout waiting at
 step 0. So does a window that ended shortly before, if frame_reset takes
 effect no later than the 32nd cycle after its last tick, because
-frame_builder, when idle, acknowledges the first readout step in the 33rd
-cycle. When frame_reset takes effect from the 33rd cycle on, a readout that
-is still going is drained after the release. If a later window ends before
+frame_builder, when idle, acknowledges the first step of a window that it
+stores in the 33rd cycle. A refused window's first step is acknowledged in
+the 26th cycle, so for such a window the bound is the 25th cycle. When
+frame_reset takes effect later, a readout that is still going is drained
+after the release. If a later window ends before
 the release, its readout replaces the waiting one. After the release, the waiting window is stored and sent as an
 ordinary frame, so at most one frame follows from the windows that ended
 during frame_reset.
