@@ -252,16 +252,18 @@ class Case:
         self.action(ACT_WRITE, tick, address, value)
         self.register_write(address, value)
 
-    def write_at(self, tick, cycles, address, value, kind=ACT_WRITE_AT):
+    def write_at(self, tick, cycles, address, value, kind=ACT_WRITE_AT, modelled=True):
         self.action(kind, tick, address | ((cycles & 0xFFFF) << 16), value)
-        self.register_write(address, value)
+        if modelled:
+            self.register_write(address, value)
 
     def start_after(self, tick, cycles, coil, value):
         """A CAL_CONTROL start written in the cycle given as in write_at,
-        which the engine takes after the transfer of coil. The result goes to
-        store() with the window whose coils are transferred then."""
+        which the engine takes after the transfer of coil. The model takes it
+        in store(), with the window whose coils are transferred then, so the
+        write is not modelled here."""
         assert value & CAL_START
-        self.action(ACT_WRITE_AT, tick, REG_CAL_CONTROL | ((cycles & 0xFFFF) << 16), value)
+        self.write_at(tick, cycles, REG_CAL_CONTROL, value, modelled=False)
         return (coil, value, self.min_a)
 
     def register_write(self, address, value):
