@@ -151,3 +151,37 @@ proc repair_antennas_held {args} {
         $net setDoNotTouch 1
     }
 }
+
+# Antenna repair takes every ratio within 10% of its limit as a violation.
+# The router's check counts the area that the kit's deck counts, while the
+# stricter form of the deck in the own checks found a gate input at 200.54
+# against 200 in run 38 that the router's check had passed.
+set antenna_margin 10
+
+proc diode_count {} {
+    return [llength [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set inst
+    }]]
+}
+
+# Rounds of antenna repair on a routed design, each rerouting the nets that
+# it touched, while the router's check finds a violation or a ratio within
+# the margin gets a diode
+proc repair_routed_antennas {rounds drc_report} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set violations [check_antennas]
+        set diodes [diode_count]
+        if {$violations > 0} {
+            repair_antennas_held -iterations 1 -ratio_margin $::antenna_margin
+        } else {
+            repair_antennas_held -iterations 1 -ratio_margin $::antenna_margin -diode_only
+            if {[diode_count] == $diodes} {
+                puts "antenna repair round $round: no ratio within the margin"
+                return
+            }
+        }
+        puts "antenna repair round $round: $violations violations, [expr {[diode_count] - $diodes}] diodes added"
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+}

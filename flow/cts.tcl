@@ -230,7 +230,29 @@ foreach port {adc0_clk adc1_clk spi_sclk} {
     }
     set x [expr {min(max($pad_x, 20.0), $core_side - 20.0)}]
     set y [expr {min(max($pad_y, 20.0), $core_side - 20.0)}]
+    # A macro at the edge takes the lower metals, so that the pad's wire to a
+    # root behind it goes round the macro. The root stands beside the macro,
+    # on the side nearer the pad along the core's edge. In run 38 the
+    # spi_sclk root stood below the lane 0 macro, and the pad drove 0.1 pF
+    # of wire with an edge of 0.376 ns at the slow corner.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set west  [expr {[microns [$box xMin]] - $core_x - 15.0}]
+        set east  [expr {[microns [$box xMax]] - $core_x + 15.0}]
+        set south [expr {[microns [$box yMin]] - $core_y - 15.0}]
+        set north [expr {[microns [$box yMax]] - $core_y + 15.0}]
+        if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} continue
+        if {$pad_y < 0.0 || $pad_y > $core_side} {
+            set x [expr {$x - $west < $east - $x && $west > 20.0 ? $west : $east}]
+        } else {
+            set y [expr {$y - $south < $north - $y && $south > 20.0 ? $south : $north}]
+        }
+    }
     set local_net [add_buffer u_clock_root_$port $x $y $port_net]
+    # The pad's weak output sees the root's input, and an sg13g2_buf_8 has
+    # half the input capacitance of an sg13g2_buf_16 (8.0 against 15.9 fF)
+    [$block findInst u_clock_root_$port] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $local_net
@@ -411,63 +433,112 @@ while {[llength $work] > 0} {
 }
 
 # A tap drives its leaf tree's root and at most 7 hung pins, within the
-# library's fanout limit of 8. A pin whose tap is full takes the nearest
-# tap of the same row with room. With the register-group gates a row can
-# hold more than its four taps take, so a row whose taps are full gets a
-# twin of its nearest tap, beside it on the same row net, up to four twins
-# a row, which keeps the row net at 8 loads. A twin drives hung pins only.
-set hung_load [dict create]
+# library's fanout limit of 8. The hung pins of a tap's cell (its row and
+# column) are sorted across and cut into the fewest groups of at most 7.
+# The group whose middle lies nearest the tap stays on it, and each other
+# group gets a twin of the tap on the same row, at the group's middle, which
+# drives that group only. Run 38 filled the taps in turn and sent a cell's
+# overflow to the nearest column with room, so that the calibration and
+# register gates of the east hung on taps up to 1.3 mm west of them, and 24
+# clock tree pins on those tap nets came over the slew limit after routing.
+# A row buffer drives at most 8 taps and twins. A row that needs more gets a
+# second row buffer beside the first, on the same half of the spine, for its
+# further twins, so that every twin stays at tap level.
 set tap_twins [dict create]
-proc has_room {tap} {
-    return [expr {![dict exists $::hung_load $tap] || [dict get $::hung_load $tap] < 7}]
+set row_extra [dict create]
+proc row_net_with_room {row} {
+    set net [dict get $::row_nets $row]
+    if {[load_count $net] < 8} {
+        return $net
+    }
+    if {[dict exists $::row_extra $row]} {
+        set net [dict get $::row_extra $row]
+        if {[load_count $net] < 8} {
+            return $net
+        }
+        error "both row buffers of row $row drive 8 taps and twins"
+    }
+    set row_buffer [$::block findInst u_clock_row$row]
+    set half_net [[$row_buffer findITerm A] getNet]
+    set net [add_buffer u_clock_row${row}_extra $::spine_x [lindex $::row_y $row] $half_net]
+    lappend ::trunk_nets $net
+    if {[info exists ::trunk_rule]} {
+        assign_ndr -ndr $::trunk_rule -net [$net getName]
+    }
+    dict set ::row_extra $row $net
+    return $net
 }
 
-proc free_tap {tap x} {
-    if {[has_room $tap]} {
-        return $tap
-    }
-    lassign [split $tap ,] row
-    set columns [lsort -real -index 1 [lmap column {0 1 2 3} {
-        list $column [expr {abs([lindex $::column_x $column] - $x)}]
-    }]]
-    foreach entry $columns {
-        set column [lindex $entry 0]
-        foreach other [lsort [dict keys $::tap_nets $row,$column*]] {
-            if {[has_room $other]} {
-                return $other
-            }
-        }
-    }
-    dict incr ::tap_twins $row
-    set twin [dict get $::tap_twins $row]
-    if {$twin > 4} {
-        error "every tap and twin of row $row drives 7 hung pins"
-    }
-    set column [lindex $columns 0 0]
-    set key $row,$column,$twin
-    set row_net [dict get $::branch_nets $row,$column]
-    dict set ::tap_nets $key [add_buffer u_clock_tap${row}_${column}_twin$twin \
-        [lindex $::column_x $column] [lindex $::row_y $row] $row_net]
+proc add_twin {row column x} {
+    dict incr ::tap_twins $row,$column
+    set key $row,$column,[dict get $::tap_twins $row,$column]
+    set row_net [row_net_with_room $row]
+    set x [expr {min(max($x, 20.0), $::core_side - 20.0)}]
+    dict set ::tap_nets $key [add_buffer u_clock_tap${row}_${column}_twin[dict get $::tap_twins $row,$column] \
+        $x [lindex $::row_y $row] $row_net]
     dict set ::branch_nets $key $row_net
     return $key
 }
 
+# A macro's clock pins are placed at their middle, so that the two pins of
+# a two-port macro, which can lie in two columns, share a cell and a group
+# and both ports see one edge.
+set pin_places [dict create]
+foreach iterm $hung {
+    dict lappend pin_places [$iterm getInst] [pin_point $iterm]
+}
+set cell_pins [dict create]
 foreach iterm $sinks {
     lassign [pin_point $iterm] x y
+    if {$iterm in $hung} {
+        set points [dict get $pin_places [$iterm getInst]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    }
     set tap [tap_of $x $y]
     $iterm disconnect
-    # During the tree build the macros, gates and the inverter wait on the
-    # branch above their tap, so that the leaf trees are built for the flops
-    # alone.
     if {$iterm in $hung} {
-        set tap [free_tap $tap $x]
-        dict incr hung_load $tap
-        $iterm connect [dict get $branch_nets $tap]
-        set hung_tap($iterm) $tap
+        dict lappend cell_pins $tap [list $x $iterm]
     } else {
         $iterm connect [dict get $tap_nets $tap]
     }
 }
+
+dict for {tap entries} $cell_pins {
+    lassign [split $tap ,] row column
+    set entries [lsort -real -index 0 $entries]
+    set count [expr {int(ceil([llength $entries] / 7.0))}]
+    set size [expr {int(ceil([llength $entries] / double($count)))}]
+    set groups {}
+    set group {}
+    foreach entry $entries next [lrange $entries 1 end] {
+        lappend group $entry
+        set same [expr {$next ne "" && [[lindex $entry 1] getInst] eq [[lindex $next 1] getInst]}]
+        if {$next eq "" || ([llength $group] >= $size && !$same) || [llength $group] == 7} {
+            set middle [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 0 }]] / [llength $group]}]
+            lappend groups [list [expr {abs($middle - [lindex $column_x $column])}] $middle $group]
+            set group {}
+        }
+    }
+    set key $tap
+    foreach entry [lsort -real -index 0 $groups] {
+        lassign $entry offset middle group
+        if {$key eq ""} {
+            set key [add_twin $row $column $middle]
+        }
+        foreach pin $group {
+            set hung_tap([lindex $pin 1]) $key
+        }
+        set key ""
+    }
+}
+# During the tree build the macros, gates and the inverter wait on the
+# branch above their tap, so that the leaf trees are built for the flops
+# alone.
+foreach iterm $hung {
+    $iterm connect [dict get $branch_nets $hung_tap($iterm)]
+}
+puts "tap twins: [llength [dict keys $tap_nets *,*,*]], second row buffers: [dict size $row_extra]"
 
 # The padding holds from here on, since the fixed spare groups, trunk
 # buffers and gates can't be moved apart later
@@ -488,9 +559,10 @@ foreach iterm [concat $hung $domain_gates] {
     }
 }
 
-create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+set trunk_rule clock_trunk
+create_ndr -name $trunk_rule -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
 foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr $trunk_rule -net [$net getName]
 }
 
 # -----------------------------------------------------------------------------
@@ -604,20 +676,22 @@ proc tree_leaves {root} {
 # that is the wire the flop adds. A leaf of 7 flops, its own 100 um of wire
 # and 150 um more to the spare stays near 0.12 ns at the slow corner with
 # the leaf buffer. A flop with no such leaf gets a leaf buffer of its own
-# on the parent net of the nearest leaf, so that it hangs at leaf level.
-# The buffer is an sg13g2_buf_8 beside that leaf's buffer, which can be
-# 600 um from the flop in a lane channel of gated flops. An sg13g2_buf_4
-# halfway left 0.31 ns at the flop at the slow corner after routing and
-# made it the latest pin of the chip, and one beside the flop took
-# repeaters on its input wire and came later still.
+# beside it. A clk_core flop's buffer hangs on the nearest tap or twin of
+# its row that has room within 300 um, or else on a new twin at the flop,
+# and the balance below delays it to the other flops with a chain. A flop
+# of another clock hangs its buffer on the parent net of the nearest leaf.
+# Run 38 put the buffer beside that leaf's buffer instead, up to 834 um from
+# the flop in a lane channel of gated flops, and the wire alone gave three
+# spare flops 164 to 219 ps at the typical corner after routing.
 set spare_leaf_count 0
 set spare_joined 0
 set tap_leaves {}
 foreach net [dict values $tap_nets] {
     lappend tap_leaves {*}[tree_leaves $net]
 }
+set core_taps [dict values $tap_nets]
 dict for {iterm root} $spare_roots {
-    if {$root in [dict values $tap_nets]} {
+    if {$root in $core_taps} {
         set leaves $tap_leaves
     } else {
         set leaves [tree_leaves $root]
@@ -641,23 +715,46 @@ dict for {iterm root} $spare_roots {
             break
         }
     }
-    if {$nearest eq ""} {
+    set parent ""
+    if {$nearest eq "" && $root in $core_taps} {
+        lassign [split [tap_of $x $y] ,] row column
+        set best ""
+        set best_distance 0.0
+        dict for {key net} $tap_nets {
+            if {[lindex [split $key ,] 0] != $row || [load_count $net] >= 8} continue
+            lassign [pin_point [driver_of $net]] tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $key
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best_distance > 300.0} {
+            set best [add_twin $row $column $x]
+            set best_distance 0.0
+        }
+        set parent [dict get $tap_nets $best]
+        set distance $best_distance
+    } elseif {$nearest eq ""} {
         foreach entry $by_distance {
             lassign $entry distance leaf
-            set buffer [[driver_of $leaf] getInst]
-            set parent [[$buffer findITerm A] getNet]
-            if {[load_count $parent] >= 8} continue
-            set twin [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] \
-                u_clock_spare_leaf_$spare_leaf_count]
-            $twin setLocation {*}[$buffer getLocation]
-            $twin setPlacementStatus PLACED
-            [$twin findITerm A] connect $parent
-            set nearest [odb::dbNet_create $block clock_spare_leaf_$spare_leaf_count]
-            $nearest setSigType CLOCK
-            [$twin findITerm X] connect $nearest
-            incr spare_leaf_count
-            break
+            set candidate [[[driver_of $leaf] getInst] findITerm A]
+            if {[load_count [$candidate getNet]] < 8} {
+                set parent [$candidate getNet]
+                break
+            }
         }
+    }
+    if {$parent ne ""} {
+        set own [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] \
+            u_clock_spare_leaf_$spare_leaf_count]
+        $own setLocation {*}[[$iterm getInst] getLocation]
+        $own setPlacementStatus PLACED
+        [$own findITerm A] connect $parent
+        set nearest [odb::dbNet_create $block clock_spare_leaf_$spare_leaf_count]
+        $nearest setSigType CLOCK
+        [$own findITerm X] connect $nearest
+        incr spare_leaf_count
     }
     if {$nearest eq ""} {
         error "no leaf below [$root getName] has room for [[$iterm getInst] getName]"
@@ -715,36 +812,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A level of a tree can reach a cluster far from the others, such as ADC
-# clock flops that placement put in the north band, at the end of 1 mm of
-# wire, where a leaf buffer's input took 0.6 ns at the slow corner. Every
-# buffer below a root that stands more than 400 um from its driver gets a
-# repeater halfway, until none does.
-set repeater_count 0
-set drivers [lmap inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|u_clock_split_|u_clock_root_)} [$inst getName]]} continue
-    if {[$inst getName] eq "u_clock_root"} continue
-    set inst
-}]
-while {[llength $drivers] > 0} {
-    set drivers [lassign $drivers inst]
-    set net [output_of $inst]
-    lassign [pin_point [driver_of $net]] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [pin_point $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 400.0} continue
-        set pin [sta_pin $iterm]
-        insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-            -location [list [expr {$core_x + ($x + $driver_x) / 2.0}] [expr {$core_y + ($y + $driver_y) / 2.0}]] \
-            -buffer_name u_clock_repeater_$repeater_count -net_name clock_repeater_$repeater_count
-        lappend drivers [[driver_of [$iterm getNet]] getInst]
-        incr repeater_count
-    }
-}
-puts "clock repeaters halfway to far buffers: $repeater_count"
-
 # A register that placement put far from the rest of its tree, such as a
 # lane's readout register beside the frame builder, can be left on a net of
 # an upper level, at the end of a wire of 500 um or more. Its clock pin
@@ -772,6 +839,42 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock buffers beside far registers: $near_count"
+
+# A level of a tree can reach a cluster far from the others, such as ADC
+# clock flops that placement put in the north band, at the end of 1 mm of
+# wire, where a leaf buffer's input took 0.6 ns at the slow corner. Every
+# buffer below a root that stands more than 400 um from its driver, the
+# buffers beside far registers among them, gets evenly spaced repeaters on
+# the way, so that no run is longer than 400 um.
+set repeater_count 0
+set drivers [lmap inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|u_clock_split_|u_clock_root_)} [$inst getName]]} continue
+    if {[$inst getName] eq "u_clock_root"} continue
+    set inst
+}]
+while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers inst]
+    set net [output_of $inst]
+    lassign [pin_point [driver_of $net]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [pin_point $iterm] x y
+        set steps [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / 400.0))}]
+        set load $iterm
+        for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+            set fraction [expr {double($step) / $steps}]
+            set pin [sta_pin $load]
+            insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {$core_x + $driver_x + $fraction * ($x - $driver_x)}] \
+                               [expr {$core_y + $driver_y + $fraction * ($y - $driver_y)}]] \
+                -buffer_name u_clock_repeater_$repeater_count -net_name clock_repeater_$repeater_count
+            set load [[[driver_of [$load getNet]] getInst] findITerm A]
+            incr repeater_count
+        }
+    }
+}
+puts "clock repeaters on runs over 400 um: $repeater_count"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -271,10 +271,7 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || [llength $drv_misses] > 0
     detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
 
     # Rerouted long nets can break the antenna rule again
-    for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-        repair_antennas_held -iterations 1
-        detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
-    }
+    repair_routed_antennas 2 $reports/${to}_drc.rpt
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

@@ -136,7 +136,7 @@ global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
 
-repair_antennas_held -iterations 5
+repair_antennas_held -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

@@ -16,12 +16,7 @@ set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
 
-# Each antenna repair reroutes the nets it touches, so it runs only while
-# the router's own check finds violations.
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/9_route_antennas.txt] > 0} {incr round} {
-    repair_antennas_held -iterations 1
-    detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
-}
+repair_routed_antennas 3 $reports/9_route_drc.rpt
 check_antennas -report_file $reports/9_route_antennas.txt
 
 # -----------------------------------------------------------------------------
