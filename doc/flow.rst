@@ -380,13 +380,22 @@ once legalized. The tree builder places a tree's first buffer beside its
 gate, and a later legalization moved the calibration gate 160 um away from
 that buffer, which put 1.2 ns of wire delay on the gate's output (run 19).
 A tap takes at most 7 such pins beside its tree's root, within the fanout
-limit of 8, and a pin whose tap is full hangs on the nearest tap of the
-same row. With the register-group gates of release 2.0 a row can need more
-than the 28 places of its four taps, so a row whose taps are full gets a
-twin of the nearest tap (``u_clock_tap<row>_<column>_twin<n>``), a second
-sg13g2_buf_16 beside it on the same row net that drives hung pins only. A
-row takes at most four twins, which keeps the row net at 8 loads. While the leaf trees are built, these loads wait on the branch
-above their tap, and they return to the tap afterwards.
+limit of 8. The hung pins of each tap's cell, its row and column, are
+sorted across and cut into the fewest groups of at most 7. A macro's clock
+pins count at their middle, so that the two pins of a two-port macro,
+which can lie in two columns, share a cell and a group and both ports see
+one edge. The group whose middle lies nearest the tap stays on it, and
+each other group gets a twin of the tap
+(``u_clock_tap<row>_<column>_twin<n>``), an sg13g2_buf_16 on the same row
+net at the group's middle that drives that group only. A row buffer drives
+at most 8 taps and twins, and a row that needs more gets a second row
+buffer beside the first on the same half of the spine
+(``u_clock_row<row>_extra``), which drives the further twins at tap level.
+No tap net thus reaches into another column, where its far pins would miss
+the clock-path limit. Run 39 has 16 twins and two second row buffers, and
+no clock gate stands more than 282 um from its tap or twin. While the leaf trees are
+built, these loads wait on the branch above their tap, and they return to
+the tap afterwards.
 
 Some lanes' flops spill over their macro into the next channel. A clock
 gate whose flops beside the lane macros lie in more than one channel is
@@ -396,9 +405,14 @@ inputs and hangs on a tap of its own row. Without the copies, the tree
 builder put a gate's upper buffers over the macros, and its branches
 crossed them with runs of 400 to 500 um (run 13 record).
 
-The ADC and SPI clock pads each drive a root buffer (sg13g2_buf_16) placed
-20 um inside the core edge that faces the pad, and their trees are built
-below it. The ADC receivers' hold gates hang on these roots. Each is
+The ADC and SPI clock pads each drive a root buffer (sg13g2_buf_8, with
+half the input capacitance of an sg13g2_buf_16) placed 20 um inside the
+core edge that faces the pad, and their trees are built below it. Where an
+SRAM stands at that point, the root stands 15 um beside the macro, on the
+side nearer the pad along the edge, since the macro takes the lower metals
+and the pad's wire would go round it. The spi_sclk pad, above the lane 0
+macro, has the longest wire, and its output edge is 0.228 ns at the slow
+corner in run 39. The ADC receivers' hold gates hang on these roots. Each is
 moved to the middle of its flops and gets a tree below it and a buffer
 beside it like a clk_core gate, since a gate that drove its 32 flops
 directly gave them 1.35 ns of slew at the slow corner (run 34). The tree builder had put these roots up to 1 mm from their pads,
@@ -437,24 +451,25 @@ joins a leaf of its own clock's ungated tree that drives fewer than 8 pins
 and has a sink within 150 um of the flop, the nearest such leaf first.
 Every tap tree belongs to clk_core's ungated tree. The distance is taken to
 the leaf's sinks, since that is the wire the flop adds. A spare flop with
-no such leaf gets an sg13g2_buf_8 of its own (``u_clock_spare_leaf_<n>``)
-beside the nearest leaf's buffer on that leaf's parent net, so that it
-still hangs at leaf level. A buffer halfway to the flop left 0.31 ns at
-the flop at the slow corner after routing (run 34). Release 1.4 gave 43
-spare flops a leaf buffer of their own, and run 35 gives 26 of its 86. A leaf of a shallow tap tree is still early, so after the
-balance below a clk_core spare flop that arrives more than half a chain
-stage before the median core flop gets a chain ahead of its own clock pin.
+no such leaf gets an sg13g2_buf_4 of its own beside it
+(``u_clock_spare_leaf_<n>``). The buffer of a clk_core flop hangs on the
+nearest tap or twin of the flop's row that has room within 300 um, or else
+on a new twin at the flop, and is then a root of the balance below like
+any tree on a tap. The buffer of a flop of another clock hangs on the
+parent net of the nearest leaf. The flop thus sees a short wire, where a
+buffer beside the nearest leaf's buffer could stand 800 um away in a lane
+channel of gated flops. Run 39 gives 30 of the 86 spare flops a buffer of
+their own. A leaf of a shallow tap tree is still
+early, so after the balance below a clk_core spare flop that arrives more
+than half a chain stage before the median core flop gets a chain ahead of
+its own clock pin.
 
 The tree builder places a gate's root buffer in the middle of its flops,
 35 to 380 um from the gate, and only 1 of the 38 gates and inverters of
 the current netlist had a buffer beside it. Every clock gate and the
 falling-edge inverter therefore gets an sg13g2_buf_8 within 25 um
 (``u_clock_gate_<n>``) that drives the tree's root, unless the tree
-builder's root already stands there. A level of a tree can also reach a
-cluster far from the others. Every buffer below a root buffer that stands
-more than 400 um from its driver gets an sg13g2_buf_8 halfway
-(``u_clock_repeater_<n>``), until none does. The clk_adc1 tree, whose
-flops spread over 1.3 mm, takes most of them.
+builder's root already stands there.
 
 The tree builder can leave a register that placement put far from the rest
 of its tree, such as a lane's readout register beside the frame builder, on
@@ -464,6 +479,13 @@ register sink more than 300 um from its net's driver therefore gets an
 sg13g2_buf_4 of its own beside it (``u_clock_near_<n>``), before the
 balance below. The spare flops' own leaf buffers are left out of that
 step, because each drives a single pin.
+
+A level of a tree can also reach a cluster far from the others. Every
+buffer below a root buffer that stands more than 400 um from its driver,
+the buffers beside far registers among them, then gets evenly spaced
+sg13g2_buf_8 repeaters (``u_clock_repeater_<n>``), so that no run is
+longer than 400 um. The clk_adc1 tree, whose flops spread over 1.3 mm,
+takes most of them.
 
 7.3 Balance
 -----------
@@ -593,8 +615,8 @@ its own buffer, because it reaches 0.15 ns at about 21 fF.
 The clock pads can't be sized. sg13g2_IOPadIn falls in 0.208 ns at the
 slow corner at its table's smallest load of 24 fF, whatever its input
 transition, and in 0.248 ns at 48 fF (``sg13g2_io_slow_1p08V_3p0V_125C``).
-A root buffer of 15.9 fF about 20 um from the pad's inner edge keeps the
-load near the first figure. Both constraint files therefore set
+A root buffer of 8.0 fF near the pad's inner edge keeps the load between
+the two figures. Both constraint files therefore set
 ``set_max_transition -clock_path 0.25`` on every clock, which admits the
 pads' outputs and leaves 0.05 ns above the tree's target for routed wires
 longer than their estimate. The nets of the clock ports themselves are
@@ -640,7 +662,9 @@ placement. Runs are judged here, before detailed routing: the route must
 have no overflow. Design repair and setup and hold repair then run on the
 global-route parasitics, the moved cells are routed again incrementally,
 and repair_antennas inserts diodes where the router's antenna check still
-finds a violation. A long net in a crowded region extracts at up to three
+finds a violation or a ratio within 10% of its limit
+(``-ratio_margin 10``), since the router's check passes ratios that the
+stricter antenna deck of the own checks finds just over 200. A long net in a crowded region extracts at up to three
 times the capacity that the global route estimates for it, so slew and
 capacitance are repaired with margins of 40% and setup with a margin of
 0.4 ns. This is the last stage at which buffers are added for setup.
@@ -658,8 +682,11 @@ stage's reports with the platform's estimate.
 8.2 Detailed route
 ------------------
 
-``flow/route.tcl`` routes the design with 8 threads. While check_antennas
-finds violations, up to three rounds of antenna repair and routing follow.
+``flow/route.tcl`` routes the design with 8 threads. Up to three rounds of
+antenna repair and routing follow, while the router's check finds a
+violation or a ratio within the margin of 10% gets a diode
+(``repair_routed_antennas`` in ``flow/common.tcl``). Run 39 took three
+rounds, with 11, 7 and 1 diodes.
 Plain fill cells (sg13g2_fill_1 to sg13g2_fill_8) close the rows after
 routing. The kit's decap cells are not used, because they break the rule
 M1.b beside some neighbours. The checkpoint is written before extraction,
@@ -694,8 +721,9 @@ sg13g2_dlygate4sd3_1 ahead of it (``u_eco_removal_<n>``); on run 35's
 routed database three such cells took the SPI clear from -0.003 ns to
 +0.028 ns at the fast corner. Every net on a new, resized or moved cell loses its
 wires, and these nets alone are routed again, globally and then in detail.
-Fill cells are placed again afterwards. A round that finds nothing to
-repair leaves the routing as it is.
+The antenna rounds of section 8.2 follow, two at most. Fill cells are
+placed again afterwards. A round that finds nothing to repair leaves the
+routing as it is.
 
 10. Final database and GDS
 ==========================

@@ -153,9 +153,9 @@ proc repair_antennas_held {args} {
 }
 
 # Antenna repair takes every ratio within 10% of its limit as a violation.
-# The router's check counts the area that the kit's deck counts, while the
-# stricter form of the deck in the own checks found a gate input at 200.54
-# against 200 in run 38 that the router's check had passed.
+# The router's check passes ratios that the stricter form of the kit's deck
+# in the own checks finds just over the limit, since the two count a
+# driver's diffusion differently.
 set antenna_margin 10
 
 proc diode_count {} {

@@ -232,9 +232,8 @@ foreach port {adc0_clk adc1_clk spi_sclk} {
     set y [expr {min(max($pad_y, 20.0), $core_side - 20.0)}]
     # A macro at the edge takes the lower metals, so that the pad's wire to a
     # root behind it goes round the macro. The root stands beside the macro,
-    # on the side nearer the pad along the core's edge. In run 38 the
-    # spi_sclk root stood below the lane 0 macro, and the pad drove 0.1 pF
-    # of wire with an edge of 0.376 ns at the slow corner.
+    # on the side nearer the pad along the core's edge, since the pad's weak
+    # output meets the 0.25 ns limit only with a short wire.
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
@@ -437,11 +436,8 @@ while {[llength $work] > 0} {
 # column) are sorted across and cut into the fewest groups of at most 7.
 # The group whose middle lies nearest the tap stays on it, and each other
 # group gets a twin of the tap on the same row, at the group's middle, which
-# drives that group only. Run 38 filled the taps in turn and sent a cell's
-# overflow to the nearest column with room, so that the calibration and
-# register gates of the east hung on taps up to 1.3 mm west of them, and 24
-# clock tree pins on those tap nets came over the slew limit after routing.
-# A row buffer drives at most 8 taps and twins. A row that needs more gets a
+# drives that group only, so that no tap net reaches into another column,
+# where its far pins would miss the slew limit. A row buffer drives at most 8 taps and twins. A row that needs more gets a
 # second row buffer beside the first, on the same half of the spine, for its
 # further twins, so that every twin stays at tap level.
 set tap_twins [dict create]
@@ -680,9 +676,8 @@ proc tree_leaves {root} {
 # its row that has room within 300 um, or else on a new twin at the flop,
 # and the balance below delays it to the other flops with a chain. A flop
 # of another clock hangs its buffer on the parent net of the nearest leaf.
-# Run 38 put the buffer beside that leaf's buffer instead, up to 834 um from
-# the flop in a lane channel of gated flops, and the wire alone gave three
-# spare flops 164 to 219 ps at the typical corner after routing.
+# The flop then sees a short wire: a leaf buffer beside the nearest leaf's
+# buffer can stand 800 um from a flop in a lane channel of gated flops.
 set spare_leaf_count 0
 set spare_joined 0
 set tap_leaves {}
