@@ -469,7 +469,15 @@ The tree builder places a gate's root buffer in the middle of its flops,
 the current netlist had a buffer beside it. Every clock gate and the
 falling-edge inverter therefore gets an sg13g2_buf_8 within 25 um
 (``u_clock_gate_<n>``) that drives the tree's root, unless the tree
-builder's root already stands there.
+builder's root already stands there. A level of a tree can also reach a
+cluster far from the others. Every buffer below a root buffer that stands
+more than 400 um from its driver gets an sg13g2_buf_8 halfway
+(``u_clock_repeater_<n>``), until none does. The clk_adc1 tree, whose
+flops spread over 1.3 mm, takes most of them. The buffers beside far
+registers below come after this step and are not split, which keeps the
+far ADC registers within the port skew limit of 0.5 ns: with both split
+into runs of at most 400 um (run 40), a far clk_adc1 port register came
+0.554 ns after the mean of the port registers at the slow corner.
 
 The tree builder can leave a register that placement put far from the rest
 of its tree, such as a lane's readout register beside the frame builder, on
@@ -479,13 +487,6 @@ register sink more than 300 um from its net's driver therefore gets an
 sg13g2_buf_4 of its own beside it (``u_clock_near_<n>``), before the
 balance below. The spare flops' own leaf buffers are left out of that
 step, because each drives a single pin.
-
-A level of a tree can also reach a cluster far from the others. Every
-buffer below a root buffer that stands more than 400 um from its driver,
-the buffers beside far registers among them, then gets evenly spaced
-sg13g2_buf_8 repeaters (``u_clock_repeater_<n>``), so that no run is
-longer than 400 um. The clk_adc1 tree, whose flops spread over 1.3 mm,
-takes most of them.
 
 7.3 Balance
 -----------

@@ -807,6 +807,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A level of a tree can reach a cluster far from the others, such as ADC
+# clock flops that placement put in the north band, at the end of 1 mm of
+# wire, where a leaf buffer's input took 0.6 ns at the slow corner. Every
+# buffer below a root that stands more than 400 um from its driver gets a
+# repeater halfway, until none does.
+set repeater_count 0
+set drivers [lmap inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|u_clock_split_|u_clock_root_)} [$inst getName]]} continue
+    if {[$inst getName] eq "u_clock_root"} continue
+    set inst
+}]
+while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers inst]
+    set net [output_of $inst]
+    lassign [pin_point [driver_of $net]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [pin_point $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 400.0} continue
+        set pin [sta_pin $iterm]
+        insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$core_x + ($x + $driver_x) / 2.0}] [expr {$core_y + ($y + $driver_y) / 2.0}]] \
+            -buffer_name u_clock_repeater_$repeater_count -net_name clock_repeater_$repeater_count
+        lappend drivers [[driver_of [$iterm getNet]] getInst]
+        incr repeater_count
+    }
+}
+puts "clock repeaters halfway to far buffers: $repeater_count"
+
 # A register that placement put far from the rest of its tree, such as a
 # lane's readout register beside the frame builder, can be left on a net of
 # an upper level, at the end of a wire of 500 um or more. Its clock pin
@@ -834,42 +864,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock buffers beside far registers: $near_count"
-
-# A level of a tree can reach a cluster far from the others, such as ADC
-# clock flops that placement put in the north band, at the end of 1 mm of
-# wire, where a leaf buffer's input took 0.6 ns at the slow corner. Every
-# buffer below a root that stands more than 400 um from its driver, the
-# buffers beside far registers among them, gets evenly spaced repeaters on
-# the way, so that no run is longer than 400 um.
-set repeater_count 0
-set drivers [lmap inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|u_clock_split_|u_clock_root_)} [$inst getName]]} continue
-    if {[$inst getName] eq "u_clock_root"} continue
-    set inst
-}]
-while {[llength $drivers] > 0} {
-    set drivers [lassign $drivers inst]
-    set net [output_of $inst]
-    lassign [pin_point [driver_of $net]] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [pin_point $iterm] x y
-        set steps [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / 400.0))}]
-        set load $iterm
-        for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
-            set fraction [expr {double($step) / $steps}]
-            set pin [sta_pin $load]
-            insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-                -location [list [expr {$core_x + $driver_x + $fraction * ($x - $driver_x)}] \
-                               [expr {$core_y + $driver_y + $fraction * ($y - $driver_y)}]] \
-                -buffer_name u_clock_repeater_$repeater_count -net_name clock_repeater_$repeater_count
-            set load [[[driver_of [$load getNet]] getInst] findITerm A]
-            incr repeater_count
-        }
-    }
-}
-puts "clock repeaters on runs over 400 um: $repeater_count"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
