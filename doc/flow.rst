@@ -485,7 +485,9 @@ a net of an upper level at the end of 500 um of wire; run 09 measured 226 ps
 of slew at such a clock pin at the typical corner, against 150 ps. Every
 register sink more than 300 um from its net's driver therefore gets an
 sg13g2_buf_4 of its own beside it (``u_clock_near_<n>``), before the
-balance below. The spare flops' own leaf buffers are left out of that
+balance below. A register more than 600 um away gets an sg13g2_buf_8
+halfway instead, since the input of a buffer beside it at the end of a
+run of about 1 mm saw 0.261 ns at the slow corner (run 42). The spare flops' own leaf buffers are left out of that
 step, because each drives a single pin.
 
 7.3 Balance

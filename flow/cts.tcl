@@ -843,7 +843,11 @@ puts "clock repeaters halfway to far buffers: $repeater_count"
 # then sees an edge of over 200 ps at the typical corner, against 150 ps.
 # Each register sink more than 300 um from its net's driver gets a buffer
 # of its own beside it, which restores the edge for a tenth of a
-# nanosecond of insertion.
+# nanosecond of insertion. A register more than 600 um away gets an
+# sg13g2_buf_8 halfway instead, since the input of a buffer beside it at
+# the end of a run of about 1 mm sees over 0.25 ns at the slow corner.
+# These buffers are not split by repeaters, which would put the far ADC
+# port registers later than the port skew limit allows.
 set near_count 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] && ![string match u_clock_split_* [$inst getName]]} continue
@@ -855,9 +859,16 @@ foreach inst [$block getInsts] {
         set master [[$sink getMaster] getName]
         if {[[$sink getMaster] isBlock] || [is_clock_cell $master]} continue
         lassign [pin_point $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 300.0} continue
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= 300.0} continue
+        set cell sg13g2_buf_4
+        if {$distance > 600.0} {
+            set cell $tree_buffer
+            set x [expr {($x + $driver_x) / 2.0}]
+            set y [expr {($y + $driver_y) / 2.0}]
+        }
         set pin [sta_pin $iterm]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
             -load_pins $pin -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
             -buffer_name u_clock_near_$near_count -net_name clock_near_$near_count
         incr near_count
