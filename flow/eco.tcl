@@ -99,6 +99,14 @@ proc sta_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+# A pin's name for the timer: the brackets in its instance's name are
+# escaped, and a bus bit of the pin itself, such as an SRAM's A_DIN[0], is
+# kept as it is
+proc sta_pin_name {name} {
+    set cut [string last / $name]
+    return "[sta_name [string range $name 0 [expr {$cut - 1}]]]/[string range $name [expr {$cut + 1}] end]"
+}
+
 # Up to four rounds: every core pin over a limit has its net's driver sized
 # up one step in its family. A driver whose family has no larger drive gets
 # a sg13g2_buf_8 beside it that drives its net instead. An input pad keeps
@@ -110,7 +118,7 @@ proc size_up_drivers {file} {
         set misses [core_drv_pins]
         set drivers [dict create]
         foreach name $misses {
-            set pin [get_pins -quiet [sta_name $name]]
+            set pin [get_pins -quiet [sta_pin_name $name]]
             if {$pin eq ""} {
                 puts $out "round $round: $name is not found"
                 continue
@@ -129,7 +137,7 @@ proc size_up_drivers {file} {
                 set larger ""
             }
             if {[$db_inst isDoNotTouch] ||
-                [[sta::sta_to_db_net [get_nets -of_objects [get_pins [sta_name $driver]]]] isDoNotTouch]} {
+                [[sta::sta_to_db_net [get_nets -of_objects [get_pins [sta_pin_name $driver]]]] isDoNotTouch]} {
                 puts $out "round $round: $inst $master is dont_touch or drives a dont_touch net, and is left as built"
                 continue
             } elseif {$larger ne ""} {
@@ -141,7 +149,7 @@ proc size_up_drivers {file} {
                 set inset [dbu 5.0]
                 set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
                 set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-                insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [sta_name $driver]]] \
+                insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [sta_pin_name $driver]]] \
                     -location [list [microns $x] [microns $y]] \
                     -buffer_name u_eco_slew_$::slew_buffer_count -net_name eco_slew_$::slew_buffer_count
                 puts $out "round $round: $inst $master drives its net through u_eco_slew_$::slew_buffer_count"
