@@ -377,3 +377,35 @@ R3   A restart that finds the DAC divider    Serious   The functional constraint
      multicycle path of seven left                     (specification, sections 16.3 and       sign-off slack at every corner
      untimed.                                          16.4).                                  (run 38)
 ===  ======================================  ========  ======================================  ================================
+
+
+11. Release 2.2
+===============
+
+Release 2.2 mends the clock tree and antenna misses of release 2.1's
+layout, in the flow alone. Each finding below is covered by a check that
+failed on run 38's layout.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+T1   A tap whose own cell had more hung      Serious   The hung pins of each tap cell are      own clock slew check
+     pins than places sent the rest to the             cut into groups of at most 7, and each  (``make clock-slew``), in both
+     nearest column with room. Gates of the            group beyond the first gets a twin of   modes at every corner, and
+     east hung on taps up to 1.3 mm west of            the tap at its middle; a full row       sign-off clocks (run 40)
+     them, and 21 pins on four tap nets                buffer gets a second one beside it
+     came over 0.25 ns at the slow corner.             (flow description, section 7.2).
+T2   A spare flop without a leaf within      Serious   The flop's own leaf buffer stands       sign-off clocks at the typical
+     reach hung on a buffer beside the                 beside it, on the nearest tap or twin   corner (run 40), own clock slew
+     nearest leaf buffer, up to 905 um                 of its row with room, and the balance   check
+     away, and came to 219 ps at the                   delays it like a tree on a tap.
+     typical corner against 150 ps.
+T3   The spi_sclk root buffer was pushed     Serious   A pad's root buffer stands beside a     own clock slew check
+     below the lane 0 macro under its pad,             macro at the edge, on the side nearer
+     and the pad drove 0.1 pF round the                the pad, and is an sg13g2_buf_8.
+     macro with a 0.376 ns edge.
+T4   The router's antenna check passed a     Serious   Antenna repair takes every ratio        strict antenna deck
+     gate input that the stricter deck                 within 10% of its limit as a            (``scripts/antenna_strict.sh``,
+     found at 200.54 against 200.                      violation (flow description, sections   run 40)
+                                                       8.1, 8.2 and 9).
+===  ======================================  ========  ======================================  ================================

@@ -392,7 +392,7 @@ at most 8 taps and twins, and a row that needs more gets a second row
 buffer beside the first on the same half of the spine
 (``u_clock_row<row>_extra``), which drives the further twins at tap level.
 No tap net thus reaches into another column, where its far pins would miss
-the clock-path limit. Run 39 has 16 twins and two second row buffers, and
+the clock-path limit. Run 44 has 16 twins and two second row buffers, and
 no clock gate stands more than 282 um from its tap or twin. While the leaf trees are
 built, these loads wait on the branch above their tap, and they return to
 the tap afterwards.
@@ -412,7 +412,7 @@ SRAM stands at that point, the root stands 15 um beside the macro, on the
 side nearer the pad along the edge, since the macro takes the lower metals
 and the pad's wire would go round it. The spi_sclk pad, above the lane 0
 macro, has the longest wire, and its output edge is 0.228 ns at the slow
-corner in run 39. The ADC receivers' hold gates hang on these roots. Each is
+corner in run 44. The ADC receivers' hold gates hang on these roots. Each is
 moved to the middle of its flops and gets a tree below it and a buffer
 beside it like a clk_core gate, since a gate that drove its 32 flops
 directly gave them 1.35 ns of slew at the slow corner (run 34). The tree builder had put these roots up to 1 mm from their pads,
@@ -458,7 +458,7 @@ on a new twin at the flop, and is then a root of the balance below like
 any tree on a tap. The buffer of a flop of another clock hangs on the
 parent net of the nearest leaf. The flop thus sees a short wire, where a
 buffer beside the nearest leaf's buffer could stand 800 um away in a lane
-channel of gated flops. Run 39 gives 30 of the 86 spare flops a buffer of
+channel of gated flops. Run 44 gives 30 of the 86 spare flops a buffer of
 their own. A leaf of a shallow tap tree is still
 early, so after the balance below a clk_core spare flop that arrives more
 than half a chain stage before the median core flop gets a chain ahead of
@@ -688,8 +688,9 @@ stage's reports with the platform's estimate.
 ``flow/route.tcl`` routes the design with 8 threads. Up to three rounds of
 antenna repair and routing follow, while the router's check finds a
 violation or a ratio within the margin of 10% gets a diode
-(``repair_routed_antennas`` in ``flow/common.tcl``). Run 39 took three
-rounds, with 11, 7 and 1 diodes.
+(``repair_routed_antennas`` in ``flow/common.tcl``). In run 44 the first
+two rounds added 12 and 4 diodes, and the third found no ratio within the
+margin.
 Plain fill cells (sg13g2_fill_1 to sg13g2_fill_8) close the rows after
 routing. The kit's decap cells are not used, because they break the rule
 M1.b beside some neighbours. The checkpoint is written before extraction,
@@ -709,9 +710,9 @@ the stage before, removes the fill cells, repairs setup by sizing and hold
 by buffers, and legalizes with every unchanged cell locked. Setup buffering
 and repair_design are left out, because both need a route tree for each
 net, and the routes restored from a routed database miss the pins inside
-the macros (RSZ-0074). Slew and capacitance misses are mended instead by
-``size_up_drivers``: each miss has the driver of its net sized up one step
-in its own family, in up to four rounds, and a driver whose family has no
+the macros (RSZ-0074). Slew and capacitance misses, SRAM input pins among them, are mended
+instead by ``size_up_drivers``: each miss has the driver of its net sized
+up one step in its own family, in up to four rounds, and a driver whose family has no
 larger drive (sg13g2_a22oi_1, sg13g2_o21ai_1) gets a sg13g2_buf_8 beside it
 that drives the net. The pads' board-facing pins are not counted, because
 sign-off holds them to their delay tables. ``reports/<stage>_sized.txt``

@@ -10,12 +10,14 @@ Grackler-ECD release notes
 1. Releases
 ===========
 
-Grackler-ECD has five signed-off releases. Releases 1.0, 1.2 and 1.3 were
+Grackler-ECD has six signed-off releases. Releases 1.0, 1.2 and 1.3 were
 implemented from synthesis, and releases 1.1 and 1.4 are metal-only changes
 on the layout of 1.0 and 1.3. Release 2.0, a lower-power implementation of
 release 1.4's function, was built but not signed off (section 8), and so was
 release 2.1, release 2.0 with two faults in the frames mended and the DAC
-relation after a restart timed (section 9). Each release is built from its
+relation after a restart timed (section 9). Release 2.2 is release 2.1 laid
+out again with its clock tree and antenna misses mended, and is signed off
+with the spare share missed (section 10). Each release is built from its
 own commit,
 and its GDS is held to the digest in ``runs/release_gds.sha256``, which
 ``scripts/gds_digest.py`` computes with the record timestamps zeroed.
@@ -44,6 +46,9 @@ Release  Commit   Change                                             Sign-off   
 2.1      183cf6d  release 2.0 with the readout restart and the       not signed off  9618367c...6060499c
                   scale shift at a transfer mended and the DAC       (run 38)        (run 38, not a
                   relation after a restart timed (section 9)                         release)
+2.2      2b70339  release 2.1 laid out again with a clock tree       run 44          d2f7464c...d3cf6f
+                  that meets the slew limits at every pin and
+                  antenna diodes within a 10% margin (section 10)
 =======  =======  =================================================  ==============  ==================
 
 2. Building a release
@@ -74,11 +79,12 @@ Release 1.2's layout cannot be rebuilt exactly from its commit (section
 4). A checkout of a release commit also builds that release alone with
 ``make signoff``.
 
-Main's sources are release 2.1's (section 9), which builds with ``make
-signoff`` but is not signed off. Release 2.0 builds from its own commit
-ea76a70. The pad list, spare list and clock report in ``doc/`` are written
-from run 38's database of commit 183cf6d, and release 1.4's hand-off stays
-with its commit (section 6.3).
+Main's sources and flow are release 2.2's (section 10), which builds with
+``make signoff``; ``make releases`` does not rebuild it. Releases 2.0 and
+2.1 build from their own commits ea76a70 and 183cf6d. The pad list, spare
+list and clock report in ``doc/`` are written from run 44's database of
+commit 2b70339, and release 1.4's hand-off stays with its commit (section
+6.3).
 
 3. Releases 1.0 and 1.1
 =======================
@@ -362,7 +368,7 @@ notes). ``make equivalence`` proves each changed unit equal to its release
 1.4 module with the gates as load enables and the macros cut at their
 pins, and fails on its two bad inputs (``tests/formal/equivalence``). The
 calibration engine's proof finishes only with undefined values taken as 0
-on both sides (section 10).
+on both sides (section 11).
 
 8.3 Sign-off
 ------------
@@ -496,34 +502,127 @@ core logic, against the goals of 95 mW and 35 mW (release 2.0: 78.57 mW and
 32.65 mW). With the macros' joint enable states the total is 92.85 mW
 (``make power-breakdown``).
 
-10. Open items and weaknesses
+10. Release 2.2
+===============
+
+10.1 Change
+-----------
+
+Release 2.2 is release 2.1's RTL, constraints, pinout, outline, spare plan
+and placement, laid out again by a flow whose tree stage meets the clock
+slew limits at every pin and whose antenna repair keeps a margin. Only the
+flow changed; the changes are listed below (flow description, sections 7.2,
+8 and 9).
+
+==============================  ==================================================================
+Change                          Implementation
+==============================  ==================================================================
+hung pins by tap cell           The hung pins of each tap's row and column are cut into groups of
+                                at most 7. The group nearest the tap stays on it, each other group
+                                gets a twin at its middle, and a full row buffer gets a second one
+                                beside it. A macro's two clock pins stay in one group.
+spare leaf buffers              A spare flop with no leaf within 150 um gets an sg13g2_buf_4
+                                beside it, on the nearest tap or twin of its row with room.
+pad roots                       The ADC and SPI root buffers are sg13g2_buf_8 and stand beside an
+                                edge macro, on the side nearer the pad.
+far registers                   A register more than 600 um from its clock driver gets an
+                                sg13g2_buf_8 halfway, one nearer a buffer beside it.
+antenna margin                  Antenna repair at global route, after detailed routing and in the
+                                routed repair takes every ratio within 10% of its limit as a
+                                violation.
+routed repair at SRAM pins      A slew miss at a bus bit of an SRAM pin is found, and its driver
+                                sized up.
+==============================  ==================================================================
+
+10.2 Sign-off
+-------------
+
+Commit 2b70339 was built by ``make signoff SIGNOFF_ARGS=--record`` from a
+fresh clone with an empty build folder and an empty HOME (run 44), and
+again by ``make gds`` from another fresh clone (run 45). Both GDS files
+have the digest below (``scripts/gds_digest.py``), which joins
+``runs/release_gds.sha256``.
+
+.. code-block:: text
+
+   d2f7464ca9b2f4f1b598c169ff514b7924e9fa5e6e12fabf35e3d9b685d3cf6f
+
+Sign-off gave SIGNOFF PASS with 29 checks passed, and wrote release 2.2's
+figures to ``runs/signoff.csv``. The clocks check passed all 28 items: the
+register clock pins reach 130.99 ps at the typical corner (150 ps), and the
+port registers of clk_adc1 spread by 0.433 ns at the slow corner (0.5 ns).
+Setup is +0.277 ns (functional, slow), hold +0.078 ns and removal
++0.208 ns (fast); DRC ran the kit's main and extra rules (863 rules and
+density) and found nothing, and LVS passed 27 of 27.
+
+The own checks passed the clock-path slew in both modes at every corner on
+sign-off's extraction (worst 0.228 ns at the spi_sclk pad output, slow;
+0.162 ns, typical), the clock report (skew 0.439 ns, insertion 2.826 ns,
+slow), the hold buffers (1.33%), scan shift, the four-state reset run, the
+signal layers and TopMetal2, and the strict antenna deck found no marker.
+The spare share failed at 2.036% against 2%, since the spare plan of
+release 1.4 stands on a smaller cell area; it is the one check of release
+2.2 that fails, and it stands in ``tb/pending``.
+
+Sign-off ran again on the same build with ``--release`` and the renewed
+``runs/signoff.csv``, and gave SIGNOFF PASS with 30 checks passed, the
+record check among them. At a release the extra benches do not count:
+the locked bench alone catches 27 of 30 mutants and 18 of 20 in control
+logic, and covers 98.83% of lines and 97.54% of branches. That run left out
+the kit's extra DRC rules, as it does for a design of over 10,000 cells.
+
+Runs 39 to 43 led to this build (run records 39 and 40). Run 39, the new
+tree stage on run 38's placement, passed the clock-path slew and the strict
+antenna deck. Run 40, ``make signoff`` of its sources, failed sign-off
+clocks on one port skew item of clk_adc1 (0.554 ns against 0.5 ns), since
+the repeater pass had been moved after the buffers beside far registers.
+Run 42 put it back and missed the clock-path limit at two such buffers'
+inputs (0.261 ns), which the buffer halfway of commit be9c011 mends. Run
+43, ``make signoff`` of be9c011, passed sign-off clocks and failed
+electrical at one SRAM data pin, which the routed repair had not found
+(commit 2b70339).
+
+10.3 Power
+----------
+
+Sign-off measured 78.857 mW over the steady window, of which 32.923 mW of
+core logic, against the goals of 95 mW and 35 mW (release 2.1: 79.255 mW
+and 33.321 mW). The power breakdown by the macros' joint enable states was
+not run on this build.
+
+11. Open items and weaknesses
 =============================
 
-Releases 2.0 and 2.1 are not signed off. The open items of release 2.1
+Release 2.2 is signed off with one own check failed, and releases 2.0 and
+2.1 are not signed off. The open item and the weaknesses of release 2.2
 come first below, then the weaknesses of the earlier releases and the
-checks that were not run. Each open item stands in ``tb/pending`` with its
-figure, the list of open items that sign-off reads (``signoff/pending``
-cannot stand beside it). Every row names one item of a check.
+checks that were not run. The open item, the spare share, stands in
+``tb/pending`` with its figure, the list of open items that sign-off reads
+(``signoff/pending`` cannot stand beside it), beside the assumption of the
+calibration engine's equivalence proof. Every row names one item of a
+check.
 
-* Seven clock pins exceed 150 ps at the typical corner in run 38, worst
-  219.26 ps at spare_18_flop/CLK. Spare flops 17, 18 and 31 hang on their
-  own buf_8 leaves, placed beside the nearest register leaf buffer, which
-  lies up to 834 um away in this placement. Four calibration multiplier
-  flops are at 150.7 to 151.3 ps. The tree stage needs a leaf buffer placed
-  near each far spare flop.
-* Twenty-four clock tree pins exceed the 0.25 ns clock-path limit at the
-  slow corner in run 38, worst 0.376 ns at the spi_sclk pad output, and the
-  calibration store's clock pin is at 0.297 ns at the typical corner.
-* The spare cells take 2.020% of the cell area against the bound of 2%,
-  since release 1.4's spare plan is kept on a smaller cell area.
-* The stricter antenna deck finds 10 markers at one gate input in run 38,
-  with a cumulative ratio of 200.54 against 200. The kit's deck passes.
-* The skew met with 27 ps to spare in run 38 (0.573 ns against 0.6 ns),
-  where run 35 missed it at 0.789 ns with the same tree stage. The gated
-  trees are still balanced on the placement's wire estimate.
-* The removal repair of commit 35baeda inserted no delay cell in runs 37
-  and 38, where removal met without it, so it has not been seen to act on a
-  full build.
+* The spare cells take 2.036% of the cell area against the bound of 2% in
+  run 44, since release 1.4's spare plan is kept on a smaller cell area.
+* The spi_sclk pad output is the clock tree's worst pin, 0.228 ns against
+  0.25 ns at the slow corner in run 44. Its root buffer stands west of the
+  lane 0 macro, which covers the core edge under the pad, about 330 um of
+  wire from the pad's output.
+* The port registers of clk_adc1 spread by 0.433 ns against 0.5 ns at the
+  slow corner in run 44. Placement puts some of them about 1 mm from the
+  rest of their tree, and one more repeater on such a branch took them to
+  0.554 ns in run 40.
+* The gated trees are still balanced on the placement's wire estimate. The
+  skew is 0.439 ns against 0.6 ns in run 44.
+* At release 2.2's ``--release`` run the kit's extra DRC rules are left
+  out, as for every release of over 10,000 cells; they passed on the same
+  GDS in the ``make signoff`` run before it (run 44).
+* The power breakdown by the macros' joint enable states
+  (``make power-breakdown``) was not run on release 2.2, whose timer counts
+  too few macro accesses in the same way as release 2.1's.
+* The removal repair of commit 35baeda inserted no delay cell in runs 37,
+  38 and 44, where removal met without it, so it has not been seen to act
+  on a full build.
 * The runs ``readout_restart`` and ``cal_shift_start`` stand in an extra
   bench, which sign-off runs in coverage and mutants but not in its bench
   and gate-level checks and not at a release, since the locked bench
@@ -624,7 +723,7 @@ cannot stand beside it). Every row names one item of a check.
   ``eco/eco2_slack.tcl`` repeats the timing set-up of
   ``flow/corner_report.tcl``.
 
-11. RTL freeze
+12. RTL freeze
 ==============
 
 The RTL was frozen at commit cc8966c, and runs 10 to 16 were made from it.

@@ -1228,14 +1228,18 @@ Metal4 and Metal5 with double width and spacing. One branch runs west along
 each lane channel, and branches run east from the north band and the spine
 into the east regions. The branches are delay-matched at their tap nets.
 
-Every SRAM clock pin hangs directly on a tap net. Clock tree synthesis builds
-the leaf trees below the tap nets, with clusters of at most 8 sinks. Clock
+Every SRAM clock pin hangs directly on a tap net. A tap drives the pins of
+its own row and column only; where they are more than a tap can drive, a
+twin of the tap on the same row branch drives the rest. Clock tree
+synthesis builds the leaf trees below the tap nets, with clusters of at
+most 8 sinks. Clock
 gates (sg13g2_slgcp_1 in the clock_gate wrapper) hang on the taps, one for
 each register group that loads on a condition (section 13.5). Each gate
 drives one buffer beside it, and that buffer the group's tree. Leaf buffers
 are sg13g2_buf_4 and tree buffers sg13g2_buf_8, sized for 0.20 ns of slew
 at the slow corner at every pin below the root buffers, and both mode
-constraints limit the clock-path slew to 0.25 ns. The gates' test enable is
+constraints limit the clock-path slew to 0.25 ns. Every register clock pin
+sees at most 150 ps at the typical corner. The gates' test enable is
 driven by scan_enable, so every gate is open while the chains shift.
 
 The ADC and SPI clocks have small local trees beside their pads. dac_clk and
@@ -1593,6 +1597,10 @@ Release  Change from the previous release
          (sections 7.2 and 8.2), each coil scaled with the shift that
          stands at its transfer (section 9.2), and the DAC relation after
          a restart timed (sections 6.2, 16.3 and 16.4)
+2.2      the function, pinout, outline, constraints and spare plan of
+         release 2.1, laid out again with a clock tree that meets the
+         clock slew limits of section 13.1 at every pin and with antenna
+         diodes at every ratio within 10% of its limit
 =======  ==================================================================
 
 A release is its commit and the GDS that ``make signoff`` builds from it.

@@ -39,3 +39,11 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 37_mends_first_build,2026-12-27,80139fd,signoff,0.564,0.000,0.079,0,,,"first build of the readout restart, scale shift and DAC relation mends by make signoff; stopped after 20 of 33 sign-off checks, because five locked runs stopped on the new solve assertion (mended in 183cf6d, which changes the netlist); timing met at every item (removal +0.156 ns, dac_data +0.647 ns at four cycles, slow), the old removal row empty; clocks 372.81 ps at typical on spare flops whose own leaf buffers stand about 920 um away"
 38_release_2_1_build,2026-12-27,183cf6d,signoff,0.258,0.000,0.061,0,0,841843,"release 2.1 built by make signoff from a clean clone and by make gds from a clean clone of bb9e660 (same sources and flow), GDS digests equal (9618367c...6060499c): SIGNOFF FAIL, 27 passed; slack failed only on run 35's removal row, under which nothing failed; record held release 1.4's figures; clocks open at 219.26 ps on spare_18_flop/CLK (7 of 6,193 pins, typical); dac_data +0.479 ns at four cycles (slow); power 79.255 mW, core logic 33.321 mW (92.85 mW with the macros' joint states); own checks: skew 0.573 ns (met), clock slew 24 tree pins over 0.25 ns (spi_sclk pad output 0.376 ns), spare share 2.020%, 10 strict antenna markers (ratio 200.54); DRC 0 with the extra rules, LVS 27 of 27"
 38_release_2_1_signoff_rows,2026-12-27,183cf6d (checked out at the records commit),signoff,0.258,0.000,0.061,0,0,841843,"sign-off run again on run 38's build with tb/pending cut to rows that each name one item, and --record: SIGNOFF OPEN, 28 passed, open: clocks (slew at the typical corner in each mode, 219.26 ps at spare_18_flop/CLK); runs/signoff.csv renewed with release 2.1's figures; 53 minutes"
+39_clock_tree_mend,2026-12-27,11373de,gds,0.103,0.000,0.057,0,,825568,"trial: the grouped taps, spare leaf buffers beside their flops, pad roots beside edge macros, repeaters after the buffers beside far registers and the 10% antenna margin, from the tree stage on run 38's placement (a rebuild of 0f772df with run 38's digest); flow figures: clock-path slew passes in both modes at every corner (worst 0.228 ns, spi_sclk pad, slow; register clock pins 0.126 ns typical), skew 0.412 ns, insertion 2.813 ns, strict antenna deck no marker; GDS 557eba58...f3e32681; slack figures are the flow's; sign-off not run"
+40_release_2_2_candidate,2026-12-27,abd8dad,signoff,0.103,0.000,0.057,0,0,834642,"make signoff from a clean clone, GDS digest as run 39: SIGNOFF FAIL, 28 passed; clocks failed on port_skew/func/slow/clk_adc1 (0.554 ns against 0.5, u_core.u_adc1.shift_word[96] behind a repeater and its buffer beside it); register clock pins met 150 ps; power 78.908 mW, core logic 32.975 mW; DRC 0 with the extra rules, LVS 27 of 27; own checks: clock-path slew, clock report, hold buffers (1.30%) and strict antenna deck pass, spare share 2.038% fails"
+41_release_2_2_rebuild,2026-12-27,fab8af9,gds,,,,0,,,"make gds from a clean clone of fab8af9 (run 40's flow with comments and documents changed): GDS digest equal to runs 39 and 40 (557eba58...f3e32681)"
+42_far_register_trial,2026-12-27,ac6e72f,gds,0.152,0.000,0.074,0,,,"trial from run 40's placement with the repeater pass back ahead of the buffers beside far registers: clock-path slew failed at the slow corner on two buffer inputs at the end of about 1 mm of clk_adc1 wire (0.261 ns), passed at typical and fast; slack figures are the flow's; sign-off not run"
+43_release_2_2_candidate,2026-12-27,be9c011,signoff,0.277,0.000,0.078,0,,,"make signoff from a clean clone with a buffer halfway to every register over 600 um from its clock driver: clocks 28 of 28 and the own clock-path slew check passed; electrical failed at u_core.u_tone.u_table1.u_macro/A_DIN[0] (0.616 ns against 0.595 ns, slow), a bus pin that the routed repair did not find (mended in 2b70339); lvs, ir, gatesim, rtl and mutants passed; stopped during drc once run 44 was under way, so no report.json was written and the slack figures are the flow's"
+44_release_2_2_build,2026-12-27,2b70339,signoff,0.277,0.000,0.078,0,0,835194,"release 2.2 built by make signoff SIGNOFF_ARGS=--record from a clean clone (5,389 s): SIGNOFF PASS, 29 passed; runs/signoff.csv renewed; clocks 28 of 28 (register clock pins 130.99 ps typical, clk_adc1 port skew 0.433 ns); removal +0.208 ns, worst output setup +0.364 ns at dac_data[8] (slow); power 78.857 mW, core logic 32.923 mW; DRC 0 with the main and extra rules, LVS 27 of 27; own checks: clock-path slew passes (0.228 ns at the spi_sclk pad output, slow), skew 0.439 ns, hold buffers 1.33%, strict antenna deck no marker, spare share 2.036% fails; GDS d2f7464c...d3cf6f"
+45_release_2_2_rebuild,2026-12-27,2b70339,gds,,,,0,,,"make gds from another clean clone of 2b70339: GDS digest equal to run 44's (d2f7464c...d3cf6f)"
+44_release_2_2_release_run,2026-12-27,2b70339,signoff,0.277,0.000,0.078,0,0,835194,"sign-off run again on run 44's build with --release and the renewed runs/signoff.csv: SIGNOFF PASS, 30 passed, record 20 of 20; locked bench alone 27 of 30 and 18 of 20 mutants, 98.83% lines, 97.54% branches; DRC main rules only (release of over 10,000 cells); 21 minutes"

@@ -11,26 +11,26 @@ The specification, interface notes, flow description, own checks,
 integration notes and release notes are in `doc/`, the RTL in `rtl/`, the
 testbench in `tb/`, the flow in `flow/` and the run records in `runs/`.
 
-![Release 2.1 (run 38): pad ring and seal ring, the lane column of eight SRAMs in the west, the tables, calibration and frame buffer macros in the east, and the 86 spare cell groups in magenta](runs/layout.png)
+![Release 2.2 (run 44): pad ring and seal ring, the lane column of eight SRAMs in the west, the tables, calibration and frame buffer macros in the east, and the 86 spare cell groups in magenta](runs/layout.png)
 
 ## Releases
 
-Release 2.1 is release 2.0 with two faults mended that sent wrong data to
-the host, a readout restart that could mix two windows in one frame and a
-calibration start that could scale one coil with two shifts, and with the
-DAC relation after a restart timed at four core cycles. Commit 183cf6d was
-built by `make signoff` from a clean clone (run 38) and meets every timing
-item and both power goals. Sign-off, run again on that build once
-`tb/pending` named each open item, gives SIGNOFF OPEN with 28 checks passed
-and clocks open on 7 clock pins over 150 ps at the typical corner. Three own
-checks fail (clock-path slew, spare share, strict antennas), so release 2.1
-is not signed off, and neither is release 2.0 (run 35). Main is at release
-2.1's sources. Every earlier release is built from its own commit, and `make
-releases` rebuilds releases 1.0, 1.1, 1.3 and 1.4 and compares their GDS
-with the digests in `runs/release_gds.sha256`. The release notes
-(`doc/releases.rst`) give each release's change, sign-off runs, hand-off and
-the weaknesses in full. The figures below come from commit 183cf6d (run 38)
-unless a column says otherwise.
+Release 2.2 is release 2.1's RTL, constraints, placement and spare plan
+laid out again by a flow whose clock tree meets the clock slew limits at
+every pin and whose antenna repair keeps a margin of 10%. Commit 2b70339
+was built by `make signoff` from a clean clone (run 44) and gives SIGNOFF
+PASS with 29 checks passed; sign-off with `--release` on the same build
+gives SIGNOFF PASS with 30 passed. A second build by `make gds` from another
+clean clone gave the same GDS digest. Every own check passes but the spare
+share (2.036% of the cell area against a bound of 2%), a target that
+sign-off does not judge, so release 2.2 is signed off with that one own
+check failed and listed. Releases 2.0 and 2.1 (runs 35 and 38) are not signed off. Main is
+at release 2.2's sources and flow. Every earlier release is built from its
+own commit, and `make releases` rebuilds releases 1.0, 1.1, 1.3 and 1.4 and
+compares their GDS with the digests in `runs/release_gds.sha256`. The
+release notes (`doc/releases.rst`) give each release's change, sign-off
+runs, hand-off and the weaknesses in full. The figures below come from
+commit 2b70339 (run 44) unless a column says otherwise.
 
 | Release | Commit | Change | Signed off | How to build it |
 |---|---|---|---|---|
@@ -40,61 +40,65 @@ unless a column says otherwise.
 | 1.3 | 14476e0 | 1.2's function by a flow that repeats its layout exactly | runs 26, 27 | `make releases-1.4` (from 2443f2a) |
 | 1.4 | 2443f2a | CONTROL bit 5 selects offset binary on dac_data (ECO on 1.3's spare cells) | runs 29, 30 | `make releases-1.4` |
 | 2.0 | ea76a70 | 1.4's function at lower power, from synthesis | not signed off (runs 35, 36) | `make signoff` at ea76a70 |
-| 2.1 | 183cf6d | 2.0 with the readout restart and the scale shift at a transfer mended, the DAC relation after a restart timed | not signed off (run 38) | `make signoff` at 183cf6d or main |
+| 2.1 | 183cf6d | 2.0 with the readout restart and the scale shift at a transfer mended, the DAC relation after a restart timed | not signed off (run 38) | `make signoff` at 183cf6d |
+| 2.2 | 2b70339 | 2.1 laid out again with a clock tree that meets the slew limits at every pin and antenna diodes within a 10% margin | run 44, also with `--release` (spare share missed) | `make signoff` at 2b70339 or main |
 
 `make releases` runs `releases-1.1` and `releases-1.4`; each clones the
 checkout, runs the release commit's own `make signoff
 SIGNOFF_ARGS=--release` with an empty HOME, and compares both GDS files
 (run 30 for 1.3 and 1.4, 9,292 s; run 20 for 1.0 and 1.1, 6,200 s). Its
-recipe did not change for releases 2.0 and 2.1, so it was not run again.
+recipe did not change for releases 2.0, 2.1 and 2.2, so it was not run
+again.
 
 ## Targets and results
 
 The targets of the specification are listed with the values of releases
-1.4, 2.0 and 2.1. A run number refers to `runs/runs.csv` and its record in
-`runs/`. Run 38 is `make signoff` of 183cf6d from a clean checkout, with
-sign-off run again on its build once `tb/pending` named each open item; run
-35 is `make signoff SIGNOFF_ARGS=--release` of ea76a70 and run 29 that of
-release 1.4's 2443f2a. Power is measured over the bench workload's steady
-window, which the locked limits set. The state is release 2.1's.
+2.0, 2.1 and 2.2. A run number refers to `runs/runs.csv` and its record in
+`runs/`. Run 44 is `make signoff SIGNOFF_ARGS=--record` of 2b70339 from a
+clean checkout, run 38 `make signoff` of 183cf6d with sign-off run again on
+its build once `tb/pending` named each open item, and run 35 `make signoff
+SIGNOFF_ARGS=--release` of ea76a70. Power is measured over the bench
+workload's steady window, which the locked limits set. The state is release
+2.2's.
 
-| Target | Limit | Release 1.4 (run 29) | Release 2.0 (run 35) | Release 2.1 (run 38) | Source | State |
+| Target | Limit | Release 2.0 (run 35) | Release 2.1 (run 38) | Release 2.2 (run 44) | Source | State |
 |---|---|---|---|---|---|---|
-| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.287 ns | +0.939 ns | +0.258 ns (functional, slow) | sign-off slack | met |
-| Hold and removal, every mode and corner | WNS >= 0 | +0.083 ns | -0.003 ns (removal) | hold +0.061 ns, removal +0.147 ns (fast) | sign-off slack | met |
-| Port budgets (ADC 40%, DAC 45%, host 50%, SPI 40%) | as specified | met | met, DAC at seven cycles | met at every corner, DAC at four cycles with +0.479 ns (slow) | sign-off sdc, constrained, slack | met |
-| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 2.719 ns | 3.036 ns | 2.934 ns slow, 1.342 ns fast | own clock report | met |
-| Skew with SRAM internal latency | 0.6 ns | 0.396 ns | 0.789 ns | 0.573 ns slow, 0.274 ns fast | own clock report | met, 27 ps to spare |
-| Clock slew at register clock pins, typical | 150 ps | 137 ps | 166 ps | 219.26 ps (7 pins: 3 spare flops, 4 multiplier flops) | sign-off clocks | missed |
-| Clock-path slew, every tree pin, corner and mode | 0.25 ns (SDC) | not set | 0.407 ns (12 pins) | 0.376 ns slow (24 pins, worst the spi_sclk pad output) | own clock slew check | missed |
+| Core clock, setup, every mode and corner | 9.615 ns, WNS >= 0 | +0.939 ns | +0.258 ns | +0.277 ns (functional, slow) | sign-off slack | met |
+| Hold and removal, every mode and corner | WNS >= 0 | -0.003 ns (removal) | hold +0.061 ns, removal +0.147 ns | hold +0.078 ns, removal +0.208 ns (fast) | sign-off slack | met |
+| Port budgets (ADC 40%, DAC 45%, host 50%, SPI 40%) | as specified | met, DAC at seven cycles | met, DAC at four cycles with +0.479 ns (slow) | met at every corner, DAC at four cycles, worst output setup +0.364 ns at dac_data[8] (slow) | sign-off sdc, constrained, slack | met |
+| Insertion delay, clk pad to every flop and SRAM | 3.5 ns | 3.036 ns | 2.934 ns | 2.826 ns slow, 1.289 ns fast | own clock report | met |
+| Skew with SRAM internal latency | 0.6 ns | 0.789 ns | 0.573 ns | 0.439 ns slow, 0.198 ns fast | own clock report | met |
+| Port clock skew (port registers of each clock) | 0.5 ns | met | met | 0.433 ns at clk_adc1 (slow) | sign-off clocks | met |
+| Clock slew at register clock pins, typical | 150 ps | 166 ps | 219.26 ps (7 pins) | 130.99 ps (calibration multiplier flop) | sign-off clocks | met |
+| Clock-path slew, every tree pin, corner and mode | 0.25 ns (SDC) | 0.407 ns (12 pins) | 0.376 ns slow (24 pins) | 0.228 ns slow at the spi_sclk pad output, 0.162 ns typical; no pin over in either mode | own clock slew check | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical | met |
-| Hold buffers | under 10% of cell area | 0.77% | 2.13% | 2.20% | own hold-buffer report | met |
-| Static IR drop | 3% per rail | 0.58% | 0.40% | 0.41% | sign-off ir | met |
-| Power, steady window | at most 95 mW | 109.57 mW | 78.57 mW | 79.255 mW (92.85 mW with the macros' joint enable states) | sign-off power, power breakdown | met |
-| Core logic power, steady window | at most 35 mW | 49.68 mW | 32.65 mW | 33.321 mW | sign-off power | met |
-| Fixed reference latency | at most 4 cycles | proved | proved | proved on 183cf6d's RTL (`make formal`, 6.5 min) | `make formal`, bit-exact bench | met |
-| DAC relation after a restart | timed and met | not timed | not timed | four cycles proved shortest (`make dac-relation`) and met at every corner | proof, sign-off slack | met |
-| Gating equivalence with release 1.4 | proved | - | 10 of 10 units | 10 of 10 units against release 1.4 with the same mends (calibration engine with undefined values 0) | `make equivalence` | met with one assumption |
+| Hold buffers | under 10% of cell area | 2.13% | 2.20% | 1.33% | own hold-buffer report | met |
+| Static IR drop | 3% per rail | 0.40% | 0.41% | 0.39% | sign-off ir | met |
+| Power, steady window | at most 95 mW | 78.57 mW | 79.255 mW (92.85 mW with the macros' joint enable states) | 78.857 mW | sign-off power | met |
+| Core logic power, steady window | at most 35 mW | 32.65 mW | 33.321 mW | 32.923 mW | sign-off power | met |
+| Fixed reference latency | at most 4 cycles | proved | proved | proved on 183cf6d's RTL, which release 2.2 keeps (`make formal`, 6.5 min) | `make formal`, bit-exact bench | met |
+| DAC relation after a restart | timed and met | not timed | four cycles proved shortest and met | four cycles proved shortest (`make dac-relation`) and met at every corner | proof, sign-off slack | met |
+| Gating equivalence with release 1.4 | proved | 10 of 10 units | 10 of 10 units (calibration engine with undefined values 0) | the same RTL and proof as release 2.1 | `make equivalence` | met with one assumption |
 | Throughput | 25.0 frame bytes per us | 25.60 | 25.60 | 25.60 | sign-off goals | met |
 | Die area | at most 7,243,419 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | 7,243,418.6 um2 | sign-off goals | met |
-| Size | about 32,000 cells | 37,143 logic cells | 33,961 logic cells | 34,007 logic cells | sign-off size | 6% over |
-| Spare cells | within 200 um, 1% to 2% of cell area | 1.94% | 2.022% | 2.020% | own spare check | share missed |
+| Size | about 32,000 cells | 33,961 logic cells | 34,007 logic cells | 34,007 logic cells | sign-off size | 6% over |
+| Spare cells | within 200 um, 1% to 2% of cell area | 2.022% | 2.020% | 2.036% | own spare check | share missed |
 | Router violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC and LVS | clean | 0, 27 of 27 | 0 (main rules), 27 of 27 | 0 with the main and extra rules, 27 of 27 | sign-off drc, lvs | met |
-| Antennas, strict deck | none over 200 | 0 markers | 12 markers, ratio 200.3 | 10 markers at one gate input, ratio 200.54 | own strict deck | missed |
-| Signal layers | Metal1 to Metal5 | 3.8 um on Metal1 | none on Metal1, none above Metal5 | none on Metal1, none above Metal5 | own signal-layer check | met |
-| Equivalence and RTL match | proved | 6 of 6 each | 6 of 6, 7 of 7 | 6 of 6, 7 of 7 | sign-off equiv, rtl | met |
+| DRC and LVS | clean | 0 (main rules), 27 of 27 | 0 with the main and extra rules, 27 of 27 | 0 with the main and extra rules (863 rules and density), 27 of 27 | sign-off drc, lvs | met |
+| Antennas, strict deck | none over 200 | 12 markers, ratio 200.3 | 10 markers at one gate input, ratio 200.54 | 0 markers | own strict deck | met |
+| Signal layers | Metal1 to Metal5 | none on Metal1, none above Metal5 | none on Metal1, none above Metal5 | none on Metal1, none above Metal5 | own signal-layer check | met |
+| Equivalence and RTL match | proved | 6 of 6, 7 of 7 | 6 of 6, 7 of 7 | 6 of 6, 7 of 7 | sign-off equiv, rtl | met |
 | Gate-level simulation | every run | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim | met |
-| Bench, coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 | 12 of 12, 99.05%, 97.76%, 29 of 30, 18 of 20 | 12 of 12, 99.08%, 97.67%, 26 of 30, 18 of 20 | 12 of 12 and 2 extra runs, 99.22%, 98.00%, 30 of 30, 19 of 20 (27 and 18 by the locked bench alone) | sign-off bench, coverage, mutants | met |
+| Bench, coverage, mutants | 90% lines, branches; 26 of 30, 14 of 20 | 12 of 12, 99.08%, 97.67%, 26 of 30, 18 of 20 | 12 of 12 and 2 extra runs, 99.22%, 98.00%, 30 of 30, 19 of 20 (27 and 18 by the locked bench alone) | 12 of 12 and 2 extra runs, 99.22%, 98.00%, 30 of 30, 19 of 20 (27 and 18, 98.83% and 97.54% by the locked bench alone at `--release`) | sign-off bench, coverage, mutants | met |
 | Scan shift, four-state reset | every chain, no unknown output | 11 of 11, known | 11 of 11, known | 11 of 11, known | own scan and reset runs | met |
 | Pad list | equal to release 1.0's | equal | equal | equal | own pad-list comparison | met |
-| Exact rebuild | equal GDS | equal | 8a89b387...f00a6ddd in both builds | 9618367c...6060499c in both builds | `scripts/gds_digest.py` | met |
+| Exact rebuild | equal GDS | 8a89b387...f00a6ddd in both builds | 9618367c...6060499c in both builds | d2f7464c...d3cf6f in both builds (runs 44 and 45) | `scripts/gds_digest.py` | met |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; `.ci/run` passed in 427 s on 15 cores for commit bb9e660 in a clean clone with an empty HOME, beside a running layout build |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; `.ci/run` passed in 417 s on 15 cores for commit 2b70339 in a clean clone with an empty HOME, beside a running sign-off |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
@@ -116,20 +120,21 @@ platform in `$FLOW_HOME`.
 
 ## Open items
 
-Releases 2.0 and 2.1 are not signed off, and every release before them is.
-The items below are open. Each miss of run 38 stands in `tb/pending` with
-its item and figure, and the release notes (section 10) give each in full,
-with the weaknesses of the earlier releases.
+Release 2.2 is signed off with one own check failed, and releases 2.0 and
+2.1 are not signed off; every release before them is. The items below are
+open or weak. The spare share stands in `tb/pending` with its figure, and
+the release notes (section 11) give each item in full, with the weaknesses
+of the earlier releases.
 
-- Clock slew at the typical corner: 219.26 ps against 150 ps at spare_18_flop/CLK, 7 of 6,193 pins (spare flops whose own leaf buffers stand up to 834 um away, and four calibration multiplier flops at 151 ps); sign-off clocks is open on it.
-- Twenty-four clock tree pins exceed the 0.25 ns clock-path limit at the slow corner (worst the spi_sclk pad output, 0.376 ns).
-- The spare cells take 2.020% of the cell area against 2%, release 1.4's spare plan on a smaller design.
-- The stricter antenna deck finds 10 markers at one gate input (ratio 200.54); the kit's deck passes.
-- The removal repair has not been seen to act on a full build; removal met without it in runs 37 and 38.
+- The spare cells take 2.036% of the cell area against 2% (run 44), release 1.4's spare plan on a smaller design.
+- The spi_sclk pad output is the clock tree's worst pin, at 0.228 ns against 0.25 ns at the slow corner; its root buffer stands beside the lane 0 macro, about 330 um of wire from the pad.
+- The ADC 1 port registers spread to 0.433 ns against the port skew limit of 0.5 ns (run 44). Placement puts some of them about 1 mm from the rest of their tree, and a repeater on that branch took them over the limit in run 40.
+- The removal repair has not been seen to act on a full build; removal met without it in runs 37, 38 and 44.
 - The runs that show the readout restart and scale shift faults stand in an extra bench, because the locked bench already has the twelve runs that sign-off allows; sign-off runs them in coverage and mutants only, and not at a release.
-- The timer counts 13.59 mW too few macro accesses once REN and WEN are parts of MEN; the power breakdown gives 92.85 mW.
+- The timer counts too few macro accesses once REN and WEN are parts of MEN (13.59 mW in release 2.1, whose power breakdown gave 92.85 mW); the breakdown was not run on release 2.2.
 - The calibration engine's equivalence proof needs undefined values taken as 0; with free values it does not finish.
-- The skew met with 27 ps to spare on a tree stage that balances the gated trees on the placement estimate; run 35 missed it with the same stage.
+- The gated trees are still balanced on the placement's wire estimate; the skew is 0.439 ns against 0.6 ns (run 44).
+- The `--release` run leaves out the kit's extra DRC rules for a design of this size; they passed on the same GDS in run 44's `make signoff`.
 - Only the bench's `chip_reset` run is made for a random start, and a read in the first cycle after a write-clear cannot be made through the SPI port.
 - Sign-off treats SRAMs, pads and bond pads as black boxes; pad input antennas are not checked.
 - Global placement is wirelength-driven; timing-driven placement failed or lost 0.78 ns.
