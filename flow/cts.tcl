@@ -437,9 +437,10 @@ while {[llength $work] > 0} {
 # The group whose middle lies nearest the tap stays on it, and each other
 # group gets a twin of the tap on the same row, at the group's middle, which
 # drives that group only, so that no tap net reaches into another column,
-# where its far pins would miss the slew limit. A row buffer drives at most 8 taps and twins. A row that needs more gets a
-# second row buffer beside the first, on the same half of the spine, for its
-# further twins, so that every twin stays at tap level.
+# where its far pins would miss the slew limit. A row buffer drives at most
+# 8 taps and twins. A row that needs more gets a second row buffer beside
+# the first, on the same half of the spine, for its further twins, so that
+# every twin stays at tap level.
 set tap_twins [dict create]
 set row_extra [dict create]
 proc row_net_with_room {row} {
@@ -502,19 +503,24 @@ foreach iterm $sinks {
 
 dict for {tap entries} $cell_pins {
     lassign [split $tap ,] row column
-    set entries [lsort -real -index 0 $entries]
     set count [expr {int(ceil([llength $entries] / 7.0))}]
     set size [expr {int(ceil([llength $entries] / double($count)))}]
+    # The pins of one instance, a two-port macro's pair, form one unit that
+    # no cut divides
+    set units [dict create]
+    foreach entry [lsort -real -index 0 $entries] {
+        dict lappend units [[lindex $entry 1] getInst] $entry
+    }
     set groups {}
     set group {}
-    foreach entry $entries next [lrange $entries 1 end] {
-        lappend group $entry
-        set same [expr {$next ne "" && [[lindex $entry 1] getInst] eq [[lindex $next 1] getInst]}]
-        if {$next eq "" || ([llength $group] >= $size && !$same) || [llength $group] == 7} {
+    foreach unit [concat [dict values $units] {{}}] {
+        if {[llength $group] > 0 &&
+            ([llength $unit] == 0 || [llength $group] >= $size || [llength $group] + [llength $unit] > 7)} {
             set middle [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 0 }]] / [llength $group]}]
             lappend groups [list [expr {abs($middle - [lindex $column_x $column])}] $middle $group]
             set group {}
         }
+        lappend group {*}$unit
     }
     set key $tap
     foreach entry [lsort -real -index 0 $groups] {
