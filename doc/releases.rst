@@ -79,8 +79,11 @@ Release 1.2's layout cannot be rebuilt exactly from its commit (section
 4). A checkout of a release commit also builds that release alone with
 ``make signoff``.
 
-Main's sources and flow are release 2.2's (section 10), which builds with
-``make signoff``; ``make releases`` does not rebuild it. Releases 2.0 and
+Main's sources are release 2.2's (section 10), which builds with ``make
+signoff``; ``make releases`` does not rebuild it. Main's flow differs from
+2b70339 only by commit c01a826, which keeps the two clock pins of a
+two-port macro in one group at every cut; its tree stage wrote a database
+byte-equal to run 44's from run 44's placement. Releases 2.0 and
 2.1 build from their own commits ea76a70 and 183cf6d. The pad list, spare
 list and clock report in ``doc/`` are written from run 44's database of
 commit 2b70339, and release 1.4's hand-off stays with its commit (section

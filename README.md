@@ -25,7 +25,9 @@ clean clone gave the same GDS digest. Every own check passes but the spare
 share (2.036% of the cell area against a bound of 2%), a target that
 sign-off does not judge, so release 2.2 is signed off with that one own
 check failed and listed. Releases 2.0 and 2.1 (runs 35 and 38) are not signed off. Main is
-at release 2.2's sources and flow. Every earlier release is built from its
+at release 2.2's sources; its flow differs from 2b70339 only by commit
+c01a826 (a macro's clock pin pair is never cut apart), whose tree stage
+writes a database byte-equal to run 44's on release 2.2's placement. Every earlier release is built from its
 own commit, and `make releases` rebuilds releases 1.0, 1.1, 1.3 and 1.4 and
 compares their GDS with the digests in `runs/release_gds.sha256`. The
 release notes (`doc/releases.rst`) give each release's change, sign-off
