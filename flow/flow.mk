@@ -82,9 +82,15 @@ $(BUILD_DIR)/5_pdn.odb: $(BUILD_DIR)/4_scan.odb $(FLOW_DIR)/pdn.tcl
 	$(call run_stage,5_pdn,$(OPENROAD_RUN) $(FLOW_DIR)/pdn.tcl)
 
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl $(FLOW_DIR)/trace.tcl \
-                          $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/regions.tcl \
-                          $(FLOW_DIR)/region_report.tcl
+                          $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_points.tcl \
+                          $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/region_report.tcl
 	$(call run_stage,6_place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+
+# The spare group points from the free area that the last placement wrote.
+# Placement stops with a note to run this once the floorplan has changed.
+.PHONY: spare-points
+spare-points:
+	python3 scripts/spare_points.py $(BUILD_DIR)/reports/6_spare_area.txt $(FLOW_DIR)/spare_points.tcl
 
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/cts.tcl \
                         $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/func_exceptions.tcl \

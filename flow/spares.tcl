@@ -36,10 +36,9 @@ set spare_mix {
 }
 set tie_load_limit 8
 
-# Each group covers the rectangle of free area around it out to 182 um,
-# half its width plus half its height. Its cells lie up to 17 um from its
-# middle, which keeps every cell within the bar of 200 um. Strips of free
-# area narrower than a group are left to the groups beside them.
+# Every free point of a region lies within 182 um of a group middle of
+# that region. A group's cells lie up to 17 um from its middle, which keeps
+# every cell within the bar of 200 um.
 set design_radius 182.0
 set bar           200.0
 set group_width   19.2
@@ -52,21 +51,6 @@ set row_height    3.78
 
 set regions  [floorplan_regions]
 set keepouts [macro_keepouts]
-
-# The fewest tiles of a rectangle whose half width and half height add up
-# to the design radius at most
-proc tile_counts {width height} {
-    set best {}
-    for {set across 1} {$across <= 40} {incr across} {
-        for {set up 1} {$up <= 40} {incr up} {
-            if {$width / (2.0 * $across) + $height / (2.0 * $up) > $::design_radius} continue
-            if {$best eq "" || $across * $up < [lindex $best 0] * [lindex $best 1]} {
-                set best [list $across $up]
-            }
-        }
-    }
-    return $best
-}
 
 proc fits {region x y} {
     lassign [dict get $::regions $region] x0 y0 x1 y1
@@ -113,26 +97,29 @@ proc take_point {region x y clock} {
     lappend ::groups [list $region $x $y $clock]
 }
 
-set tile_file [open $reports/6_spare_tiles.txt w]
-puts $tile_file [format "%-16s %9s %9s %9s %9s %6s %6s" region x0 y0 x1 y1 across up]
+# The free area for scripts/spare_points.py, which derives the points of
+# flow/spare_points.tcl from it
+set area_file [open $reports/6_spare_area.txt w]
+puts $area_file "# Free area of the spare step in core um"
+puts $area_file [format "group   %.2f %.2f" $group_width $group_height]
+puts $area_file [format "radius  %.1f" $design_radius]
 dict for {region box} $regions {
-    foreach rectangle [free_rectangles $box $keepouts] {
-        lassign $rectangle x0 y0 x1 y1
-        set width  [expr {$x1 - $x0}]
-        set height [expr {$y1 - $y0}]
-        if {$width < $group_width + 2.0 || $height < $group_height + 2.0} continue
-        lassign [tile_counts $width $height] across up
-        puts $tile_file [format "%-16s %9.1f %9.1f %9.1f %9.1f %6d %6d" $region $x0 $y0 $x1 $y1 $across $up]
-        for {set column 0} {$column < $across} {incr column} {
-            for {set row 0} {$row < $up} {incr row} {
-                set x [expr {$x0 + ($column + 0.5) * $width / $across}]
-                set y [expr {$y0 + ($row + 0.5) * $height / $up}]
-                take_point $region $x $y [expr {$region eq "adc_column" ? "receiver" : "clk_core"}]
-            }
-        }
-    }
+    puts $area_file [format "region  %-16s %9.2f %9.2f %9.2f %9.2f" $region {*}$box]
 }
-close $tile_file
+foreach keepout $keepouts {
+    puts $area_file [format "keepout %9.2f %9.2f %9.2f %9.2f" {*}$keepout]
+}
+close $area_file
+
+# A point that no longer fits its region means that the floorplan has
+# changed and the points must be derived again
+source $::env(FLOW_DIR)/spare_points.tcl
+foreach {region x y} $spare_points {
+    if {![dict exists $regions $region] || [region_of $regions $x $y] ne $region || ![fits $region $x $y]} {
+        error "spare point $x $y no longer fits $region, run make spare-points"
+    }
+    take_point $region $x $y [expr {$region eq "adc_column" ? "receiver" : "clk_core"}]
+}
 
 proc cells_centroid {patterns} {
     set x 0.0

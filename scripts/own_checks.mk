@@ -174,19 +174,23 @@ clock-report-stacked-bad-input:
 
 # The clock report takes a spare flop missing from its spare list as one
 # that a metal-only change put into use, and must fail when that flop is no
-# clk_core register. spare_83_flop is clocked by clk_spi. The report needs
-# the clock tree, so this input runs with make signoff as well.
+# clk_core register. The input drops the first clk_spi spare flop of the
+# list. The report needs the clock tree, so this input runs with make
+# signoff as well.
 CLOCK_SPARE_BAD_DIR := $(OWN_BAD_DIR)/clock_report_spare
 CLOCK_STACKED_BAD_DIR := $(OWN_BAD_DIR)/clock_report_stacked
+CLOCK_SPARE_FLOP = $(shell awk '$$3 == "sg13g2_sdfrbpq_1" && $$5 == "clk_spi" { print $$2; exit }' \
+                       $(OWN_BUILD)/spare_cells.txt)
 
 clock-report-spare-bad-input:
 	@mkdir -p $(CLOCK_SPARE_BAD_DIR)
-	grep -v -w -F spare_83_flop $(OWN_BUILD)/spare_cells.txt > $(CLOCK_SPARE_BAD_DIR)/spare_83_flop_missing.txt
+	@test -n "$(CLOCK_SPARE_FLOP)" || { echo "no clk_spi spare flop in $(OWN_BUILD)/spare_cells.txt"; exit 1; }
+	grep -v -w -F $(CLOCK_SPARE_FLOP) $(OWN_BUILD)/spare_cells.txt > $(CLOCK_SPARE_BAD_DIR)/spi_spare_flop_missing.txt
 	$(call expect_failure,clock_report_used_spare, \
 	    CLOCK_REPORT_DB=$(OWN_FINAL) CLOCK_REPORT_DIR=$(CLOCK_SPARE_BAD_DIR) CLOCK_REPORT_CORNER=slow \
-	    CLOCK_REPORT_SPARES=$(CLOCK_SPARE_BAD_DIR)/spare_83_flop_missing.txt \
+	    CLOCK_REPORT_SPARES=$(CLOCK_SPARE_BAD_DIR)/spi_spare_flop_missing.txt \
 	    $(OWN_OPENROAD) scripts/clock_report.tcl, \
-	    spare_83_flop is not in)
+	    $(CLOCK_SPARE_FLOP) is not in)
 
 # -----------------------------------------------------------------------------
 # Clock tree slew
