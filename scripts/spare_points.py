@@ -8,11 +8,11 @@ area report of the spare step (reports/6_spare_area.txt).
     spare_points.py AREA_REPORT OUTPUT [--scip PATH]
 
 Each region is covered on its own, as a set cover solved exactly by SCIP:
-the fewest group middles, on a grid of candidate points where a whole group
-fits, such that every sample point of the region's free area lies within
-the design radius of one of them. The samples start on a coarse grid. After
-each solve the cover is checked on a 1 um grid at one micron less than the
-radius, and the points it misses join the samples, until it misses none.
+the fewest group middles, among candidate points where a whole group fits,
+such that every point of a 5 um sample grid of the region's free area lies
+within the design radius less 5 um of one of them. The cover is then
+checked on a 1 um grid at the radius less 1 um. A point that the check
+misses joins the samples, and the region is solved again.
 """
 
 import argparse
@@ -26,18 +26,18 @@ import tempfile
 import numpy
 
 CANDIDATE_SITES = 25
-CANDIDATE_ROWS = 3
-SITE_WIDTH = 0.48
-ROW_HEIGHT = 3.78
-SAMPLE_STEP = 5.0
-CHECK_STEP = 1.0
-ADDED_STEP = 1.0
-TIME_LIMIT_S = 900
-ROUND_LIMIT = 400
-WORKERS = 4
+CANDIDATE_ROWS  = 3
+SITE_WIDTH      = 0.48
+ROW_HEIGHT      = 3.78
 CELL_HALF_WIDTH = 0.72
 ROW_HALF_HEIGHT = ROW_HEIGHT / 2
-DEFAULT_SCIP = "/opt/or-tools/bin/scip"
+SAMPLE_STEP     = 5.0
+CHECK_STEP      = 1.0
+ADDED_STEP      = 1.0
+TIME_LIMIT_S    = 900
+ROUND_LIMIT     = 400
+WORKERS         = 4
+DEFAULT_SCIP    = "/opt/or-tools/bin/scip"
 
 
 class Failure(Exception):
