@@ -409,3 +409,19 @@ T4   The router's antenna check passed a     Serious   Antenna repair takes ever
      found at 200.54 against 200.                      violation (flow description, sections   run 40)
                                                        8.1, 8.2 and 9).
 ===  ======================================  ========  ======================================  ================================
+
+12. Release 2.3
+===============
+
+Release 2.3 changes how the flow places the spare groups, and nothing else.
+The finding below is covered by a check that failed on run 44's layout.
+
+===  ======================================  ========  ======================================  ================================
+ID   Failing case                            Severity  Fix                                     Covered by
+===  ======================================  ========  ======================================  ================================
+U1   Rectangle tiles hold half the area of   Serious   The group middles are the fewest        own spare check, coverage and
+     a group's Manhattan reach, so the                 points of the row and site grid that    area (run 46), and its bad
+     east regions took more groups than                bring every free point of a region      input with a group removed
+     the bar needs, and 86 groups came to              within 182 um, from an exact set
+     2.036% of the cell area against 2%.               cover (flow description, section 6.1).
+===  ======================================  ========  ======================================  ================================

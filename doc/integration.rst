@@ -288,7 +288,7 @@ The clock report gives the core clock's arrivals on the routed design with
 extracted parasitics, at the slow and the fast corner in functional mode. It
 is written from the routed database by the project's clock report, and its
 header names the run. The committed ``doc/clock_report.txt`` is release
-1.4's, written with the spare list of section 6 and rebuilt in the same way.
+2.3's, written from run 46's database with the spare list of section 6.
 ``make clock-report-file`` writes the report of the checkout's own final
 database. Arrivals are measured from the clk port, so the clk
 pad is included, and without the OCV derates of the constraints. The
@@ -323,12 +323,12 @@ The layout carries spare cells for changes in the metal layers alone
 (specification, section 12.6). ``doc/spare_cells.rst`` lists every spare
 cell of the released database with its group, master, region and the
 centre of the cell in die coordinates, and the clock of each spare flop. Its
-header names the run. The committed list is release 1.4's, generated from
-the ECO's database by ``make eco2-handoff`` of commit 2443f2a in run 29. It
-marks the seven cells used for CONTROL bit 5 in its last column and gives
-the net on each of their signal pins in a table at its end. Those cells are
-no longer spare. ``make releases-1.4`` runs the ``make signoff`` of that
-commit, which writes the list and the clock report of section 5 again in
+header names the run. The committed list is release 2.3's, written from
+run 46's database, and no cell of it is in use. Release 1.4's list, which
+marks the seven cells used for CONTROL bit 5 and gives the net on each of
+their signal pins, stays with commit 2443f2a: ``make releases-1.4`` runs
+the ``make signoff`` of that commit, which writes the list and the clock
+report of section 5 again in
 ``build/releases_1_4/src/build/eco2/grackler/handoff/``. ``make
 spare-list`` writes the list of the checkout's own final database.
 

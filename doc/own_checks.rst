@@ -264,9 +264,9 @@ spare-check-bad-inputs        spare_check/remove_group.tcl on the   the last gro
                               final database
                               spare_check/unused_listed.txt as the  spare_00_inv0 is listed as used but its
                               used cells, on the final database     output is open
-clock-report-spare-bad-input  the spare list without spare_83_flop  spare_83_flop is not in the list, so it is
-                              on the final database                 in use, but it is no clocked clk_core
-                                                                    register (it is on clk_spi)
+clock-report-spare-bad-input  the spare list without its first      that flop is not in the list, so it is in
+                              clk_spi spare flop, on the final      use, but it is no clocked clk_core
+                              database                              register
 clock-report-stacked-bad-     clock_report/gate_behind_gate.tcl     clock pins have more than one gate above
 input                         on the final database                 them
 clock-slew-bad-inputs         clock_slew/tight_limit.sdc read       clock tree pins over 0.100 ns
@@ -386,7 +386,7 @@ passes only when each input fails with the message below.
 Script            Change                               Expected failure
 ================  ===================================  ===============================
 remove_group.tcl  the 16 cells of the last group       has 0 of its 16 cells (list and
-                  removed (spare_85, the sample        groups fail, coverage passes)
+                  removed (spare_79, the sample        groups fail, coverage passes)
                   capture's extra group)
 open_input.tcl    spare_00_nand0/B disconnected        spare_00_nand0/B has no net
 ================  ===================================  ===============================

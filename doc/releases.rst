@@ -10,17 +10,20 @@ Grackler-ECD release notes
 1. Releases
 ===========
 
-Grackler-ECD has six signed-off releases. Releases 1.0, 1.2 and 1.3 were
-implemented from synthesis, and releases 1.1 and 1.4 are metal-only changes
-on the layout of 1.0 and 1.3. Release 2.0, a lower-power implementation of
-release 1.4's function, was built but not signed off (section 8), and so was
-release 2.1, release 2.0 with two faults in the frames mended and the DAC
-relation after a restart timed (section 9). Release 2.2 is release 2.1 laid
-out again with its clock tree and antenna misses mended, and is signed off
-with the spare share missed (section 10). Each release is built from its
-own commit,
-and its GDS is held to the digest in ``runs/release_gds.sha256``, which
-``scripts/gds_digest.py`` computes with the record timestamps zeroed.
+Grackler-ECD has six signed-off releases: 1.0 to 1.4 and 2.3. Releases
+1.0, 1.2 and 1.3 were implemented from synthesis, and releases 1.1 and 1.4
+are metal-only changes on the layout of 1.0 and 1.3. Release 2.0, a
+lower-power implementation of release 1.4's function, was built but not
+signed off (section 8), and so was release 2.1, release 2.0 with two faults
+in the frames mended and the DAC relation after a restart timed (section
+9). Release 2.2 is release 2.1 laid out again with its clock tree and
+antenna misses mended. Its sign-off command passes, but its own spare check
+fails on the spare share, so it is not signed off (section 10). Release 2.3
+is release 2.2 laid out again with the spare groups placed by an exact
+cover of each region, and is signed off (section 11). Each release is built
+from its own commit, and its GDS is held to the digest in
+``runs/release_gds.sha256``, which ``scripts/gds_digest.py`` computes with
+the record timestamps zeroed.
 
 The releases are listed below with the runs that signed them off.
 
@@ -46,9 +49,11 @@ Release  Commit   Change                                             Sign-off   
 2.1      183cf6d  release 2.0 with the readout restart and the       not signed off  9618367c...6060499c
                   scale shift at a transfer mended and the DAC       (run 38)        (run 38, not a
                   relation after a restart timed (section 9)                         release)
-2.2      2b70339  release 2.1 laid out again with a clock tree       run 44          d2f7464c...d3cf6f
-                  that meets the slew limits at every pin and
-                  antenna diodes within a 10% margin (section 10)
+2.2      2b70339  release 2.1 laid out again with a clock tree       not signed off  d2f7464c...d3cf6f
+                  that meets the slew limits at every pin and        (run 44, spare
+                  antenna diodes within a 10% margin (section 10)    share)
+2.3      ffe86b0  release 2.2 laid out again with 80 spare groups    run 46          f0cd6bac...529d7f
+                  from an exact cover of each region (section 11)
 =======  =======  =================================================  ==============  ==================
 
 2. Building a release
@@ -79,15 +84,12 @@ Release 1.2's layout cannot be rebuilt exactly from its commit (section
 4). A checkout of a release commit also builds that release alone with
 ``make signoff``.
 
-Main's sources are release 2.2's (section 10), which builds with ``make
-signoff``; ``make releases`` does not rebuild it. Main's flow differs from
-2b70339 only by commit c01a826, which keeps the two clock pins of a
-two-port macro in one group at every cut; its tree stage wrote a database
-byte-equal to run 44's from run 44's placement. Releases 2.0 and
-2.1 build from their own commits ea76a70 and 183cf6d. The pad list, spare
-list and clock report in ``doc/`` are written from run 44's database of
-commit 2b70339, and release 1.4's hand-off stays with its commit (section
-6.3).
+Main's sources are release 2.3's (section 11), which builds with ``make
+signoff``; ``make releases`` does not rebuild it. Releases 2.0, 2.1 and 2.2
+build from their own commits ea76a70, 183cf6d and 2b70339. The pad list,
+spare list and clock report in ``doc/`` are written from run 46's database
+of commit ffe86b0, and release 1.4's hand-off stays with its commit
+(section 6.3).
 
 3. Releases 1.0 and 1.1
 =======================
@@ -371,7 +373,7 @@ notes). ``make equivalence`` proves each changed unit equal to its release
 1.4 module with the gates as load enables and the macros cut at their
 pins, and fails on its two bad inputs (``tests/formal/equivalence``). The
 calibration engine's proof finishes only with undefined values taken as 0
-on both sides (section 11).
+on both sides (section 12).
 
 8.3 Sign-off
 ------------
@@ -563,9 +565,11 @@ sign-off's extraction (worst 0.228 ns at the spi_sclk pad output, slow;
 0.162 ns, typical), the clock report (skew 0.439 ns, insertion 2.826 ns,
 slow), the hold buffers (1.33%), scan shift, the four-state reset run, the
 signal layers and TopMetal2, and the strict antenna deck found no marker.
-The spare share failed at 2.036% against 2%, since the spare plan of
-release 1.4 stands on a smaller cell area; it is the one check of release
-2.2 that fails, and it stands in ``tb/pending``.
+The spare check failed on the spare share, 17,008 um2 of 835,194 um2 or
+2.036% against 2%, since release 1.4's 86 groups stand on a smaller cell
+area. It is the one check of release 2.2 that fails, but it makes ``make
+signoff`` exit non-zero, so release 2.2 is not signed off. Release 2.3
+meets the share (section 11).
 
 Sign-off ran again on the same build with ``--release`` and the renewed
 ``runs/signoff.csv``, and gave SIGNOFF PASS with 30 checks passed, the
@@ -593,39 +597,102 @@ core logic, against the goals of 95 mW and 35 mW (release 2.1: 79.255 mW
 and 33.321 mW). The power breakdown by the macros' joint enable states was
 not run on this build.
 
-11. Open items and weaknesses
+11. Release 2.3
+===============
+
+11.1 Change
+-----------
+
+Release 2.3 is release 2.2's RTL, constraints, pinout, outline and spare
+group, laid out again by a flow whose spare step places the groups at the
+points of ``flow/spare_points.tcl``. ``scripts/spare_points.py`` derives
+them from the floorplan regions as an exact set cover, the fewest group
+middles that bring every free point of a region within 182 um (flow
+description, section 6.1). The region counts of 83 rectangle tiles fall
+to 77 points, and with the three extra groups the core holds 80 groups in
+place of 86. The clock report's bad input now takes its clk_spi spare flop
+from the spare list, since the group numbers moved. Nothing else changed.
+
+11.2 Sign-off
+-------------
+
+Commit ffe86b0 was built by ``make signoff SIGNOFF_ARGS=--record`` from a
+fresh clone with an empty build folder and an empty HOME (run 46), and
+again by ``make gds`` from another fresh clone (run 47). Both GDS files
+have the digest below, which joins ``runs/release_gds.sha256``.
+
+.. code-block:: text
+
+   f0cd6bacdc704ab28d3caf5c1c08713ad75db128e66983d6ad86f496b7529d7f
+
+Sign-off gave SIGNOFF PASS with 29 checks passed and wrote release 2.3's
+figures to ``runs/signoff.csv``. Every own check passed, the spare share
+among them at 15,822 um2 of 833,505 um2 (1.90%), and every bad input
+failed as expected, so ``make signoff`` passed whole. Setup is +0.072 ns
+(functional, slow), hold +0.080 ns and removal +0.218 ns (fast). The
+clocks check passed all 28 items, with 122.82 ps at the register clock
+pins (typical) and 0.438 ns at the clk_adc1 port registers (slow). DRC ran
+the kit's main and extra rules and found nothing, and LVS passed 27 of 27.
+The own clock-path slew check passed in both modes at every corner (worst
+0.229 ns at the spi_sclk pad output, slow), the clock report gave a skew
+of 0.499 ns and an insertion delay of 2.844 ns (slow), the hold buffers
+took 1.24%, and the strict antenna deck found no marker.
+
+Sign-off ran again on the same build with ``--release`` and the renewed
+``runs/signoff.csv``, and gave SIGNOFF PASS with 30 checks passed, the
+record check among them. At a release the extra benches do not count: the
+locked bench alone catches 27 of 30 mutants and 18 of 20 in control logic,
+and covers 98.83% of lines and 97.54% of branches. That run left out the
+kit's extra DRC rules, as it does for a design of over 10,000 cells.
+
+The worst setup path is release 2.2's, in the calibration engine from
+u_cal.input_select[1] to u_cal.width[5], and its slack fell from +0.277 ns
+to +0.072 ns on the new placement.
+
+11.3 Power
+----------
+
+Sign-off measured 78.866 mW over the steady window, of which 32.935 mW of
+core logic (release 2.2: 78.857 mW and 32.923 mW). The power breakdown by
+the macros' joint enable states was not run on this build.
+
+12. Open items and weaknesses
 =============================
 
-Release 2.2 is signed off with one own check failed, and releases 2.0 and
-2.1 are not signed off. The open item and the weaknesses of release 2.2
-come first below, then the weaknesses of the earlier releases and the
-checks that were not run. The open item, the spare share, stands in
-``tb/pending`` with its figure, the list of open items that sign-off reads
-(``signoff/pending`` cannot stand beside it), beside the assumption of the
-calibration engine's equivalence proof. Every row names one item of a
-check.
+Release 2.3 is signed off, and releases 2.0, 2.1 and 2.2 are not. The
+weaknesses of release 2.3 come first below, then those of the earlier
+releases and the checks that were not run. ``tb/pending``, the list of open
+items that sign-off reads (``signoff/pending`` cannot stand beside it),
+holds one row of the project's own, the assumption of the calibration
+engine's equivalence proof. Every row names one item of a check.
 
-* The spare cells take 2.036% of the cell area against the bound of 2% in
-  run 44, since release 1.4's spare plan is kept on a smaller cell area.
-* The spi_sclk pad output is the clock tree's worst pin, 0.228 ns against
-  0.25 ns at the slow corner in run 44. Its root buffer stands west of the
+* Setup slack at the slow corner is +0.072 ns in run 46, on the calibration
+  engine path from u_cal.input_select[1] to u_cal.width[5], which had
+  +0.277 ns on release 2.2's placement.
+* The spi_sclk pad output is the clock tree's worst pin, 0.229 ns against
+  0.25 ns at the slow corner in run 46. Its root buffer stands west of the
   lane 0 macro, which covers the core edge under the pad, about 330 um of
   wire from the pad's output.
-* The port registers of clk_adc1 spread by 0.433 ns against 0.5 ns at the
-  slow corner in run 44. Placement puts some of them about 1 mm from the
+* The port registers of clk_adc1 spread by 0.438 ns against 0.5 ns at the
+  slow corner in run 46. Placement puts some of them about 1 mm from the
   rest of their tree, and one more repeater on such a branch took them to
   0.554 ns in run 40.
 * The gated trees are still balanced on the placement's wire estimate. The
-  skew is 0.439 ns against 0.6 ns in run 44.
-* At release 2.2's ``--release`` run the kit's extra DRC rules are left
+  skew is 0.499 ns against 0.6 ns in run 46.
+* The spare group points are committed in ``flow/spare_points.tcl``. Once
+  the floorplan changes, placement stops, and ``make spare-points`` must
+  derive them again with SCIP (``/opt/or-tools/bin/scip``, about 6
+  minutes). The cover minimizes the number of groups alone, so some groups
+  stand close together, two of the tables region's 60 um apart.
+* At release 2.3's ``--release`` run the kit's extra DRC rules are left
   out, as for every release of over 10,000 cells; they passed on the same
-  GDS in the ``make signoff`` run before it (run 44).
+  GDS in the ``make signoff`` run before it (run 46).
 * The power breakdown by the macros' joint enable states
-  (``make power-breakdown``) was not run on release 2.2, whose timer counts
-  too few macro accesses in the same way as release 2.1's.
+  (``make power-breakdown``) was not run on releases 2.2 and 2.3, whose
+  timer counts too few macro accesses in the same way as release 2.1's.
 * The removal repair of commit 35baeda inserted no delay cell in runs 37,
-  38 and 44, where removal met without it, so it has not been seen to act
-  on a full build.
+  38, 44 and 46, where removal met without it, so it has not been seen to
+  act on a full build.
 * The runs ``readout_restart`` and ``cal_shift_start`` stand in an extra
   bench, which sign-off runs in coverage and mutants but not in its bench
   and gate-level checks and not at a release, since the locked bench
@@ -682,14 +749,14 @@ check.
 * Release 1.3's worst clock slew at the typical corner, 137 ps against 150 ps, is at
   a spare flop (spare_31_flop), which hangs on the nearest leaf with room
   within 100 um.
-* There are 86 spare groups, above the plan's estimate of 55 to 65, and
-  in release 1.3 they take 1.94% of the standard-cell area, near the bound of 2%. The
-  narrow ADC column and spine and the rule that counts only a cell's own
-  region set the count. A drop of the cell area by 2.8% would put the
-  share over the bound.
-* The SPI slave's extra group stands in the tables region, where the
-  middle of the SPI slave's and the register file's cells falls. It is
-  the group whose flop is on clk_spi.
+* Releases 1.2 to 2.2 have 86 spare groups, above the plan's estimate of
+  55 to 65. In release 1.3 they take 1.94% of the standard-cell area, and
+  in release 2.2 2.036%, over the bound of 2%. Release 2.3's 80 groups take
+  1.90%, and the narrow ADC column and spine and the rule that counts only
+  a cell's own region set most of that count.
+* The SPI slave's extra group stands in the tone band region in release
+  2.3, where the middle of the SPI slave's and the register file's cells
+  falls. It is the group whose flop is on clk_spi.
 * A read in the first cycle after a write-clear, which the interface notes
   specify (section 5.12), cannot be made through the SPI port, so the
   bench reads at the earliest SPI read instead. A slip at the tick just
@@ -726,7 +793,7 @@ check.
   ``eco/eco2_slack.tcl`` repeats the timing set-up of
   ``flow/corner_report.tcl``.
 
-12. RTL freeze
+13. RTL freeze
 ==============
 
 The RTL was frozen at commit cc8966c, and runs 10 to 16 were made from it.

@@ -1601,6 +1601,10 @@ Release  Change from the previous release
          release 2.1, laid out again with a clock tree that meets the
          clock slew limits of section 13.1 at every pin and with antenna
          diodes at every ratio within 10% of its limit
+2.3      the function, pinout, outline, constraints and spare group of
+         release 2.2, laid out again with 80 spare groups placed by an
+         exact cover of each region (section 12.6), which take 1% to 2% of
+         the standard-cell area
 =======  ==================================================================
 
 A release is its commit and the GDS that ``make signoff`` builds from it.

@@ -47,3 +47,7 @@ rtl_freeze,2026-12-25,cc8966c,rtl,,,,,,,"RTL frozen; a later RTL change needs a 
 44_release_2_2_build,2026-12-27,2b70339,signoff,0.277,0.000,0.078,0,0,835194,"release 2.2 built by make signoff SIGNOFF_ARGS=--record from a clean clone (5,389 s): SIGNOFF PASS, 29 passed; runs/signoff.csv renewed; clocks 28 of 28 (register clock pins 130.99 ps typical, clk_adc1 port skew 0.433 ns); removal +0.208 ns, worst output setup +0.364 ns at dac_data[8] (slow); power 78.857 mW, core logic 32.923 mW; DRC 0 with the main and extra rules, LVS 27 of 27; own checks: clock-path slew passes (0.228 ns at the spi_sclk pad output, slow), skew 0.439 ns, hold buffers 1.33%, strict antenna deck no marker, spare share 2.036% fails; GDS d2f7464c...d3cf6f"
 45_release_2_2_rebuild,2026-12-27,2b70339,gds,,,,0,,,"make gds from another clean clone of 2b70339: GDS digest equal to run 44's (d2f7464c...d3cf6f)"
 44_release_2_2_release_run,2026-12-27,2b70339,signoff,0.277,0.000,0.078,0,0,835194,"sign-off run again on run 44's build with --release and the renewed runs/signoff.csv: SIGNOFF PASS, 30 passed, record 20 of 20; locked bench alone 27 of 30 and 18 of 20 mutants, 98.83% lines, 97.54% branches; DRC main rules only (release of over 10,000 cells); 21 minutes"
+46_spare_cover_first_build,2026-12-28,,place,,,,,,,"make signoff from a clean clone of a first version of the spare points, before commit ffe86b0 put the candidates on the row and site grid: stopped in detailed placement (DPL-0033, spare_43_flop not in a row), since a point beside the calibration macro's halo snapped onto a row that the halo cuts; the make gds build beside it (run 47's folder) stopped the same way"
+46_release_2_3_build,2026-12-28,ffe86b0,signoff,0.072,0.000,0.080,0,0,833505,"release 2.3 built by make signoff SIGNOFF_ARGS=--record from a clean clone (4,864 s, exit 0): SIGNOFF PASS, 29 passed; runs/signoff.csv renewed; 80 spare groups, spare check passes at 1.90%; clocks 28 of 28 (register clock pins 122.82 ps typical, clk_adc1 port skew 0.438 ns); removal +0.218 ns, worst output setup +0.482 ns at dac_data[8] (slow); power 78.866 mW, core logic 32.935 mW; DRC 0 with the main and extra rules, LVS 27 of 27; own checks all pass: clock-path slew 0.229 ns at the spi_sclk pad output (slow), skew 0.499 ns, insertion 2.844 ns, hold buffers 1.24%, strict antenna deck no marker; GDS f0cd6bac...529d7f"
+47_release_2_3_rebuild,2026-12-28,ffe86b0,gds,,,,0,,,"make gds from another clean clone of ffe86b0, side by side with run 46: GDS digest equal to run 46's (f0cd6bac...529d7f)"
+46_release_2_3_release_run,2026-12-28,ffe86b0,signoff,0.072,0.000,0.080,0,0,833505,"sign-off run again on run 46's build with --release, the renewed runs/signoff.csv and tb/pending without its spare share row: SIGNOFF PASS, 30 passed, record 20 of 20; locked bench alone 27 of 30 and 18 of 20 mutants, 98.83% lines, 97.54% branches; DRC main rules only (release of over 10,000 cells); 24 minutes"
