@@ -103,7 +103,7 @@ which the locked limits set. The state is release 2.3's.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; `.ci/run` passed in 414 s on 15 cores for commit 3257f28 in a clean clone with an empty HOME |
+| `make test` | the landing checks that `.ci/run` runs: front checks, the gating equivalence proof and its bad inputs, the DAC relation proof and its bad input, the flow through global placement with the spare groups, `signoff run --early`, the floorplan check, and every own check on its bad input; `.ci/run` passed in 404 s on 15 cores for commit da928a6 in a clean clone with an empty HOME |
 | `make place`, `make gds`, `make views` | the design to placement, to the routed GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | the design from a clean checkout to GDS and views, then `signoff run signoff/grackler.toml`, the own checks and their bad inputs, and the strict antenna deck |
 | `make equivalence`, `make equivalence-bad-inputs` | each unit with new clock gates proved equal to its release 1.4 module, and the proof shown failing on two bad inputs |
