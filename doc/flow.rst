@@ -322,8 +322,10 @@ calibration     956 x 264, 151 x 149      9
 tone band       956 x 258                 8
 tables          186 x 366, 266 x 366      7
 north band      956 x 404                 11
-extra groups    SPI slave, frame          3
-                builder, sample capture
+extra groups    SPI slave (tone band),    3
+                frame builder (frame
+                buffer), sample capture
+                (lane channel 1)
 total                                     80
 ==============  ========================  ======
 

@@ -604,7 +604,7 @@ not run on this build.
 -----------
 
 Release 2.3 is release 2.2's RTL, constraints, pinout, outline and spare
-group, laid out again by a flow whose spare step places the groups at the
+group mix, laid out again by a flow whose spare step places the groups at the
 points of ``flow/spare_points.tcl``. ``scripts/spare_points.py`` derives
 them from the floorplan regions as an exact set cover, the fewest group
 middles that bring every free point of a region within 182 um (flow
